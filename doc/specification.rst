@@ -1,0 +1,530 @@
+Bukhara-TRE specification
+=========================
+
+Bukhara-TRE is one slice of the gateway demodulator's code-aided timing and
+frequency re-estimator. It holds two bursts of channelizer samples and two sets
+of turbo-decoder posteriors, searches twelve timing and frequency hypotheses
+around the current estimate of a burst, updates that estimate, and
+re-demodulates the burst into soft symbols for the next decoder iteration. The
+block is one flat level, ``bukhara_tre``, in sky130hd at 85 MHz, with eight
+SRAM macros. The ports and registers are specified in the interface
+specification; this document gives the algorithm, the number formats, the
+pipeline, the clocks and resets, and the physical plan.
+
+Normal operation
+----------------
+
+A burst of up to 1,024 QPSK symbols arrives on the sample link at two samples
+per symbol. One beat carries one symbol period, that is two complex samples.
+``smp_first`` marks the first beat of a burst and ``smp_last`` its last beat.
+Bursts alternate between the two sample banks, starting with bank 0 after a
+core reset. ``smp_ready`` stays low while the bank that the next burst will go
+to is not empty, so the decoder always knows which bank holds a burst. Every
+sample bank has its own timing, frequency and phase estimate, which is cleared
+when a new burst starts in that bank.
+
+A posterior set for a burst then arrives on the posterior link, one symbol
+(two 6-bit LLRs) per beat, with ``llr_first`` and ``llr_last`` framing it. The
+first beat names the sample bank, marks whether this is the burst's last
+iteration, and gives the grid step shift. The posterior writer stores the set
+in a free posterior bank. A complete set starts an iteration on its sample
+bank's burst and estimate.
+
+An iteration consists of a configuration fetch, ``12 / LANES`` search passes,
+a search gap in which the correlations are compared, and one
+re-demodulation pass. Each pass reads the burst once, one beat per cycle. In a
+search pass every lane evaluates one hypothesis and accumulates the complex
+correlation of its interpolated, derotated samples with the expected symbols
+from the posteriors. The pass sequencer then takes the magnitude and angle of
+the twelve correlations with a CORDIC, picks the largest, and updates the
+bank's estimate. In the re-demodulation pass lane 0 runs at the new estimate,
+and its soft symbols leave on the soft-symbol link. One 48-bit estimate word
+leaves per iteration, before the iteration's soft symbols.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``LANES`` is the number of hypothesis lanes. It must divide twelve, and only
+4 and 6 are supported: three lanes need five passes and miss the cycle bound,
+and five lanes need as many passes as four. The build uses ``LANES = 4``
+(three search passes). The cell count of the trial synthesis is recorded in
+`Size`_ below.
+
+Number formats
+--------------
+
+All arithmetic is two's complement and exact unless a rounding is stated. A
+right shift written ``>>>`` is an arithmetic shift, that is a floor division by
+a power of two. ``sat(x, lo, hi)`` clamps x to the range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Unit and range
+   * - Sample I or Q
+     - 8 signed
+     - raw channelizer value
+   * - LLR
+     - 6 signed
+     - -32 to 31; positive means the bit maps to +1
+   * - Expected symbol component
+     - 8 signed
+     - -127 to 127, from the soft-symbol table
+   * - Timing estimate ``tau``
+     - 10 signed
+     - 1/128 sample; held in -256 to 255 (-2.0 to +2.0 samples)
+   * - Timing hypothesis ``tau_h``
+     - 10 signed
+     - 1/128 sample; -383 to 382
+   * - Frequency estimate and hypothesis ``freq``
+     - 16 signed
+     - 2^-20 turn per symbol
+   * - Phase estimate ``phase``
+     - 16 unsigned
+     - 2^-16 turn, wraps
+   * - Phase accumulator
+     - 20 unsigned
+     - 2^-20 turn, wraps
+   * - Soft symbol I or Q
+     - 12 signed
+     - -2048 to 2047
+   * - Correlation I or Q
+     - 32 signed
+     - never overflows for 1,024 symbols
+
+Sample and beat numbering
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beat ``a`` of a burst (0 to N-1) carries samples ``2a`` (bits 15:0) and
+``2a+1`` (bits 31:16). Within a sample, I is the low byte and Q the high
+byte. Samples outside the burst, that is below 0 or at ``2N`` and above, are
+zero.
+
+Search grid
+-----------
+
+The twelve hypotheses form three timing offsets by four frequency offsets.
+Hypothesis ``h`` (0 to 11) has timing index ``jt = h / 4`` and frequency index
+``jf = h % 4``. With the set's step shift ``s`` (``llr_data[15:14]`` of its
+first beat) and the configuration registers ``TIMING_STEP`` and ``FREQ_STEP``:
+
+.. code-block:: text
+
+   step_t  = TIMING_STEP >> s                  (TIMING_STEP is 0 to 127)
+   half_f  = FREQ_STEP >> (s + 1)
+   tau_h   = tau + (jt - 1) * step_t
+   freq_h  = sat(freq + (2 * jf - 3) * half_f, -32768, 32767)
+   phase_h = phase
+
+Hypothesis ``h`` runs in search pass ``h / LANES`` on lane ``h % LANES``. The
+grid is centred on the estimate in timing and straddles it in frequency, so
+each iteration moves the frequency by at least half a step.
+
+Interpolation, derotation and soft symbols
+------------------------------------------
+
+For symbol ``k`` and a timing hypothesis ``tau_h``, the interpolation point
+is sample ``2k + tau_h / 128``. Its integer part is ``m = 2k + q`` with
+``q = tau_h >>> 7``, and its fraction is ``mu = tau_h & 127``. The four taps
+are samples ``m-1``, ``m``, ``m+1`` and ``m+2`` (``x_m1``, ``x_0``,
+``x_1``, ``x_2``). I and Q are interpolated separately with a cubic
+Catmull-Rom kernel in Farrow form. Its coefficients are multiples of one
+half, so they are kept at twice their value and need no rounding:
+
+.. code-block:: text
+
+   c1 = x_1 - x_m1
+   c2 = 2 * x_m1 - 5 * x_0 + 4 * x_1 - x_2
+   c3 = -x_m1 + 3 * x_0 - 3 * x_1 + x_2
+   h1 = ((c3 * mu) >>> 7) + c2
+   h2 = ((h1 * mu) >>> 7) + c1
+   y  = ((h2 * mu) >>> 7) + 2 * x_0            (14 bits signed; |y| < 3,100)
+
+The phase of symbol ``k`` in the accumulator is
+
+.. code-block:: text
+
+   acc_k = (phase_h * 16 + k * freq_h) mod 2^20
+   index = acc_k >> 12                          (0 to 255)
+   cos_k = round(511 * cos(2 * pi * index / 256))
+   sin_k = round(511 * sin(2 * pi * index / 256))
+
+and the derotated soft symbol is
+
+.. code-block:: text
+
+   z_i = y_i * cos_k + y_q * sin_k
+   z_q = y_q * cos_k - y_i * sin_k
+   soft_i = sat(z_i >>> 7, -2048, 2047)
+   soft_q = sat(z_q >>> 7, -2048, 2047)
+
+The sine and cosine table has 256 entries. A quarter-wave table may implement
+it, since the entries are exactly symmetric.
+
+Expected symbols and correlation
+--------------------------------
+
+An LLR ``L`` becomes an expected symbol component through a 64-entry table,
+``T[L] = round(127 * tanh(L / 8))``, rounded half away from zero. The
+expected symbol of symbol ``k`` is ``(T[Li_k], T[Lq_k])``, and it is zero for
+a symbol beyond the set's length. In search passes every lane accumulates
+
+.. code-block:: text
+
+   corr_i += soft_i * exp_i + soft_q * exp_q
+   corr_q += soft_q * exp_i - soft_i * exp_q
+
+over the N symbols of the burst, starting from zero at every pass.
+
+Argmax and estimate update
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The twelve correlations go through a vectoring CORDIC in hypothesis order,
+one per cycle:
+
+.. code-block:: text
+
+   x = corr_i >>> 10, y = corr_q >>> 10                  (24 bits signed)
+   if x < 0:  x, y, z = -x, -y, 32768   else  z = 0
+   for i in 0..11:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+   magnitude = x, angle = z mod 2^16
+   A[i] = round(65536 * atan(2^-i) / (2 * pi))
+        = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5
+
+The winner is the hypothesis with the largest magnitude, and on a tie the
+lowest index. The bank's estimate is then replaced:
+
+.. code-block:: text
+
+   tau   = sat(tau_h*, -256, 255)
+   freq  = freq_h*
+   phase = (phase + angle*) mod 2^16
+
+The timing estimate is held within plus or minus two samples. This bound and
+the 127-step limit on ``TIMING_STEP`` keep every hypothesis within -383 to
+382, which the window covers. An estimate is zero after reset and when a new
+burst starts in its bank.
+
+Passes and the window
+---------------------
+
+The sequencer issues slots ``a = 0, 1, ... N - 1 + lead`` for each pass.
+Slot ``a`` reads beat ``a`` when ``a < N``; a slot at ``a >= N`` is a zero beat
+with no macro access. Slot ``a`` produces symbol ``k = a - lead`` when
+``a >= lead``. The lead is the distance from a symbol to the newest beat that
+it uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Lead
+     - Reason
+   * - Search
+     - 2
+     - taps reach sample ``2k + 4`` when ``tau_h`` is up to 382
+   * - Re-demodulation
+     - ``(q + 2) >> 1`` with ``q = tau >>> 7``, so 0 or 1
+     - the newest beat that symbol ``k`` uses is ``k + lead``, which keeps the
+       12-edge latency
+
+A search pass on a full burst therefore takes 1,026 slots and the
+re-demodulation pass 1,024 or 1,025.
+
+The window holds the five newest beats of the current pass as ten samples,
+``S[0]`` to ``S[9]``. ``S[0]`` is the odd sample of the newest beat, ``S[1]``
+its even sample, ``S[2]`` the odd sample of the beat before, and so on. A beat
+that carries the first-slot marker clears the four older beats, so no sample of
+an earlier pass, bank or burst is ever used. A lane's taps are
+
+.. code-block:: text
+
+   tap_base = 2 * lead + 2 - q        (3 to 9)
+   x_m1 = S[tap_base], x_0 = S[tap_base - 1], x_1 = S[tap_base - 2], x_2 = S[tap_base - 3]
+
+Every slot carries, down the whole pipeline, a valid bit, the first-slot and
+last-slot markers, a symbol bit and a search bit. The window shifts, the
+phase accumulator steps, the correlator accumulates and the soft-symbol FIFO
+is written only on a valid slot, so a bubble never becomes a sample or a
+phase step. The markers travel with the data, and a lane loads its pass's
+hypothesis when the first-slot marker reaches it, so passes follow each other
+without a gap while the previous pass is still in the pipeline.
+
+Pipeline and latency
+--------------------
+
+Edge 0 is the rising edge at which the sample macro takes the read address of
+the newest beat that a symbol uses. After edge 12 at the latest,
+``sym_data`` carries that soft symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - -1
+     - sequencer's read address and slot markers registered
+   * - 0
+     - sample macro takes the address; data follows the falling edge
+   * - 1
+     - read data registered beside each macro
+   * - 2
+     - window shift register (bank and half selected, zero beats entered)
+   * - 3
+     - tap select and Farrow coefficients
+   * - 4, 5
+     - first multiply-add: product, then sum
+   * - 6, 7
+     - second multiply-add
+   * - 8, 9
+     - third multiply-add; phase accumulator at 8, sine and cosine at 9
+   * - 10, 11
+     - derotator products, then sums
+   * - 12
+     - soft symbol in the output register (``sym_data``)
+
+Search passes add two correlator stages after edge 11 (products at 12,
+accumulation at 13), and the correlation is dumped at edge 14 of the last
+slot. The expected symbol for a slot is read from the posterior macro at
+edge 9, registered beside the macro at 10 and mapped at 11.
+
+The soft-symbol FIFO passes a symbol straight to the output register when it
+is empty, so the bound holds whenever ``sym_ready`` is high. In the
+re-demodulation pass the sequencer issues a slot only while the FIFO has room
+for every symbol in flight. The credit loop is 15 cycles (issue, the 12 edges,
+acceptance, and the registered acceptance that returns the credit), and the
+FIFO has 16 entries, so a pass with ``sym_ready`` high issues a slot every
+cycle. ``sym_ready`` low stops issue, never a pipeline stage.
+
+Iteration and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles, full burst, ``LANES = 4``
+   * - Configuration fetch across the clocks
+     - about 17
+   * - Three search passes of 1,026 slots
+     - 3,078
+   * - Drain to the last correlation dump
+     - 15
+   * - CORDIC and argmax over twelve correlations
+     - about 26
+   * - Re-demodulation pass and the last symbol's latency
+     - about 1,038
+   * - Total
+     - about 4,175, against the bound of 4,300
+
+``FIGURE iteration_cycles`` counts each iteration from the cycle after the
+later of two events (its set's last posterior beat is accepted, or the
+previous iteration's last soft symbol is accepted) to the cycle in which its
+own last soft symbol is accepted. The figure is the largest over a sustained
+run of full bursts with the next set always waiting and both ready inputs
+held high.
+
+Sample and posterior banks
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Kit cell
+     - Count
+     - Use
+   * - Sample bank 0 and 1
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 4
+     - two per bank; beats 0 to 511 and 512 to 1,023
+   * - Posterior bank 0 and 1
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - 4
+     - two per bank; the I-bit LLR and the Q-bit LLR, in bits 5:0
+
+A bank is written or read, never both, so only port 0 is used. Port 1 is
+tied off (``csb1`` high, ``clk1`` and ``addr1`` low). Each macro sits behind
+a wrapper.
+
+A sample bank is empty, being written or full. A burst starts in the bank
+that it alternates to only when that bank is empty. It ends at the beat with
+``smp_last``, at its 1,024th beat, or when a beat with ``smp_first`` arrives
+while it is open (that beat then starts the next burst). Beats that arrive
+with no burst open and without ``smp_first`` are discarded and counted. A
+full bank is released, and becomes empty, when its last-iteration set's
+re-demodulation pass has issued its last read.
+
+A posterior set is handled by the rules below, applied at its first beat, in
+this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample bank named by the set
+     - Outcome
+   * - A last-iteration set for it has been accepted and the bank is not yet released
+     - the set waits, ``llr_ready`` low, and the rules are applied again after the release
+   * - Being written
+     - the set waits until the burst is complete; counted once in ``SETS_WAITED``
+   * - Empty
+     - the set is accepted up to ``llr_last`` and discarded; counted in ``SETS_EMPTY``
+   * - Full, with no free posterior bank
+     - the set waits
+   * - Full, with a free posterior bank
+     - the set is stored and, once complete, starts an iteration in arrival order
+
+A set longer than its burst has the extra symbols ignored (``SETS_LONG``),
+and a shorter one has the missing LLRs taken as zero (``SETS_SHORT``). Beats
+after the 1,024th are discarded. A beat with ``llr_first`` that arrives while
+a set is open closes that set at the previous beat. Beats with no set open and
+without ``llr_first`` are discarded and counted. A posterior bank is free again
+when its iteration ends.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - Core clock
+     - ``clk``
+     - 11.764 ns (85 MHz)
+     - everything but the ring node and register file
+   * - Ring clock
+     - ``ring_clk``
+     - 50 ns (20 MHz), asynchronous to ``clk``
+     - ring node and register file
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. In test mode the synchronizers are bypassed
+from the reset ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time, both clocks running
+     - What it clears
+   * - ``rst_n``
+     - 5 ``ring_clk`` periods (250 ns, 22 core cycles)
+     - every core register, bank states, estimates, counters, the FIFO and the
+       outputs; not the status holding register
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` periods (200 ns)
+     - ring node, register file (to defaults), status copy; not the
+       configuration holding register
+
+While a domain is in reset, none of its ports accepts a transfer: the ready
+and valid outputs are low. After ``rst_n`` the sample and posterior writers
+discard beats until one with ``smp_first`` or ``llr_first`` arrives, and bank
+numbering restarts at bank 0. After ``ring_rst_n`` the ring node ignores its
+input until ``ring_in_valid`` has been low for one cycle.
+
+Crossings
+~~~~~~~~~
+
+Two four-phase request and acknowledge handshakes cross between the clocks.
+Each request and acknowledge passes a two-stage synchronizer, and each data
+word is held in a register that the sending side does not change while its
+request is up, and that its own reset does not clear.
+
+* Configuration fetch, before every iteration. The core raises its request;
+  the ring side loads ``TIMING_STEP`` and ``FREQ_STEP`` into its holding
+  register and raises its acknowledge; the core captures the word and lowers
+  the request. A ring write therefore takes effect at the next iteration, and a
+  write and a fetch that meet are ordered by the ``ring_clk`` edge at which the
+  holding register is loaded.
+* Status push, continuous. The core loads its counters into its holding
+  register and raises its request; the ring side copies the word into its
+  status registers and acknowledges. The core loads the next snapshot once the
+  acknowledge has fallen.
+
+The minimum reset lengths follow from these handshakes. A request seen by the
+first synchronizer stage is acted on at most three ``ring_clk`` edges later,
+so a core reset of five ``ring_clk`` periods lets every capture in flight
+finish and the acknowledge fall before the core loads a new word. A ring
+reset of four periods covers its two-stage reset synchronizer and the ring
+node's input and output registers.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 11.764 ns, ``ring_clk`` 50 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns (25 MHz)
+
+Full scan uses eight chains. Chain 0 holds the ``ring_clk`` flops, and chains
+1 to 7 hold the core flops, balanced within 10%. The clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper, with the test enable
+driven by ``scan_en``. They gate each lane, the window and the soft-symbol
+FIFO while idle. The port registers and the estimate register are never gated.
+
+Size
+----
+
+The trial synthesis cell count and the choice of ``LANES`` are recorded here
+once the first synthesis has run.
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle whose core holds the synthesized cells and the
+macros at 46% utilization. Utilization here is the standard-cell area plus
+the macro area over the core area.
+
+The macros stand in two rows along the north and south core edges, with their
+port-0 pins facing a central band that holds all the logic. The sample macros
+are on the west half, near the channelizer pins, and the posterior macros on
+the east half, near the decoder pins. Each pair is mirrored so that both
+port-0 control edges face a 60 um channel between them. In the north row the
+west macro of a pair is placed MY and the east one R0; in the south row the
+west macro is R180 and the east one MX. At least 20 um of rows are kept
+between each macro row and the core edge, and between the macros and the west
+and east core edges. The south row starts at least 250 um from the west core
+edge, which leaves a pocket at the southwest corner for the clock entry, the
+ring node and the test pins.
+
+In the band, data flows west to east: the sample writer and the window's read
+registers beside the sample macros, the lanes as a 2 x 2 group in the middle,
+and the pass sequencer, the mapper, the posterior read registers and the
+output stage to the east. The west and east pins stay within the middle half
+of the band's height. Signals use met1 to met4, so nothing crosses a macro.
+
+Clock tree and power
+--------------------
+
+The clock enters at the southwest corner. The farthest sinks, the east port
+registers and the northeast posterior macro, are about 4.2 mm of wire from the
+pin, so a chain of taps along the band would arrive up to 1 ns apart. The
+tree is therefore balanced by design: a placed trunk of large clock buffers
+runs from the pin to the middle of the band, and a balanced spine from there
+gives every tap the same delay. The tree builder makes the leaves from the
+taps. The insertion delay must be at most 3.5 ns and the skew at most
+0.6 ns at every corner.
+
+The grid is met1 rails, met4 vertical straps over the logic and met5
+horizontal straps over the whole core, joined to the macros' met4 rings. The
+chip feeds the block at the west and east ends of the met5 straps, so those
+points are the block's power pins. The static drop must stay within 3% of
+the supply on each rail, with 4 mW for every SRAM.
