@@ -1,0 +1,154 @@
+Bukhara-TRE design review
+=========================
+
+The plan was reviewed before design work by engineers who had no part in
+it, working concrete cases through it step by step. A second reading of the
+plan against the requirements added the cases D1 to D6, and the work on the
+specification added E1 to E3. Every fault below holds for the plan as first
+written. The specification carries each fix, and the last column names the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one estimate shared by both banks, alternating sets (A1, B1, A2,
+       B2) search each burst around the other's estimate, and neither
+       converges once the grid narrows.
+     - high
+     - One timing, frequency and phase estimate per sample bank, selected
+       by the set's bank bit and cleared when a new burst starts in it. The
+       estimate word names its bank.
+     - bench run ``interleave``
+   * - R2
+     - The decoder could not tell which bank a burst went to, and a set's
+       length came from the bank, so a set for an empty bank or one beat too
+       long misframed every later set.
+     - high
+     - Bursts alternate banks from reset, ``llr_last`` frames a set, and the
+       set rules (wait, discard, trim, zero-fill) are counted.
+     - bench run ``set_rules``
+   * - R3
+     - A tree of taps along the band arrives 0.8 to 1.0 ns apart at the
+       4.2 mm far end, over the 0.6 ns skew limit, and the far path reaches
+       3.3 to 3.7 ns against the 3.5 ns cap.
+     - high
+     - A placed trunk to the band's middle and a balanced spine, gates at the
+       taps, port registers ungated, pins in the middle half of the band.
+     - clock-tree trial on the placed design, with the latency script
+   * - R4
+     - With nothing clearing the window, symbol 0 took a sample of the
+       previous pass, and counting edge 0 from the read of beat k put symbol
+       k at edge 13.
+     - medium-high
+     - Pass and in-burst markers, zero taps outside the burst, and edge 0
+       at the read of the newest beat that a symbol uses.
+     - bench run ``edges``; latency testbench
+   * - R5
+     - A reset of one domain alone left the core's configuration copy and
+       the ring's registers apart, with nothing to send them again.
+     - medium
+     - Configuration fetched before every iteration, status pushed
+       continuously, holding registers not cleared by the sender's reset.
+     - bench run ``resets``
+   * - R6
+     - Counting from its own last posterior beat, an iteration under
+       sustained load read 6,800 to 7,200 cycles.
+     - medium
+     - Each iteration counts from the later of its set's last beat and the
+       previous iteration's last soft symbol.
+     - bench run ``workload``, ``FIGURE iteration_cycles``
+   * - R7
+     - A 12-entry FIFO with registered credits let the re-demodulation pass
+       issue in bursts, near 4,330 cycles an iteration.
+     - medium
+     - A 16-entry FIFO covering the 15-cycle credit loop.
+     - bench assertion of one symbol per cycle while ``sym_ready`` is high
+   * - R8
+     - A ``sym_ready`` stall turned bubbles into window samples and phase
+       steps.
+     - medium
+     - A valid bit with every slot qualifies the window, the phase step,
+       the correlator and the FIFO write.
+     - bench run ``stalls``
+   * - R9
+     - A lane 12% under its estimate makes five lanes "nearest" the planned
+       size, and the fifth lane does no work.
+     - medium-low
+     - ``LANES`` is 4 or 6.
+     - trial synthesis cell count in the specification
+   * - D1
+     - At a timing offset of +2 samples, symbol 1,023 needs beats up to
+       1,025, but a pass supplied only one closing beat, so the last search
+       pass never finished its correlation and the block hung. The estimate
+       had no bound either.
+     - high
+     - The estimate is held within plus or minus two samples, search passes
+       have a lead of two beats with two zero beats at the end, and the
+       re-demodulation lead follows the estimate, which keeps 12 edges.
+     - bench run ``whole_symbol_offset``; latency testbench
+   * - D2
+     - A second set for a bank whose last-iteration set was running could be
+       accepted, and after the release it started an iteration on the next
+       burst's partial samples.
+     - high
+     - A later set for a bank with an accepted last-iteration set waits until
+       the release, then meets the other rules.
+     - bench run ``early_last_set``
+   * - D3
+     - With ``est_ready`` low for longer than one iteration, the next
+       iteration overwrote the unaccepted estimate word.
+     - medium
+     - The sequencer writes no new word while the last one is unaccepted.
+     - bench run ``est_stall``
+   * - D4
+     - A core reset in mid-burst made the burst's tail a new burst in bank
+       0, so every later burst sat in the other bank from the decoder's view.
+     - high
+     - ``smp_first`` and ``llr_first`` mark first beats; after reset beats
+       are discarded until a marked one, and bank numbering restarts at 0.
+     - bench run ``resets`` (core reset in mid-burst)
+   * - D5
+     - A core reset of about five core cycles let the core load a new status
+       word while the ring was still capturing the old one, so the ring saw
+       a mix.
+     - medium
+     - Minimum low times of five ``ring_clk`` periods for ``rst_n`` and four
+       for ``ring_rst_n``.
+     - bench run ``resets``, at the minimum lengths in each handshake phase
+   * - D6
+     - A ring reset in mid-packet made a payload byte a header, which could
+       write a register.
+     - medium
+     - Packets are continuous in ``ring_in_valid``; after reset the node
+       waits for valid to be low; writes commit only after a whole packet.
+     - bench run ``ring``
+   * - E1
+     - Lanes idle in the re-demodulation pass are clock-gated, so a lane
+       can miss the first marker of a re-demodulation pass and keep the
+       previous search hypothesis; if the correlator used the lane's own
+       state, the re-demodulation tail would dump a false correlation.
+     - medium
+     - The search marker travels with every slot, and the correlator acts
+       only on slots that carry it.
+     - bench run ``workload`` (every estimate word checked)
+   * - E2
+     - A clock gate that closes while a unit's output register still holds a
+       valid slot replays that slot when the gate opens.
+     - medium
+     - Enables stay high at least 4 cycles (window) and 16 cycles (lanes)
+       after the last slot.
+     - every bench run, with random idle cycles between iterations
+   * - E3
+     - The SRAM macros have typical views only, so every timing figure on a
+       macro path rests on a derated typical model.
+     - low
+     - A 10% derate on the macros at the slow and fast corners; such
+       figures are marked as estimates.
+     - timing runs
