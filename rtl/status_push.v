@@ -1,0 +1,48 @@
+// Status push, core side
+
+module status_push (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire [127:0] status,
+
+    output reg          req,
+    input  wire         ack_async,
+    output reg  [127:0] hold
+);
+
+    // acknowledge synchronizer
+    wire ack;
+
+    synchronizer u_ack_sync (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .async_in (ack_async),
+        .sync_out (ack)
+    );
+
+    // handshake
+    wire load;
+
+    assign load = ~req & ~ack;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            req <= 1'b0;
+        end else if (load) begin
+            req <= 1'b1;
+        end else if (ack) begin
+            req <= 1'b0;
+        end
+    end
+
+    // holding register
+    // It has no reset, so a core reset in mid-transfer leaves the ring side
+    // the whole word that it is copying.
+    always @(posedge clk) begin
+        if (load) begin
+            hold <= status;
+        end
+    end
+
+endmodule
