@@ -1,0 +1,104 @@
+// Complex correlator
+
+module correlator (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        valid,
+    input  wire        first,
+    input  wire        last,
+    input  wire        symbol,
+    input  wire        search,
+    input  wire [11:0] soft_i,
+    input  wire [11:0] soft_q,
+    input  wire  [7:0] exp_i,
+    input  wire  [7:0] exp_q,
+    output reg         corr_valid,
+    output reg  [31:0] corr_i,
+    output reg  [31:0] corr_q
+);
+
+    // soft symbol times the conjugate expected symbol
+    wire [19:0] i_i;
+    wire [19:0] q_q;
+    wire [19:0] q_i;
+    wire [19:0] i_q;
+
+    assign i_i = $signed(soft_i) * $signed(exp_i);
+    assign q_q = $signed(soft_q) * $signed(exp_q);
+    assign q_i = $signed(soft_q) * $signed(exp_i);
+    assign i_q = $signed(soft_i) * $signed(exp_q);
+
+    // complex product at edge 12
+    reg [20:0] product_i;
+    reg [20:0] product_q;
+
+    always @(posedge clk) begin
+        product_i <= {i_i[19], i_i} + {q_q[19], q_q};
+        product_q <= {q_i[19], q_i} - {i_q[19], i_q};
+    end
+
+    // pass markers at edge 12, search slots only
+    reg clear_pass;
+    reg add_symbol;
+    reg last_symbol;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_pass <= 1'b0;
+            add_symbol <= 1'b0;
+            last_symbol <= 1'b0;
+        end else begin
+            clear_pass <= valid & search & first;
+            add_symbol <= valid & search & symbol;
+            last_symbol <= valid & search & last;
+        end
+    end
+
+    // accumulation at edge 13, restarted by the first slot of a pass
+    reg  [31:0] sum_i;
+    reg  [31:0] sum_q;
+    wire [31:0] base_i;
+    wire [31:0] base_q;
+    wire [31:0] term_i;
+    wire [31:0] term_q;
+
+    assign base_i = clear_pass ? 32'd0 : sum_i;
+    assign base_q = clear_pass ? 32'd0 : sum_q;
+    assign term_i = add_symbol ? {{11{product_i[20]}}, product_i} : 32'd0;
+    assign term_q = add_symbol ? {{11{product_q[20]}}, product_q} : 32'd0;
+
+    always @(posedge clk) begin
+        if (clear_pass || add_symbol) begin
+            sum_i <= base_i + term_i;
+            sum_q <= base_q + term_q;
+        end
+    end
+
+    // dump marker at edge 13
+    reg dump;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dump <= 1'b0;
+        end else begin
+            dump <= last_symbol;
+        end
+    end
+
+    // finished sums at edge 14
+    always @(posedge clk) begin
+        if (dump) begin
+            corr_i <= sum_i;
+            corr_q <= sum_q;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            corr_valid <= 1'b0;
+        end else begin
+            corr_valid <= dump;
+        end
+    end
+
+endmodule
