@@ -212,7 +212,13 @@ Where requests meet
    * - Two sets naming one sample bank
      - both run, in arrival order, unless the first is a last-iteration set;
        then the second waits until the bank is released and is then handled
-       as a set for an empty or a new burst
+       as a set for an empty bank or for a bank being written
+   * - A set waiting for a release, and the next burst's first beat for that bank
+     - the order is free: the set is discarded as naming an empty bank, or
+       it waits for the new burst and runs on it
+   * - A first beat that arrives while a burst or set is open
+     - the open burst or set is closed at once at the previous beat, even if
+       the new one must then wait
    * - A set for a bank that is being written
      - waits with ``llr_ready`` low until the burst is complete, then runs
    * - A set for an empty bank
@@ -305,7 +311,7 @@ cleared by ``ring_rst_n``.
      - ``BURSTS``
      - R
      - 0
-     - bursts written
+     - bursts completed
    * - 0x11
      - ``SAMPLE_DROPS``
      - R
