@@ -9,7 +9,7 @@ module farrow_interpolator (
     input  wire  [6:0] mu_first,
     input  wire  [6:0] mu_second,
     input  wire  [6:0] mu_third,
-    output reg  [13:0] y
+    output reg   [9:0] y
 );
 
     // taps as signed samples
@@ -54,24 +54,28 @@ module farrow_interpolator (
     end
 
     // first multiply-add, sum at edge 5
-    reg [12:0] h1;
+    reg [11:0] h1;
     reg  [8:0] c1_h1;
     reg  [7:0] x0_h1;
 
     always @(posedge clk) begin
-        h1 <= {{2{product_first[10]}}, product_first} + {c2_first[11], c2_first};
+        h1 <= {product_first[10], product_first} + c2_first;
         c1_h1 <= c1_first;
         x0_h1 <= x0_first;
     end
 
+    // The Catmull-Rom weights add up to at most 1.25 in magnitude, so h2 stays within 600 and y within 323.
+    // From here on each sum and the product bits that feed it are kept modulo the width that holds its bound.
+
     // second multiply-add, product at edge 6
-    wire signed [12:0] product_second_high;
+    wire               unused_product_second_top;
+    wire        [10:0] product_second_high;
     wire         [6:0] unused_product_second_low;
-    reg         [12:0] product_second;
+    reg         [10:0] product_second;
     reg          [8:0] c1_second;
     reg          [7:0] x0_second;
 
-    assign {product_second_high, unused_product_second_low} = $signed(h1) * $signed({1'b0, mu_second});
+    assign {unused_product_second_top, product_second_high, unused_product_second_low} = $signed(h1) * $signed({1'b0, mu_second});
 
     always @(posedge clk) begin
         product_second <= product_second_high;
@@ -80,21 +84,22 @@ module farrow_interpolator (
     end
 
     // second multiply-add, sum at edge 7
-    reg [12:0] h2;
+    reg [10:0] h2;
     reg  [7:0] x0_h2;
 
     always @(posedge clk) begin
-        h2 <= product_second + {{4{c1_second[8]}}, c1_second};
+        h2 <= product_second + {{2{c1_second[8]}}, c1_second};
         x0_h2 <= x0_second;
     end
 
     // third multiply-add, product at edge 8
-    wire signed [12:0] product_third_high;
+    wire               unused_product_third_top;
+    wire         [9:0] product_third_high;
     wire         [6:0] unused_product_third_low;
-    reg         [12:0] product_third;
+    reg          [9:0] product_third;
     reg          [7:0] x0_third;
 
-    assign {product_third_high, unused_product_third_low} = $signed(h2) * $signed({1'b0, mu_third});
+    assign {unused_product_third_top, product_third_high, unused_product_third_low} = $signed(h2) * $signed({1'b0, mu_third});
 
     always @(posedge clk) begin
         product_third <= product_third_high;
@@ -103,7 +108,7 @@ module farrow_interpolator (
 
     // third multiply-add, sum at edge 9
     always @(posedge clk) begin
-        y <= {product_third[12], product_third} + {{5{x0_third[7]}}, x0_third, 1'b0};
+        y <= product_third + {x0_third[7], x0_third, 1'b0};
     end
 
 endmodule

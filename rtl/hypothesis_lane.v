@@ -115,8 +115,8 @@ module hypothesis_lane (
     assign taps_q = win_q[tap_offset - 7'd24 +: 32];
 
     // interpolators, y at edge 9
-    wire [13:0] y_i;
-    wire [13:0] y_q;
+    wire [9:0] y_i;
+    wire [9:0] y_q;
 
     farrow_interpolator u_farrow_i (
         .clk       (clk),
