@@ -22,9 +22,21 @@ module status_push (
     );
 
     // handshake
+    // The holding register has no reset, so its load is held off by a
+    // flop that the reset clears. Otherwise it would reload in reset while
+    // the ring side may still be copying it.
+    reg  running;
     wire load;
 
-    assign load = ~req & ~ack;
+    assign load = running & ~req & ~ack;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+        end else begin
+            running <= 1'b1;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -37,8 +49,6 @@ module status_push (
     end
 
     // holding register
-    // It has no reset, so a core reset in mid-transfer leaves the ring side
-    // the whole word that it is copying.
     always @(posedge clk) begin
         if (load) begin
             hold <= status;
