@@ -17,24 +17,17 @@ module correlator (
     output reg  [31:0] corr_q
 );
 
-    // soft symbol times the conjugate expected symbol
-    wire [19:0] i_i;
-    wire [19:0] q_q;
-    wire [19:0] q_i;
-    wire [19:0] i_q;
-
-    assign i_i = $signed(soft_i) * $signed(exp_i);
-    assign q_q = $signed(soft_q) * $signed(exp_q);
-    assign q_i = $signed(soft_q) * $signed(exp_i);
-    assign i_q = $signed(soft_i) * $signed(exp_q);
-
-    // complex product at edge 12
-    reg [20:0] product_i;
-    reg [20:0] product_q;
+    // products at edge 12
+    reg [19:0] i_i;
+    reg [19:0] q_q;
+    reg [19:0] q_i;
+    reg [19:0] i_q;
 
     always @(posedge clk) begin
-        product_i <= {i_i[19], i_i} + {q_q[19], q_q};
-        product_q <= {q_i[19], q_i} - {i_q[19], i_q};
+        i_i <= $signed(soft_i) * $signed(exp_i);
+        q_q <= $signed(soft_q) * $signed(exp_q);
+        q_i <= $signed(soft_q) * $signed(exp_i);
+        i_q <= $signed(soft_i) * $signed(exp_q);
     end
 
     // pass markers at edge 12, search slots only
@@ -59,18 +52,22 @@ module correlator (
     reg  [31:0] sum_q;
     wire [31:0] base_i;
     wire [31:0] base_q;
-    wire [31:0] term_i;
-    wire [31:0] term_q;
+    wire [31:0] term_i_i;
+    wire [31:0] term_q_q;
+    wire [31:0] term_q_i;
+    wire [31:0] term_i_q;
 
     assign base_i = clear_pass ? 32'd0 : sum_i;
     assign base_q = clear_pass ? 32'd0 : sum_q;
-    assign term_i = add_symbol ? {{11{product_i[20]}}, product_i} : 32'd0;
-    assign term_q = add_symbol ? {{11{product_q[20]}}, product_q} : 32'd0;
+    assign term_i_i = add_symbol ? {{12{i_i[19]}}, i_i} : 32'd0;
+    assign term_q_q = add_symbol ? {{12{q_q[19]}}, q_q} : 32'd0;
+    assign term_q_i = add_symbol ? {{12{q_i[19]}}, q_i} : 32'd0;
+    assign term_i_q = add_symbol ? {{12{i_q[19]}}, i_q} : 32'd0;
 
     always @(posedge clk) begin
         if (clear_pass || add_symbol) begin
-            sum_i <= base_i + term_i;
-            sum_q <= base_q + term_q;
+            sum_i <= base_i + term_i_i + term_q_q;
+            sum_q <= base_q + term_q_i - term_i_q;
         end
     end
 

@@ -13,32 +13,45 @@ module farrow_interpolator (
 );
 
     // taps as signed samples
-    wire signed [11:0] x_m1;
-    wire signed [11:0] x_0;
-    wire signed [11:0] x_1;
-    wire signed [11:0] x_2;
+    wire [10:0] x_m1;
+    wire [10:0] x_0;
+    wire [10:0] x_1;
+    wire [10:0] x_2;
 
-    assign x_m1 = {{4{tap_m1[7]}}, tap_m1};
-    assign x_0 = {{4{tap_0[7]}}, tap_0};
-    assign x_1 = {{4{tap_1[7]}}, tap_1};
-    assign x_2 = {{4{tap_2[7]}}, tap_2};
+    assign x_m1 = {{3{tap_m1[7]}}, tap_m1};
+    assign x_0 = {{3{tap_0[7]}}, tap_0};
+    assign x_1 = {{3{tap_1[7]}}, tap_1};
+    assign x_2 = {{3{tap_2[7]}}, tap_2};
 
-    // Catmull-Rom coefficients at twice their value, edge 3
-    reg  [8:0] c1;
-    reg [11:0] c2;
+    // c3 and the taps at edge 3, since only c3 feeds the first product
     reg [10:0] c3;
-    reg  [7:0] x0_coefficient;
+    reg  [7:0] x_m1_tap;
+    reg  [7:0] x_0_tap;
+    reg  [7:0] x_1_tap;
+    reg  [7:0] x_2_tap;
 
     always @(posedge clk) begin
-        c1 <= x_1[8:0] - x_m1[8:0];
-        c2 <= (x_m1 <<< 1) - (x_0 <<< 2) - x_0 + (x_1 <<< 2) - x_2;
-        c3 <= x_0[10:0] + (x_0[10:0] <<< 1) - x_m1[10:0] - x_1[10:0] - (x_1[10:0] <<< 1) + x_2[10:0];
-        x0_coefficient <= tap_0;
+        c3 <= x_0 + (x_0 <<< 1) - x_m1 - x_1 - (x_1 <<< 1) + x_2;
+        x_m1_tap <= tap_m1;
+        x_0_tap <= tap_0;
+        x_1_tap <= tap_1;
+        x_2_tap <= tap_2;
     end
 
-    // first multiply-add, product at edge 4
-    wire signed [10:0] product_first_high;
-    wire        [6:0] unused_product_first_low;
+    // registered taps as signed samples
+    wire [11:0] x_m1_registered;
+    wire [11:0] x_0_registered;
+    wire [11:0] x_1_registered;
+    wire [11:0] x_2_registered;
+
+    assign x_m1_registered = {{4{x_m1_tap[7]}}, x_m1_tap};
+    assign x_0_registered = {{4{x_0_tap[7]}}, x_0_tap};
+    assign x_1_registered = {{4{x_1_tap[7]}}, x_1_tap};
+    assign x_2_registered = {{4{x_2_tap[7]}}, x_2_tap};
+
+    // first multiply-add, product at edge 4, with c1 and c2 beside it
+    wire        [10:0] product_first_high;
+    wire         [6:0] unused_product_first_low;
     reg         [10:0] product_first;
     reg         [11:0] c2_first;
     reg          [8:0] c1_first;
@@ -48,9 +61,9 @@ module farrow_interpolator (
 
     always @(posedge clk) begin
         product_first <= product_first_high;
-        c2_first <= c2;
-        c1_first <= c1;
-        x0_first <= x0_coefficient;
+        c2_first <= (x_m1_registered <<< 1) - (x_0_registered <<< 2) - x_0_registered + (x_1_registered <<< 2) - x_2_registered;
+        c1_first <= x_1_registered[8:0] - x_m1_registered[8:0];
+        x0_first <= x_0_tap;
     end
 
     // first multiply-add, sum at edge 5
