@@ -35,6 +35,7 @@ module bukhara_tre_tb;
     int sym_duty;
     int est_duty;
     int est_stall;
+    int sym_run;
     int gap_window;
     int sweep;
     int watchdog_cycles;
@@ -139,11 +140,26 @@ module bukhara_tre_tb;
     endtask
 
     // xorshift random numbers, one state per process
-    function automatic int unsigned next_random(inout int unsigned state);
-        state ^= state << 13;
-        state ^= state >> 17;
-        state ^= state << 5;
-        return state;
+    function automatic int unsigned next_random(input int unsigned state);
+        int unsigned value;
+        value = state;
+        value ^= value << 13;
+        value ^= value >> 17;
+        value ^= value << 5;
+        return value;
+    endfunction
+
+    // one random stream per process, in an array so that no stream is taken for a local variable
+    localparam STREAM_SAMPLE = 0;
+    localparam STREAM_POSTERIOR = 1;
+    localparam STREAM_READY = 2;
+    localparam STREAM_RING = 3;
+    localparam STREAM_MAIN = 4;
+    int unsigned random_state [0:4];
+
+    function automatic int unsigned draw_random(input int stream);
+        random_state[stream] = next_random(random_state[stream]);
+        return random_state[stream];
     endfunction
 
     function automatic int unsigned seed_state(input int unsigned salt);
@@ -151,7 +167,8 @@ module bukhara_tre_tb;
         state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B) ^ (salt * 32'hC2B2AE35);
         if (state == 0)
             state = 1;
-        repeat (4) void'(next_random(state));
+        repeat (4)
+            state = next_random(state);
         return state;
     endfunction
 
@@ -249,7 +266,6 @@ module bukhara_tre_tb;
     int smp_waited = 0;
     int smp_extra = -1;
     bit smp_now = 0;
-    int unsigned smp_random;
 
     always @(posedge clk) begin : sample_driver
         int next_idx;
@@ -257,6 +273,7 @@ module bukhara_tre_tb;
         logic [60:0] beat;
         bit accepted;
         bit present;
+        int unsigned draw;
         accepted = smp_valid && smp_ready;
         present = 0;
         if (smp_epoch != epoch) begin
@@ -287,8 +304,9 @@ module bukhara_tre_tb;
                     smp_waited <= 0;
                 end else if (!ignore_gates && smp_waited < int'(beat[41:34])) begin
                     smp_waited <= smp_waited + 1;
-                end else if (smp_extra < 0 && idle_pct > 0 && (next_random(smp_random) % 100) < idle_pct) begin
-                    smp_extra <= int'(next_random(smp_random) % 8);
+                end else if (smp_extra < 0 && idle_pct > 0 && (draw_random(STREAM_SAMPLE) % 100) < idle_pct) begin
+                    draw = draw_random(STREAM_SAMPLE);
+                    smp_extra <= int'(draw % 8);
                 end else if (smp_extra > 0) begin
                     smp_extra <= smp_extra - 1;
                 end else begin
@@ -306,9 +324,10 @@ module bukhara_tre_tb;
             smp_last <= beat[32];
             smp_first <= beat[33];
         end else begin
-            smp_data <= next_random(smp_random);
-            smp_first <= 1'(next_random(smp_random));
-            smp_last <= 1'(next_random(smp_random));
+            draw = draw_random(STREAM_SAMPLE);
+            smp_data <= draw;
+            smp_first <= draw[3];
+            smp_last <= draw[7];
         end
     end
 
@@ -319,7 +338,6 @@ module bukhara_tre_tb;
     int llr_epoch = 0;
     int llr_waited = 0;
     int llr_extra = -1;
-    int unsigned llr_random;
 
     always @(posedge clk) begin : posterior_driver
         int next_idx;
@@ -327,6 +345,7 @@ module bukhara_tre_tb;
         logic [44:0] beat;
         bit accepted;
         bit present;
+        int unsigned draw;
         accepted = llr_valid && llr_ready;
         present = 0;
         if (llr_epoch != epoch) begin
@@ -358,8 +377,9 @@ module bukhara_tre_tb;
                     llr_waited <= 0;
                 end else if (!ignore_gates && llr_waited < int'(beat[25:18])) begin
                     llr_waited <= llr_waited + 1;
-                end else if (llr_extra < 0 && idle_pct > 0 && (next_random(llr_random) % 100) < idle_pct) begin
-                    llr_extra <= int'(next_random(llr_random) % 8);
+                end else if (llr_extra < 0 && idle_pct > 0 && (draw_random(STREAM_POSTERIOR) % 100) < idle_pct) begin
+                    draw = draw_random(STREAM_POSTERIOR);
+                    llr_extra <= int'(draw % 8);
                 end else if (llr_extra > 0) begin
                     llr_extra <= llr_extra - 1;
                 end else begin
@@ -377,9 +397,10 @@ module bukhara_tre_tb;
             llr_last <= beat[16];
             llr_first <= beat[17];
         end else begin
-            llr_data <= 16'(next_random(llr_random));
-            llr_first <= 1'(next_random(llr_random));
-            llr_last <= 1'(next_random(llr_random));
+            draw = draw_random(STREAM_POSTERIOR);
+            llr_data <= draw[15:0];
+            llr_first <= draw[19];
+            llr_last <= draw[23];
         end
     end
 
@@ -387,17 +408,24 @@ module bukhara_tre_tb;
     // ready inputs of the output links
     // ------------------------------------------------------------------
 
-    int unsigned ready_random;
+    int sym_hold_left = 0;
     int stall_count = 0;
     bit stall_done = 0;
     bit stall_active = 0;
     int stall_epoch = 0;
 
     always @(posedge clk) begin : ready_driver
-        if (sym_duty >= 100)
-            sym_ready <= 1;
-        else
-            sym_ready <= (next_random(ready_random) % 100) < sym_duty;
+        int unsigned draw;
+
+        // sym_ready holds each random level for 1 to sym_run cycles
+        if (sym_hold_left > 0) begin
+            sym_hold_left <= sym_hold_left - 1;
+        end else begin
+            draw = draw_random(STREAM_READY) % 100;
+            sym_ready <= draw < sym_duty;
+            if (sym_run > 1)
+                sym_hold_left <= int'(draw_random(STREAM_READY) % sym_run);
+        end
 
         // hold est_ready low for est_stall cycles from the first estimate word
         if (stall_epoch != epoch) begin
@@ -406,19 +434,21 @@ module bukhara_tre_tb;
             stall_done <= 0;
             stall_active <= 0;
         end
-        if (est_stall > 0 && !stall_done && (est_valid || stall_active)) begin
+        if (est_stall > 0 && !stall_done) begin
             est_ready <= 0;
-            stall_active <= 1;
-            stall_count <= stall_count + 1;
+            if (est_valid || stall_active) begin
+                stall_active <= 1;
+                stall_count <= stall_count + 1;
+            end
             if (stall_count + 1 >= est_stall) begin
                 stall_done <= 1;
                 stall_active <= 0;
-                $display("estimate stall of %0d cycles ends at cycle %0d, %0d symbols accepted meanwhile", est_stall, cycle, sym_acc);
+                $display("estimate stall of %0d cycles ends at cycle %0d with %0d words and %0d soft symbols accepted",
+                         est_stall, cycle, est_acc, sym_acc);
             end
-        end else if (est_duty >= 100) begin
-            est_ready <= 1;
         end else begin
-            est_ready <= (next_random(ready_random) % 100) < est_duty;
+            draw = draw_random(STREAM_READY) % 100;
+            est_ready <= draw < est_duty;
         end
     end
 
@@ -431,6 +461,8 @@ module bukhara_tre_tb;
     bit sym_in_burst = 0;
     int ready_run = 0;
     longint gap_checks = 0;
+    longint sym_stalls = 0;
+    longint est_stalls = 0;
     longint previous_end = 0;
     int figure_max = 0;
     int figure_count = 0;
@@ -529,6 +561,10 @@ module bukhara_tre_tb;
         if (!core_up)
             sym_in_burst <= 0;
         ready_run <= sym_ready ? ready_run + 1 : 0;
+        if (sym_valid && !sym_ready)
+            sym_stalls <= sym_stalls + 1;
+        if (est_valid && !est_ready)
+            est_stalls <= est_stalls + 1;
         sym_pending <= core_up && sym_valid && !sym_ready;
         sym_held <= {sym_last, sym_data};
         est_pending <= core_up && est_valid && !est_ready;
@@ -549,11 +585,10 @@ module bukhara_tre_tb;
     reg ring_rst_prev = 0;
     int ring_quiet = 0;
     bit ring_seen_low = 0;
-    int unsigned ring_random;
-    int unsigned main_random;
 
     always @(posedge ring_clk) begin : ring_driver
         longint here;
+        int unsigned draw;
         here = ring_cycle + 1;
         ring_cycle <= here;
         ring_rst_prev <= ring_rst_n;
@@ -570,7 +605,8 @@ module bukhara_tre_tb;
             tx_head <= tx_head + 1;
         end else begin
             ring_in_valid <= 0;
-            ring_in_data <= 8'(next_random(ring_random));
+            draw = draw_random(STREAM_RING);
+            ring_in_data <= draw[7:0];
         end
 
         // valid out follows valid in by two cycles once the node has settled
@@ -1024,8 +1060,8 @@ module bukhara_tre_tb;
         int unsigned late;
         bit hold_posteriors;
         reg [31:0] scratch_expected;
-        scratch = next_random(main_random);
-        late = next_random(main_random);
+        scratch = draw_random(STREAM_MAIN);
+        late = draw_random(STREAM_MAIN);
 
         clean_reset();
         write_config();
@@ -1041,12 +1077,12 @@ module bukhara_tre_tb;
             while (llr_sets < 1)
                 @(posedge clk);
         end else begin
-            repeat (1 + next_random(main_random) % 64)
+            repeat (1 + draw_random(STREAM_MAIN) % 2048)
                 @(posedge clk);
         end
         repeat (offset)
             @(posedge clk);
-        #(period_ns * (0.1 + 0.8 * (next_random(main_random) % 100) / 100.0));
+        #(period_ns * (0.1 + 0.8 * (draw_random(STREAM_MAIN) % 100) / 100.0));
 
         case (kind)
             0: begin
@@ -1079,6 +1115,7 @@ module bukhara_tre_tb;
         wait_case_done();
         quiet_check(100);
         check_readback(scratch_expected, episode);
+        ring_write(ADDR_SCRATCH, config_value(ADDR_SCRATCH));
         check_status(0);
     endtask
 
@@ -1146,7 +1183,7 @@ module bukhara_tre_tb;
         // every address written with random data, then read back
         $display("ring: writing every address");
         for (int address = 0; address < 256; address++) begin
-            data = next_random(main_random);
+            data = draw_random(STREAM_MAIN);
             ring_write(address, data);
             shadow[address] = (shadow[address] & ~register_mask(address)) | (data & register_mask(address));
         end
@@ -1159,7 +1196,7 @@ module bukhara_tre_tb;
         // packets for later slices pass with the hop count decreased
         $display("ring: packets for other slices");
         for (int hop = 1; hop < 16; hop++) begin
-            data = next_random(main_random);
+            data = draw_random(STREAM_MAIN);
             bytes = '{8'h80 | 8'(hop), ADDR_SCRATCH, data[7:0], data[15:8], data[23:16], data[31:24], 8'h00, 8'h00};
             ring_packet(bytes, 6, out, valid_count);
             if (valid_count != 6 || out[0] != (8'h80 | 8'(hop - 1)) || out[1] != ADDR_SCRATCH
@@ -1176,7 +1213,7 @@ module bukhara_tre_tb;
         // packets already done pass unchanged
         $display("ring: packets already done");
         for (int hop = 0; hop < 3; hop++) begin
-            data = next_random(main_random);
+            data = draw_random(STREAM_MAIN);
             bytes = '{8'hC0 | 8'(hop), ADDR_SCRATCH, data[7:0], data[15:8], data[23:16], data[31:24], 8'h00, 8'h00};
             ring_packet(bytes, 6, out, valid_count);
             if (valid_count != 6 || out[0] != bytes[0] || {out[5], out[4], out[3], out[2]} != data)
@@ -1193,7 +1230,7 @@ module bukhara_tre_tb;
         // truncated writes are forwarded and discarded
         $display("ring: truncated packets");
         for (int count = 1; count < 6; count++) begin
-            data = next_random(main_random);
+            data = draw_random(STREAM_MAIN);
             bytes = '{8'h80, ADDR_SCRATCH, data[7:0], data[15:8], data[23:16], data[31:24], 8'h00, 8'h00};
             ring_packet(bytes, count, out, valid_count);
             if (valid_count != count)
@@ -1207,7 +1244,7 @@ module bukhara_tre_tb;
 
         // bytes after the sixth pass unchanged
         $display("ring: long packets");
-        data = next_random(main_random);
+        data = draw_random(STREAM_MAIN);
         bytes = '{8'h80, ADDR_SCRATCH, data[7:0], data[15:8], data[23:16], data[31:24], 8'h5A, 8'hA5};
         ring_packet(bytes, 8, out, valid_count);
         if (valid_count != 8 || out[0] != 8'hC0 || out[6] != 8'h5A || out[7] != 8'hA5)
@@ -1242,7 +1279,7 @@ module bukhara_tre_tb;
 
         // ring reset in mid-packet, with valid still high after it, then a good packet
         $display("ring: reset in mid-packet");
-        data = next_random(main_random);
+        data = draw_random(STREAM_MAIN);
         bytes = '{8'h80, ADDR_SCRATCH, data[7:0], data[15:8], data[23:16], data[31:24], 8'h00, 8'h00};
         slot = tx_tail;
         for (int i = 0; i < 3; i++)
@@ -1266,7 +1303,7 @@ module bukhara_tre_tb;
         ring_read(ADDR_SCRATCH, value);
         if (value != 32'd0)
             fail($sformatf("SCRATCH reads 0x%08x after a ring reset in mid-packet, expected 0", value));
-        data = next_random(main_random);
+        data = draw_random(STREAM_MAIN);
         ring_write(ADDR_SCRATCH, data);
         ring_read(ADDR_SCRATCH, value);
         if (value != data)
@@ -1297,8 +1334,8 @@ module bukhara_tre_tb;
 
     task automatic finish_run();
         finishing = 1;
-        if (gap_checks > 0)
-            $display("soft-symbol gap check held in %0d cycles", gap_checks);
+        $display("soft-symbol gap check held in %0d cycles", gap_checks);
+        $display("back-pressure: soft symbols waited %0d cycles, estimate words %0d cycles", sym_stalls, est_stalls);
         if (errors == 0)
             $display("BENCH PASS");
         else
@@ -1322,10 +1359,12 @@ module bukhara_tre_tb;
             sym_duty = 100;
         if (!$value$plusargs("est_duty=%d", est_duty))
             est_duty = 100;
+        if (!$value$plusargs("sym_run=%d", sym_run))
+            sym_run = 1;
         if (!$value$plusargs("est_stall=%d", est_stall))
             est_stall = 0;
         if (!$value$plusargs("gap_window=%d", gap_window))
-            gap_window = 32;
+            gap_window = 16;
         if (!$value$plusargs("sweep=%d", sweep))
             sweep = 48;
         if (!$value$plusargs("watchdog=%d", watchdog_cycles))
@@ -1342,11 +1381,8 @@ module bukhara_tre_tb;
             est_limit = -1;
 
         // random states
-        smp_random = seed_state(1);
-        llr_random = seed_state(2);
-        ready_random = seed_state(3);
-        ring_random = seed_state(4);
-        main_random = seed_state(5);
+        for (int stream = 0; stream < 5; stream++)
+            random_state[stream] = seed_state(stream + 1);
         ring_phase_ns = 3.1 + (seed_state(6) % 4000) / 100.0;
 
         // inputs at rest, both resets asserted
@@ -1366,6 +1402,8 @@ module bukhara_tre_tb;
         ring_in_data = 0;
 
         $display("testbench: test %s case %s seed %0d clock %0.3f ns", test_name, case_name, seed, period_ns);
+        $display("testbench: idle %0d%%, sym_ready duty %0d%% in runs up to %0d cycles, est_ready duty %0d%%, estimate stall %0d cycles",
+                 idle_pct, sym_duty, sym_run, est_duty, est_stall);
         if (case_name != "")
             load_case();
         else if (test_name != "ring") begin
