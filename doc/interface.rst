@@ -266,7 +266,8 @@ a hop count of zero addresses this slice: it leaves with done set, a read
 packet leaves with the register's value in place of its data bytes, and a
 write packet leaves unchanged and commits its write after its sixth byte. A
 packet with done set passes unchanged. A packet whose valid falls before its
-sixth byte is forwarded as it came, and its write is discarded. Bytes after
+sixth byte is forwarded byte by byte with the same changes, since its header
+leaves before the truncation is known, and its write is discarded. Bytes after
 the sixth of a packet pass unchanged and are ignored. After ``ring_rst_n`` the
 node ignores its input until ``ring_in_valid`` has been low for one cycle.
 

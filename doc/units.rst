@@ -179,7 +179,9 @@ acknowledge, captures ``hold_async`` (bits 6:0 ``TIMING_STEP``, bits 22:7
 waits for the acknowledge to fall before it takes the next ``fetch_start``.
 ``status_push`` loads its holding register from ``status`` and raises ``req``
 whenever the synchronized acknowledge is low and ``req`` is low, and lowers
-``req`` when the acknowledge rises. Its holding register has no reset. On the
+``req`` when the acknowledge rises. Its holding register has no reset, so a
+flop cleared by the core reset holds off its load until the second cycle
+after the reset, because the ring side may still be copying the word. On the
 ring side, ``register_file`` synchronizes each request, loads the
 configuration holding register (no reset) or copies the status word on a
 rising request, and follows the request with its acknowledge.
