@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+# run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "ci: step $name: $*"
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: step $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines:"
+        tail -n 30 "build/ci/$name.log"
+    fi
+}
+
+# check a sign-off verdict line
+signoff_step() {
+    local log=$1
+    shift
+    signoff "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    [ $status -eq 0 ] || return 1
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+# model and function
+step model make check-model
+step signoff_function signoff_step build/ci/signoff_function.txt run signoff/bukhara_tre.toml \
+    --only lock,design,bench,mutants --out build/signoff_ci_function -j 8
+step xcheck make xcheck
+step latency make latency
+step formal make formal
+
+# layout flow through global placement, then the early sign-off and the floorplan targets
+step flow make flow_ci
+step signoff_early signoff_step build/ci/signoff_early.txt run signoff/bukhara_tre.toml \
+    --early build/flow/3_place.odb --out build/signoff_ci_early -j 8
+step floorplan_targets make check_floorplan
+step floorplan_check_fails make test_check_floorplan
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
