@@ -35,3 +35,9 @@ signoff-function:
 # continuous integration, the README's test command
 ci:
 	bash scripts/ci.sh
+
+# crossing handshake proof and its cover points
+formal:
+	@echo "formal: proving the crossing handshakes"
+	@mkdir -p build/formal
+	cd tests/formal && sby -f -d ../../build/formal/crossing_handshakes crossing_handshakes.sby
