@@ -140,7 +140,7 @@ half, so they are kept at twice their value and need no rounding:
    c3 = -x_m1 + 3 * x_0 - 3 * x_1 + x_2
    h1 = ((c3 * mu) >>> 7) + c2
    h2 = ((h1 * mu) >>> 7) + c1
-   y  = ((h2 * mu) >>> 7) + 2 * x_0            (14 bits signed; |y| < 3,100)
+   y  = ((h2 * mu) >>> 7) + 2 * x_0            (10 bits signed; |y| <= 323)
 
 The phase of symbol ``k`` in the accumulator is
 
@@ -159,6 +159,10 @@ and the derotated soft symbol is
    z_q = y_q * cos_k - y_i * sin_k
    soft_i = sat(z_i >>> 7, -2048, 2047)
    soft_q = sat(z_q >>> 7, -2048, 2047)
+
+The Catmull-Rom weights add up to at most 1.25 in magnitude, so ``|y|`` stays
+within 323 and ``|z >>> 7|`` within 1,826. The saturation therefore never acts,
+and the datapath is sized to these bounds without it.
 
 The sine and cosine table has 256 entries. A quarter-wave table may implement
 it, since the entries are exactly symmetric.
