@@ -42,16 +42,15 @@ module cordic_vectoring (
     assign input_x = in_x;
     assign input_y = in_y;
 
+    // negate both when x is negative, as one adder each with a carry in
+    wire left;
+
+    assign left = input_x[23];
+
     always @(posedge clk) begin
-        if (input_x < 0) begin
-            fold_x <= -input_x;
-            fold_y <= -input_y;
-            fold_z <= 16'd32768;
-        end else begin
-            fold_x <= input_x;
-            fold_y <= input_y;
-            fold_z <= 16'd0;
-        end
+        fold_x <= (input_x ^ {24{left}}) + {23'd0, left};
+        fold_y <= (input_y ^ {24{left}}) + {23'd0, left};
+        fold_z <= {left, 15'd0};
     end
 
     assign x_bus[23:0] = fold_x;
@@ -74,14 +73,18 @@ module cordic_vectoring (
             assign z = z_bus[16*i +: 16];
             assign y_shifted = y >>> i;
 
+            // rotate down while y is not negative, else up, each as one adder with a carry in
+            wire        upward;
+            wire [23:0] x_addend;
+            wire [15:0] z_addend;
+
+            assign upward = y[23];
+            assign x_addend = y_shifted ^ {24{upward}};
+            assign z_addend = ARCTAN[16*i +: 16] ^ {16{upward}};
+
             always @(posedge clk) begin
-                if (y >= 0) begin
-                    next_x <= x + y_shifted;
-                    next_z <= z + ARCTAN[16*i +: 16];
-                end else begin
-                    next_x <= x - y_shifted;
-                    next_z <= z - ARCTAN[16*i +: 16];
-                end
+                next_x <= x + x_addend + {23'd0, upward};
+                next_z <= z + z_addend + {15'd0, upward};
             end
 
             assign x_bus[24*(i+1) +: 24] = next_x;
@@ -90,16 +93,14 @@ module cordic_vectoring (
             // the last iteration's y is never used
             if (i < 11) begin : g_rotate
                 wire signed [23:0] x_shifted;
+                wire        [23:0] y_addend;
                 reg         [23:0] next_y;
 
                 assign x_shifted = x >>> i;
+                assign y_addend = x_shifted ^ {24{~upward}};
 
                 always @(posedge clk) begin
-                    if (y >= 0) begin
-                        next_y <= y - x_shifted;
-                    end else begin
-                        next_y <= y + x_shifted;
-                    end
+                    next_y <= y + y_addend + {23'd0, ~upward};
                 end
 
                 assign y_bus[24*(i+1) +: 24] = next_y;

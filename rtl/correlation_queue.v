@@ -12,7 +12,7 @@ module correlation_queue #(
     input  wire   [32*LANES-1:0] corr_i,
     input  wire   [32*LANES-1:0] corr_q,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire                  out_valid,
+    output reg                   out_valid,
     output wire           [23:0] out_x,
     output wire           [23:0] out_y
 );
@@ -32,7 +32,9 @@ module correlation_queue #(
     reg [3:0] feed_index;
 
     // a pass's entries go out once its dump is stored
-    assign out_valid = (feed_pass < dump_count);
+    wire feeding;
+
+    assign feeding = (feed_pass < dump_count);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -49,7 +51,7 @@ module correlation_queue #(
             if (dump) begin
                 dump_count <= dump_count + 2'd1;
             end
-            if (out_valid) begin
+            if (feeding) begin
                 feed_index <= feed_index + 4'd1;
                 if (feed_lane == LAST_LANE) begin
                     feed_lane <= 3'd0;
@@ -88,10 +90,23 @@ module correlation_queue #(
         end
     endgenerate
 
-    // selected entry, sign-extended
-    wire [43:0] entry;
+    // output register, so the entry select and the CORDIC's fold take a cycle each
+    reg [43:0] entry;
 
-    assign entry = entries[44*feed_index +: 44];
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+        end else begin
+            out_valid <= feeding;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (feeding) begin
+            entry <= entries[44*feed_index +: 44];
+        end
+    end
+
     assign out_x = {{2{entry[21]}}, entry[21:0]};
     assign out_y = {{2{entry[43]}}, entry[43:22]};
 

@@ -6,6 +6,7 @@ module hypothesis_grid (
     input  wire [15:0] freq,
     input  wire  [6:0] step_timing,
     input  wire [15:0] half_freq,
+    input  wire [17:0] triple_freq,
     output wire  [9:0] tau_h,
     output wire [15:0] freq_h
 );
@@ -33,7 +34,7 @@ module hypothesis_grid (
     wire signed [18:0] freq_sum;
 
     assign half_wide = {3'd0, half_freq};
-    assign triple_wide = half_wide + (half_wide <<< 1);
+    assign triple_wide = {1'b0, triple_freq};
     assign offset = (freq_index == 2'd0) ? -triple_wide :
                     (freq_index == 2'd1) ? -half_wide :
                     (freq_index == 2'd2) ? half_wide :

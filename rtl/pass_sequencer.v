@@ -86,6 +86,12 @@ module pass_sequencer #(
     // grid steps
     reg  [6:0] step_timing;
     reg [15:0] half_freq;
+    reg [17:0] triple_freq;
+
+    // the grid's three-half step is kept, so no hypothesis needs two adders in a row
+    wire [15:0] fetched_half;
+
+    assign fetched_half = cfg_freq_step >> ({1'b0, iteration_shift} + 3'd1);
 
     // slot counters
     reg  [1:0] pass;
@@ -105,11 +111,11 @@ module pass_sequencer #(
     assign redemod_q = estimate_tau[9:7];
     assign redemod_lead = ~estimate_tau[9];
 
-    // slot decode
+    // slot decode, with the pass's last slot kept in a register to shorten the issue path
     wire        searching;
     wire        redemodulating;
     wire [10:0] lead;
-    wire [10:0] last_slot;
+    reg  [10:0] last_slot;
     wire        slot_read;
     wire        slot_symbol;
     wire        slot_first;
@@ -120,7 +126,6 @@ module pass_sequencer #(
     assign searching = (state == SEARCH);
     assign redemodulating = (state == REDEMOD);
     assign lead = redemodulating ? {10'd0, redemod_lead} : 11'd2;
-    assign last_slot = burst_last + lead;
     assign slot_read = (slot < burst_length);
     assign slot_symbol = (slot >= lead);
     assign slot_first = (slot == 11'd0);
@@ -164,8 +169,10 @@ module pass_sequencer #(
             iteration_length <= 11'd0;
             burst_length <= 11'd0;
             burst_last <= 11'd0;
+            last_slot <= 11'd0;
             step_timing <= 7'd0;
             half_freq <= 16'd0;
+            triple_freq <= 18'd0;
             pass <= 2'd0;
             slot <= 11'd0;
         end else begin
@@ -192,8 +199,10 @@ module pass_sequencer #(
                 FETCH: begin
                     if (cfg_done) begin
                         step_timing <= cfg_timing_step >> iteration_shift;
-                        half_freq <= cfg_freq_step >> ({1'b0, iteration_shift} + 3'd1);
+                        half_freq <= fetched_half;
+                        triple_freq <= {2'b00, fetched_half} + {1'b0, fetched_half, 1'b0};
                         burst_last <= burst_length - 11'd1;
+                        last_slot <= burst_length + 11'd1;
                         pass <= 2'd0;
                         slot <= 11'd0;
                         state <= SEARCH;
@@ -215,6 +224,7 @@ module pass_sequencer #(
                 WINNER: begin
                     if (update) begin
                         est_load <= 1'b1;
+                        last_slot <= burst_last + {10'd0, ~updated_tau[9]};
                         slot <= 11'd0;
                         state <= REDEMOD;
                     end
@@ -317,6 +327,7 @@ module pass_sequencer #(
                 .freq        (estimate_freq),
                 .step_timing (step_timing),
                 .half_freq   (half_freq),
+                .triple_freq (triple_freq),
                 .tau_h       (tau_h),
                 .freq_h      (freq_h)
             );
@@ -433,6 +444,7 @@ module pass_sequencer #(
         .freq        (estimate_freq),
         .step_timing (step_timing),
         .half_freq   (half_freq),
+        .triple_freq (triple_freq),
         .tau_h       (winner_tau),
         .freq_h      (winner_freq)
     );
