@@ -1,0 +1,110 @@
+# Layout flow stages
+
+FLOW_DIR := build/flow
+PLATFORM_DIR := $(CURDIR)/build/platform/sky130hd
+ORFS_WORK := $(CURDIR)/$(FLOW_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/bukhara_tre/base
+FLOW_THREADS ?= 8
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+STAGE_ENV = FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+    SDC_FILE=$(CURDIR)/constraints/bukhara_tre.sdc REPORTS_DIR=$(CURDIR)/$(FLOW_DIR)/reports
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+SESSION_INPUTS := flow/load.tcl constraints/bukhara_tre.sdc
+
+.PHONY: platform synth floorplan pdn scan_replace global_place scan_stitch place cts_trial \
+    check_floorplan flow_ci flow_dirs FORCE
+
+platform: $(PLATFORM_DIR)/config.mk
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+scan_replace: $(FLOW_DIR)/2_scan.odb
+global_place: $(FLOW_DIR)/3_stitch.odb
+scan_stitch: $(FLOW_DIR)/3_stitch.odb
+place: $(FLOW_DIR)/3_place.odb
+cts_trial: $(FLOW_DIR)/4_cts_trial.odb
+
+flow_dirs:
+	@mkdir -p $(STAMPS) $(LOGS) $(FLOW_DIR)/reports
+
+# stamps of each stage's own inputs
+$(STAMPS)/platform: FORCE | flow_dirs
+	@scripts/stamp.sh $@ scripts/make_platform.sh scripts/measure_layer_rc.tcl
+$(STAMPS)/synth: FORCE | flow_dirs
+	@scripts/stamp.sh $@ flow/config.mk $(sort $(wildcard rtl/*.v))
+$(STAMPS)/floorplan: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/floorplan.tcl
+$(STAMPS)/pdn: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/pdn.tcl
+$(STAMPS)/scan_replace: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/scan_replace.tcl
+$(STAMPS)/global_place: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/global_place.tcl
+$(STAMPS)/scan_stitch: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/scan_stitch.tcl
+$(STAMPS)/place: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/place.tcl
+$(STAMPS)/cts_trial: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/cts_trial.tcl scripts/clock_latency.tcl
+
+# build the run-time platform
+$(PLATFORM_DIR)/config.mk: $(STAMPS)/platform
+	scripts/make_platform.sh $(PLATFORM_DIR)
+
+# synthesize with ORFS and count the cells
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/synth $(PLATFORM_DIR)/config.mk
+	set -o pipefail; env -u MAKEFLAGS -u MFLAGS $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(ORFS_WORK) PLATFORM_DIR=$(PLATFORM_DIR) do-yosys-canonicalize do-yosys > $(LOGS)/1_synth.log 2>&1
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	awk '/=== design hierarchy ===/ {found = 1} found && / cells$$/ {print "synth: " $$1 " cells"; exit}' \
+	    $(ORFS_WORK)/reports/sky130hd/bukhara_tre/base/synth_stat.txt | tee $(FLOW_DIR)/reports/synth_cells.txt
+
+# floorplan, macros, pins and taps
+$(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan $(FLOW_DIR)/1_synth.v
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/1_synth.v OUT_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+# power grid
+$(FLOW_DIR)/2_pdn.odb: $(STAMPS)/pdn $(FLOW_DIR)/2_floorplan.odb
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/2_floorplan.odb OUT_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) flow/pdn.tcl > $(LOGS)/2_pdn.log 2>&1; grep -E '^(pdn|\[ERROR)' $(LOGS)/2_pdn.log
+
+# scan flops
+$(FLOW_DIR)/2_scan.odb: $(STAMPS)/scan_replace $(FLOW_DIR)/2_pdn.odb
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/2_pdn.odb OUT_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) flow/scan_replace.tcl 2>&1 | tee $(LOGS)/2_scan.log
+
+# global placement
+$(FLOW_DIR)/3_global.odb: $(STAMPS)/global_place $(FLOW_DIR)/2_scan.odb
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/2_scan.odb OUT_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) flow/global_place.tcl > $(LOGS)/3_global.log 2>&1; tail -n 3 $(LOGS)/3_global.log
+
+# scan chains by location
+$(FLOW_DIR)/3_stitch.odb: $(STAMPS)/scan_stitch $(FLOW_DIR)/3_global.odb
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_global.odb OUT_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_stitch.log
+
+# detailed placement and repair
+$(FLOW_DIR)/3_place.odb: $(STAMPS)/place $(FLOW_DIR)/3_stitch.odb
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_stitch.odb OUT_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) flow/place.tcl > $(LOGS)/3_place.log 2>&1; grep -E '^(place|worst|tns|Design area|\[ERROR)' $(LOGS)/3_place.log
+
+# clock tree trial and its latency report
+$(FLOW_DIR)/4_cts_trial.odb: $(STAMPS)/cts_trial $(FLOW_DIR)/3_place.odb
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_place.odb OUT_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) flow/cts_trial.tcl > $(LOGS)/4_cts_trial.log 2>&1; grep -E '^(cts|\[ERROR)' $(LOGS)/4_cts_trial.log
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) scripts/clock_latency.tcl 2>&1 | tee $(FLOW_DIR)/reports/clock_latency.txt
+
+# hold the placed design to the floorplan and scan targets
+CHECK_DB ?= $(FLOW_DIR)/3_place.odb
+check_floorplan: $(CHECK_DB)
+	$(STAGE_ENV) IN_DB=$(CURDIR)/$(CHECK_DB) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# continuous integration: through global placement, with the flow's checks
+flow_ci: $(FLOW_DIR)/3_stitch.odb
+	$(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_stitch.odb $(OPENROAD_RUN) flow/ci_checks.tcl
+	$(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_stitch.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+FORCE:
