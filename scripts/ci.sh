@@ -47,7 +47,7 @@ step formal make formal
 # layout flow through global placement, then the early sign-off and the floorplan targets
 step flow make flow_ci
 step signoff_early signoff_step build/ci/signoff_early.txt run signoff/bukhara_tre.toml \
-    --early build/flow/3_place.odb --out build/signoff_ci_early -j 8
+    --early build/flow/3_stitch.odb --out build/signoff_ci_early -j 8
 step floorplan_targets make check_floorplan
 step floorplan_check_fails make test_check_floorplan
 
