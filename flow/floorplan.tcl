@@ -127,9 +127,16 @@ foreach name [concat $sample_macros $posterior_macros] {
 }
 puts "floorplan: band from [format %.2f $band_y0] to [format %.2f $band_y1] um"
 
-# Keep rows 5 um clear of every macro, so that no cell touches its pins.
+# Keep rows and cells 5 um clear of every macro, so that no cell touches
+# its pins. The blockage holds global placement to it as well.
 set halo 5.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach name [concat $sample_macros $posterior_macros] {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+        [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
+}
 
 # Block the channel between the macros of a pair softly, so that the placer
 # leaves room for the routes that leave the control edges.

@@ -108,3 +108,14 @@ flow_ci: $(FLOW_DIR)/3_stitch.odb
 	$(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_stitch.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 FORCE:
+
+# picture of the placed design, for the run records
+SRAM_LEFS := $(PLATFORM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef,$(PLATFORM_DIR)/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+IMAGE_DB ?= $(FLOW_DIR)/3_place.odb
+.PHONY: layout_image
+layout_image: $(IMAGE_DB)
+	echo 'read_db $$::env(IN_DB); write_def $$::env(OUT_DEF)' > $(FLOW_DIR)/write_def.tcl
+	IN_DB=$(CURDIR)/$(IMAGE_DB) OUT_DEF=$(CURDIR)/$(IMAGE_DB:.odb=.def) $(OPENROAD_RUN) $(FLOW_DIR)/write_def.tcl > $(LOGS)/write_def.log 2>&1
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(CURDIR)/$(IMAGE_DB:.odb=.def) \
+	    -rd lefs=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEFS) \
+	    -rd image=$(CURDIR)/$(IMAGE_DB:.odb=.png)

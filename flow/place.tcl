@@ -18,7 +18,9 @@ detailed_placement
 
 # repair setup at the slow corner
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100
+# Bound the passes, so that a design far from closing still reaches a
+# database whose worst paths can be read.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -max_passes 20
 
 # legalize again and connect the new cells
 detailed_placement

@@ -1,0 +1,27 @@
+# Floorplan mutation for the check's failure test
+
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+
+# turn the first south-row macro to R0, against its row's orientation
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < [[$block getCoreArea] yMax] / 2} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        puts "mutation: [$inst getName] turned to R0"
+        break
+    }
+}
+
+# move smp_valid from the west edge to the north edge
+set bterm [$block findBTerm smp_valid]
+set pin [lindex [$bterm getBPins] 0]
+set layer [[lindex [$pin getBoxes] 0] getTechLayer]
+set die [$block getDieArea]
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create $bterm]
+$pin setPlacementStatus PLACED
+odb::dbBox_create $pin $layer 100000 [expr {[$die yMax] - 2000}] 100280 [$die yMax]
+puts "mutation: smp_valid moved to the north edge"
+
+write_db $::env(OUT_DB)
