@@ -40,4 +40,4 @@ ci:
 formal:
 	@echo "formal: proving the crossing handshakes"
 	@mkdir -p build/formal
-	cd tests/formal && sby -f -d ../../build/formal/crossing_handshakes crossing_handshakes.sby
+	cd tests/formal && sby -f --prefix ../../build/formal/crossing_handshakes crossing_handshakes.sby
