@@ -56,11 +56,11 @@ runs: build
 	exit $$failed
 
 # latency check, which looks inside the design
-$(BENCH_DIR)/latency/obj_dir/latency: tb/latency_tb.sv $(RTL_FILES) $(MODEL_FILES)
+$(BENCH_DIR)/latency/obj_dir/latency: tb/latency_tb.sv tb/bukhara_tre_tb.sv $(RTL_FILES) $(MODEL_FILES)
 	@echo "latency: building with Verilator in $(BENCH_DIR)/latency"
 	@mkdir -p $(BENCH_DIR)/latency
 	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/latency/obj_dir --top-module latency_tb \
-	    tb/latency_tb.sv $(RTL_FILES) $(MODEL_FILES) -o latency > $(BENCH_DIR)/latency/build.log 2>&1 \
+	    tb/latency_tb.sv tb/bukhara_tre_tb.sv $(RTL_FILES) $(MODEL_FILES) -o latency > $(BENCH_DIR)/latency/build.log 2>&1 \
 	    || (tail -40 $(BENCH_DIR)/latency/build.log; exit 1)
 
 latency: $(BENCH_DIR)/latency/obj_dir/latency
