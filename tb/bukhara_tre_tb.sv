@@ -29,6 +29,7 @@ module bukhara_tre_tb;
     // run options
     string case_name;
     string test_name;
+    string ring_case;
     real period_ns;
     int seed;
     int idle_pct;
@@ -195,9 +196,7 @@ module bukhara_tre_tb;
         scan_in = 0;
     end
 
-    // ------------------------------------------------------------------
     // core side: cycle count, reset view, link control
-    // ------------------------------------------------------------------
 
     longint cycle = 0;
     longint last_progress = 0;
@@ -258,9 +257,7 @@ module bukhara_tre_tb;
         endcase
     endfunction
 
-    // ------------------------------------------------------------------
     // sample link driver
-    // ------------------------------------------------------------------
 
     int smp_epoch = 0;
     int smp_waited = 0;
@@ -331,9 +328,7 @@ module bukhara_tre_tb;
         end
     end
 
-    // ------------------------------------------------------------------
     // posterior link driver
-    // ------------------------------------------------------------------
 
     int llr_epoch = 0;
     int llr_waited = 0;
@@ -404,9 +399,7 @@ module bukhara_tre_tb;
         end
     end
 
-    // ------------------------------------------------------------------
     // ready inputs of the output links
-    // ------------------------------------------------------------------
 
     int sym_hold_left = 0;
     int stall_count = 0;
@@ -452,9 +445,7 @@ module bukhara_tre_tb;
         end
     end
 
-    // ------------------------------------------------------------------
     // output monitors
-    // ------------------------------------------------------------------
 
     int mon_epoch = 0;
     int sym_iteration = 0;
@@ -551,6 +542,8 @@ module bukhara_tre_tb;
             end
 
             // one soft symbol a cycle inside a burst once sym_ready has been high long enough
+            // The FIFO's 16 entries cover the 15-cycle credit loop, so after gap_window cycles of sym_ready
+            // the FIFO cannot run dry unless the sequencer skipped an issue slot.
             if (core_up && sym_in_burst && sym_ready && ready_run >= gap_window) begin
                 gap_checks <= gap_checks + 1;
                 if (!sym_valid)
@@ -571,9 +564,7 @@ module bukhara_tre_tb;
         est_held <= est_data;
     end
 
-    // ------------------------------------------------------------------
     // ring side: byte driver, output log, pass-through check
-    // ------------------------------------------------------------------
 
     longint ring_cycle = 0;
     reg [8:0] tx_queue [0:RING_SLOTS-1];
@@ -697,9 +688,7 @@ module bukhara_tre_tb;
             @(posedge ring_clk);
     endtask
 
-    // ------------------------------------------------------------------
     // case loading and expectations
-    // ------------------------------------------------------------------
 
     function automatic bit file_exists(input string name);
         int handle;
@@ -820,9 +809,7 @@ module bukhara_tre_tb;
         endcase
     endfunction
 
-    // ------------------------------------------------------------------
     // sequences
-    // ------------------------------------------------------------------
 
     // wait a fraction of a core period past the next rising edge
     task automatic after_clk_edge(input real fraction);
@@ -838,7 +825,8 @@ module bukhara_tre_tb;
         return length;
     endfunction
 
-    // core reset at its minimum; with restart, the links present their first beat in the first cycle after it
+    // core reset at its minimum, rounded up to whole cycles; with restart, the links present their
+    // first beat in the first cycle after it
     task automatic core_reset_pulse(input bit restart);
         rst_n = 0;
         #(core_reset_ns() - period_ns);
@@ -936,9 +924,7 @@ module bukhara_tre_tb;
         check_status(0);
     endtask
 
-    // ------------------------------------------------------------------
     // workload: sustained full bursts and the iteration figure
-    // ------------------------------------------------------------------
 
     task automatic test_workload();
         report_figure = 1;
@@ -949,9 +935,7 @@ module bukhara_tre_tb;
             $display("FIGURE iteration_cycles %0d", figure_max);
     endtask
 
-    // ------------------------------------------------------------------
     // core reset during a burst
-    // ------------------------------------------------------------------
 
     task automatic test_core_reset_midburst();
         int length;
@@ -1009,9 +993,7 @@ module bukhara_tre_tb;
         check_status(tail);
     endtask
 
-    // ------------------------------------------------------------------
     // estimate stall longer than an iteration
-    // ------------------------------------------------------------------
 
     task automatic test_est_stall();
         run_case();
@@ -1019,9 +1001,7 @@ module bukhara_tre_tb;
             fail("the estimate stall never started");
     endtask
 
-    // ------------------------------------------------------------------
     // resets
-    // ------------------------------------------------------------------
 
     // read back the configuration and SCRATCH after an episode
     task automatic check_readback(input [31:0] scratch_expected, input string episode);
@@ -1041,12 +1021,13 @@ module bukhara_tre_tb;
     endtask
 
     // ring reset at its minimum, with a write packet in its first cycle after
+    // The packet's first bytes meet the reset synchronizer, and the node then waits for valid to fall,
+    // so the whole packet must be ignored.
     task automatic pulse_ring_reset(input [31:0] late_value);
         reg [7:0] bytes [0:7];
         int slot;
         ring_rst_n = 0;
         #(RING_RESET_NS);
-        @(negedge ring_clk);
         ring_rst_n = 1;
         bytes = '{8'h80, ADDR_SCRATCH, late_value[7:0], late_value[15:8], late_value[23:16], late_value[31:24], 8'h00, 8'h00};
         ring_queue_packet(bytes, 6, slot);
@@ -1138,16 +1119,24 @@ module bukhara_tre_tb;
         string names [0:2];
         names = '{"core", "ring", "both"};
 
-        // each reset alone and together in mid-traffic, from random states
         for (int kind = 0; kind < 3; kind++) begin
+            // ring resets on their own case, whose outputs do not depend on the registers that a ring reset clears
+            if (kind == 1 && ring_case != "") begin
+                case_name = ring_case;
+                smp_limit = -1;
+                llr_limit = -1;
+                sym_limit = -1;
+                est_limit = -1;
+                load_case();
+            end
+
+            // each reset alone and together in mid-traffic, from random states
             for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
                 $display("reset episode: %s reset in mid-traffic, try %0d", names[kind], repeat_index);
                 reset_episode(kind, 0, 0, $sformatf("%s reset mid-traffic %0d", names[kind], repeat_index));
             end
-        end
 
-        // the reset start swept over every cycle of the configuration fetch and status pushes
-        for (int kind = 0; kind < 3; kind++) begin
+            // the reset start swept over every cycle of the configuration fetch and status pushes
             for (int offset = 0; offset < sweep; offset += (kind == 2 ? 3 : 1)) begin
                 $display("reset episode: %s reset %0d cycles after the set's last beat", names[kind], offset);
                 reset_episode(kind, 1, offset, $sformatf("%s reset at offset %0d", names[kind], offset));
@@ -1155,9 +1144,7 @@ module bukhara_tre_tb;
         end
     endtask
 
-    // ------------------------------------------------------------------
     // register ring
-    // ------------------------------------------------------------------
 
     task automatic test_ring();
         reg [31:0] shadow [0:255];
@@ -1328,9 +1315,7 @@ module bukhara_tre_tb;
         end
     endtask
 
-    // ------------------------------------------------------------------
     // main sequence
-    // ------------------------------------------------------------------
 
     task automatic finish_run();
         finishing = 1;
@@ -1349,6 +1334,8 @@ module bukhara_tre_tb;
             period_ns = 11.764;
         if (!$value$plusargs("case=%s", case_name))
             case_name = "";
+        if (!$value$plusargs("ring_case=%s", ring_case))
+            ring_case = "";
         if (!$value$plusargs("test=%s", test_name))
             test_name = "case";
         if (!$value$plusargs("seed=%d", seed))
