@@ -40,6 +40,7 @@ module bukhara_tre_tb;
     int gap_window;
     int sweep;
     int watchdog_cycles;
+    int max_errors = 20;
     longint max_cycles;
     int smp_limit;
     int llr_limit;
@@ -132,7 +133,7 @@ module bukhara_tre_tb;
     task automatic fail(input string message);
         errors++;
         $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
-        if (errors >= 20 && !finishing) begin
+        if (errors >= max_errors && !finishing) begin
             finishing = 1;
             $display("too many errors, stopping");
             $display("BENCH FAIL: %0d errors", errors);
@@ -1357,6 +1358,8 @@ module bukhara_tre_tb;
             est_stall = 0;
         if (!$value$plusargs("gap_window=%d", gap_window))
             gap_window = 16;
+        if (!$value$plusargs("max_errors=%d", max_errors))
+            max_errors = 20;
         if (!$value$plusargs("sweep=%d", sweep))
             sweep = 48;
         if (!$value$plusargs("watchdog=%d", watchdog_cycles))
@@ -1377,9 +1380,9 @@ module bukhara_tre_tb;
             random_state[stream] = seed_state(stream + 1);
         ring_phase_ns = 3.1 + (seed_state(6) % 4000) / 100.0;
 
-        // inputs at rest, both resets asserted
-        rst_n = 0;
-        ring_rst_n = 0;
+        // inputs at rest, both resets asserted with a falling edge that every reset flop sees
+        rst_n = 1;
+        ring_rst_n = 1;
         smp_valid = 0;
         smp_first = 0;
         smp_last = 0;
@@ -1393,6 +1396,9 @@ module bukhara_tre_tb;
         ring_in_valid = 0;
         ring_in_data = 0;
 
+        #0.5;
+        rst_n = 0;
+        ring_rst_n = 0;
         $display("testbench: test %s case %s seed %0d clock %0.3f ns", test_name, case_name, seed, period_ns);
         $display("testbench: idle %0d%%, sym_ready duty %0d%% in runs up to %0d cycles, est_ready duty %0d%%, estimate stall %0d cycles",
                  idle_pct, sym_duty, sym_run, est_duty, est_stall);
