@@ -77,7 +77,7 @@
       "+test=stalls +case=interleave +seed=7 +sym_duty=50 +est_duty=60 +idle=20",
       "+test=stalls +case=edges +seed=8 +sym_duty=50 +sym_run=64 +est_duty=50 +idle=20",
       "+test=est_stall +case=interleave +seed=9 +est_stall=3000",
-      "+test=resets +case=early_last_set +seed=10",
+      "+test=resets +case=edges +smp_count=3 +llr_count=3 +sym_count=3 +est_count=2 +ring_case=early_last_set +seed=10",
       "+test=core_reset_midburst +case=workload +seed=11 +smp_count=1024 +llr_count=1024 +sym_count=1024 +est_count=1",
       "+test=ring +case=early_last_set +seed=12"
     ]
