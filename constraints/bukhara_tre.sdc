@@ -137,6 +137,15 @@ set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_outside -max $shift_budget $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
 
+# In the flow's own mode, give the scan enable the three core periods that
+# scan shift leaves it at 40 ns, and keep its hold check at the launch edge.
+# Sign-off never reads this mode: there scan_en is constant in func and
+# shift, so these paths exist only while the flow repairs hold on them.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 3 -from [get_ports scan_en]
+    set_multicycle_path -hold 2 -from [get_ports scan_en]
+}
+
 # Bound the crossings between clk and ring_clk to one core period and take
 # them out of hold. Every crossing is a four-phase handshake: a request or
 # acknowledge passes a two-stage synchronizer, and the configuration and
