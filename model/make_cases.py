@@ -25,6 +25,9 @@ SETTLE = 16
 # posterior beats after a set's first beat before that beat must have been acted on
 SKID_DEPTH = 2
 
+# one-symbol bursts at the end of the edges case
+SHORT_BURSTS = 64
+
 
 # raised-cosine pulse at two samples per symbol, time in samples
 def raised_cosine(time_samples, rolloff):
@@ -333,7 +336,7 @@ def case_set_rules():
     return block
 
 
-# bursts of 1 and 2 symbols, then estimates driven to both timing limits
+# bursts of 1 and 2 symbols, estimates driven to both timing limits, then many one-symbol bursts
 def case_edges():
     case = Case("edges", 407)
     case.ring_write(model.TIMING_STEP, 127)
@@ -364,7 +367,16 @@ def case_edges():
         final = int(iteration == 2)
         case.posterior_set(0, final, 0, posteriors(case.rng, bits2))
         case.posterior_set(1, final, 0, posteriors(case.rng, bits3))
+
+    # one-symbol bursts, each with a last-iteration set, until the burst counter passes 64
+    # Each burst waits for every earlier soft symbol, so its bank has been released and the set finds it full.
+    symbols_before = 1 + 2 + 8 * length
+    for index in range(SHORT_BURSTS):
+        bits, samples = qpsk_burst(case.rng, 1, case.rng.uniform(-0.5, 0.5), 0, case.rng.random(), 90, 2.0)
+        burst = case.sample_beats(pack_beats(samples), gates={0: (GATE_SYMBOLS, symbols_before + index, SETTLE)})
+        case.posterior_set(index % 2, 1, index % 4, posteriors(case.rng, bits), gate=after_sample(burst))
     block = case.finish()
+    assert block.counters[model.BURSTS] >= 64, block.counters[model.BURSTS]
 
     # the last search reaches both ends of the hypothesis range
     reached = [result["hypotheses"][h][0] for result in block.iteration_log for h in range(12)]
@@ -372,7 +384,7 @@ def case_edges():
     return block
 
 
-# full bursts a whole symbol early and late
+# full bursts a whole symbol early and late, then a strong burst beyond the timing bound
 def case_whole_symbol_offset():
     case = Case("whole_symbol_offset", 505)
     case.ring_write(model.TIMING_STEP, 127)
@@ -386,7 +398,26 @@ def case_whole_symbol_offset():
     case.posterior_set(1, 0, 0, posteriors(case.rng, bits1), gate=after_sample(burst1 + 1023))
     case.posterior_set(0, 1, 0, posteriors(case.rng, bits0))
     case.posterior_set(1, 1, 0, posteriors(case.rng, bits1))
-    return case.finish()
+
+    # a strong burst beyond two samples late, searched with ever finer steps
+    # Its correlations reach bit 27, its winners need the oldest window sample, and the finer
+    # frequency steps leave low bits in the frequency estimate.
+    bits2, samples2 = qpsk_burst(case.rng, 1024, -2.35, 120, 0.02, 100, 2.0)
+    burst2 = case.sample_beats(pack_beats(samples2))
+    shifts = (0, 0, 1, 2, 3)
+    for iteration, shift in enumerate(shifts):
+        gate = after_sample(burst2 + 1023) if iteration == 0 else (GATE_NONE, 0, 0)
+        final = int(iteration == len(shifts) - 1)
+        case.posterior_set(0, final, shift, posteriors(case.rng, bits2, wrong=0.01, low=16, high=31), gate=gate)
+    block = case.finish()
+
+    # the strong burst's winners reach the oldest window sample, bit 27 of the correlation and low frequency bits
+    strong = block.iteration_log[-len(shifts):]
+    winners = [result["hypotheses"][result["winner"]] for result in strong]
+    assert any(tau_h < -256 and tau_h % 128 >= 32 for tau_h, _ in winners), winners
+    assert max(result["magnitudes"][result["winner"]] for result in strong) >= 1 << 18
+    assert any(result["estimate"][1] % 64 != 0 for result in strong)
+    return block
 
 
 # a set sent right behind a last-iteration set for the same bank
