@@ -157,8 +157,10 @@ The window's enable is high from the cycle a slot is issued until at least
 four cycles after the last issued slot, and each lane's until at least 16
 cycles after the last slot of a pass that uses it, so every valid marker has
 left a unit before its clock stops. Lane 0 is used by every pass, the other
-lanes by search passes only. The soft-symbol FIFO's gate in the output stage
-is open while the FIFO holds a symbol or a symbol arrives.
+lanes by search passes only. Both enables are high while the core is in
+reset, so every gated register sees clock edges with its reset asserted. The
+soft-symbol FIFO's gate in the output stage is open while the FIFO holds a
+symbol or a symbol arrives.
 
 Output stage
 ------------

@@ -478,8 +478,10 @@ module pass_sequencer #(
             window_hold <= 3'd0;
             lane_hold <= 5'd0;
             search_hold <= 5'd0;
-            window_clock_en <= 1'b0;
-            lane_clock_en <= {LANES{1'b0}};
+            // Open the gates in reset, so the gated marker flops see clock edges while reset is low.
+            // A simulation that starts with the reset already low gives their asynchronous reset no edge.
+            window_clock_en <= 1'b1;
+            lane_clock_en <= {LANES{1'b1}};
         end else begin
             if (issue) begin
                 window_hold <= WINDOW_HOLD;
