@@ -142,8 +142,9 @@ the lane's stage-11 registers: the saturated soft symbol, with ``sym_valid``
 high for a valid symbol slot of a re-demodulation pass. Only lane 0's reach
 the output stage, which registers them at edge 12.
 
-In search passes the correlator registers its products at edge 12 and
-accumulates at edge 13, on valid symbol slots with the search marker. On the
+In search passes the correlator registers both symbols again at edge 12, its
+products at edge 13, and accumulates at edge 14, on valid symbol slots with
+the search marker. On the
 slot with ``win_last`` (always a symbol slot) it loads ``corr_i`` and
 ``corr_q`` with the finished sums, pulses ``corr_valid`` for one cycle, and
 starts the next pass from zero. ``corr_i`` and ``corr_q`` hold until the next
