@@ -142,7 +142,7 @@ test or run that covers it.
      - A clock gate that closes while a unit's output register still holds a
        valid slot replays that slot when the gate opens.
      - medium
-     - Enables stay high at least 4 cycles (window) and 16 cycles (lanes)
+     - Enables stay high at least 4 cycles (window) and 18 cycles (lanes)
        after the last slot.
      - every bench run, with random idle cycles between iterations
    * - E3

@@ -291,12 +291,13 @@ the newest beat that a symbol uses. After edge 12 at the latest,
    * - 12
      - soft symbol in the output register (``sym_data``)
 
-Search passes add three correlator stages after edge 11, and the correlation
-is dumped at edge 15 of the last slot. At edge 12 each lane registers its
+Search passes add four correlator stages after edge 11, and the correlation
+is dumped at edge 16 of the last slot. At edge 12 each lane registers its
 soft symbol and the expected symbol again, because the expected symbols reach
-every lane from across the band. Products follow at 13 and the accumulation
-at 14. The expected symbol for a slot is read from the posterior macro at
-edge 9, registered beside the macro at 10 and mapped at 11.
+every lane from across the band. Products follow at 13, their pair sums at
+14 and the accumulation at 15. The expected symbol for a slot is read from
+the posterior macro at edge 9, registered beside the macro at 10 and mapped
+at 11.
 
 The soft-symbol FIFO passes a symbol straight to the output register when it
 is empty, so the bound holds whenever ``sym_ready`` is high. In the
@@ -319,13 +320,13 @@ Iteration and throughput
    * - Three search passes of 1,026 slots
      - 3,078
    * - Drain to the last correlation dump
-     - 16
+     - 17
    * - CORDIC and argmax over twelve correlations
      - about 26
    * - Re-demodulation pass and the last symbol's latency
      - about 1,038
    * - Total
-     - about 4,176, against the bound of 4,300
+     - about 4,177, against the bound of 4,300
 
 ``FIGURE iteration_cycles`` counts each iteration from the cycle after the
 later of two events (its set's last posterior beat is accepted, or the

@@ -143,9 +143,9 @@ high for a valid symbol slot of a re-demodulation pass. Only lane 0's reach
 the output stage, which registers them at edge 12.
 
 In search passes the correlator registers both symbols again at edge 12, its
-products at edge 13, and accumulates at edge 14, on valid symbol slots with
-the search marker. On the
-slot with ``win_last`` (always a symbol slot) it loads ``corr_i`` and
+products at edge 13 and their pair sums at edge 14, and accumulates at edge
+15, on valid symbol slots with the search marker. On the slot with
+``win_last`` (always a symbol slot) it loads ``corr_i`` and
 ``corr_q`` with the finished sums, pulses ``corr_valid`` for one cycle, and
 starts the next pass from zero. ``corr_i`` and ``corr_q`` hold until the next
 dump. Slots without the search marker never touch the correlator.
@@ -155,7 +155,7 @@ Clock enables
 
 ``window_clock_en`` and ``lane_clock_en`` are registers in the sequencer.
 The window's enable is high from the cycle a slot is issued until at least
-four cycles after the last issued slot, and each lane's until at least 16
+four cycles after the last issued slot, and each lane's until at least 18
 cycles after the last slot of a pass that uses it, so every valid marker has
 left a unit before its clock stops. Lane 0 is used by every pass, the other
 lanes by search passes only. Both enables are high while the core is in

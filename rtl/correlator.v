@@ -43,59 +43,68 @@ module correlator (
         i_q <= $signed(soft_i_registered) * $signed(expected_q);
     end
 
-    // pass markers at edges 12 and 13, search slots only
-    reg [13:12] clear_pass;
-    reg [13:12] add_symbol;
-    reg [13:12] last_symbol;
+    // pass markers at edges 12 to 14, search slots only
+    reg [14:12] clear_pass;
+    reg [14:12] add_symbol;
+    reg [14:12] last_symbol;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            clear_pass <= 2'd0;
-            add_symbol <= 2'd0;
-            last_symbol <= 2'd0;
+            clear_pass <= 3'd0;
+            add_symbol <= 3'd0;
+            last_symbol <= 3'd0;
         end else begin
-            clear_pass <= {clear_pass[12], valid & search & first};
-            add_symbol <= {add_symbol[12], valid & search & symbol};
-            last_symbol <= {last_symbol[12], valid & search & last};
+            clear_pass <= {clear_pass[13:12], valid & search & first};
+            add_symbol <= {add_symbol[13:12], valid & search & symbol};
+            last_symbol <= {last_symbol[13:12], valid & search & last};
         end
     end
 
-    // accumulation at edge 14, restarted by the first slot of a pass
-    reg  [31:0] sum_i;
-    reg  [31:0] sum_q;
-    wire [31:0] base_i;
-    wire [31:0] base_q;
-    wire [31:0] term_i_i;
-    wire [31:0] term_q_q;
-    wire [31:0] term_q_i;
-    wire [31:0] term_i_q;
-
-    assign base_i = clear_pass[13] ? 32'd0 : sum_i;
-    assign base_q = clear_pass[13] ? 32'd0 : sum_q;
-    assign term_i_i = add_symbol[13] ? {{12{i_i[19]}}, i_i} : 32'd0;
-    assign term_q_q = add_symbol[13] ? {{12{q_q[19]}}, q_q} : 32'd0;
-    assign term_q_i = add_symbol[13] ? {{12{q_i[19]}}, q_i} : 32'd0;
-    assign term_i_q = add_symbol[13] ? {{12{i_q[19]}}, i_q} : 32'd0;
+    // pair sums at edge 14, zero on a slot without a symbol
+    reg [20:0] pair_i;
+    reg [20:0] pair_q;
 
     always @(posedge clk) begin
-        if (clear_pass[13] || add_symbol[13]) begin
-            sum_i <= base_i + term_i_i + term_q_q;
-            sum_q <= base_q + term_q_i - term_i_q;
+        if (add_symbol[13]) begin
+            pair_i <= {i_i[19], i_i} + {q_q[19], q_q};
+            pair_q <= {q_i[19], q_i} - {i_q[19], i_q};
+        end else begin
+            pair_i <= 21'd0;
+            pair_q <= 21'd0;
         end
     end
 
-    // dump marker at edge 14
+    // accumulation at edge 15, restarted by the first slot of a pass
+    reg  [31:0] sum_i;
+    reg  [31:0] sum_q;
+    wire [31:0] term_i;
+    wire [31:0] term_q;
+
+    assign term_i = {{11{pair_i[20]}}, pair_i};
+    assign term_q = {{11{pair_q[20]}}, pair_q};
+
+    always @(posedge clk) begin
+        if (clear_pass[14]) begin
+            sum_i <= term_i;
+            sum_q <= term_q;
+        end else if (add_symbol[14]) begin
+            sum_i <= sum_i + term_i;
+            sum_q <= sum_q + term_q;
+        end
+    end
+
+    // dump marker at edge 15
     reg dump;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dump <= 1'b0;
         end else begin
-            dump <= last_symbol[13];
+            dump <= last_symbol[14];
         end
     end
 
-    // finished sums at edge 15
+    // finished sums at edge 16
     always @(posedge clk) begin
         if (dump) begin
             corr_i <= sum_i;

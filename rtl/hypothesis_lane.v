@@ -186,7 +186,7 @@ module hypothesis_lane (
     assign sym_i = soft_i;
     assign sym_q = soft_q;
 
-    // correlation of a search pass, dumped at edge 15
+    // correlation of a search pass, dumped at edge 16
     correlator u_correlator (
         .clk        (clk),
         .rst_n      (rst_n),

@@ -70,7 +70,7 @@ module pass_sequencer #(
 
     // clock gates stay open this long after the last slot
     localparam [2:0] WINDOW_HOLD = 3'd6;
-    localparam [4:0] LANE_HOLD = 5'd18;
+    localparam [4:0] LANE_HOLD = 5'd20;
 
     reg  [2:0] state;
 
