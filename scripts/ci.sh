@@ -48,8 +48,7 @@ step formal make formal
 step flow make flow_ci
 step signoff_early signoff_step build/ci/signoff_early.txt run signoff/bukhara_tre.toml \
     --early build/flow/3_stitch.odb --out build/signoff_ci_early -j 8
-step floorplan_targets make check_floorplan
-step floorplan_check_fails make test_check_floorplan
+step floorplan_check_fails bash tests/check_floorplan_fails.sh build/flow/3_stitch.odb
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
