@@ -104,7 +104,9 @@ The sequencer's ``rd_*`` outputs are registers (edge -1). In a cycle with
 markers. ``rd_read`` is never high for a bank that is being written.
 
 The window passes the markers through two registers (edges 0 and 1) and
-presents the slot in its ``win_*`` registers after edge 2. ``win_i[8*i +: 8]``
+presents the slot in its ``win_*`` registers after edge 2. ``win_load`` is a
+register that is high after edge 1 of a valid slot with the first-slot
+marker, the cycle before that slot reaches ``win_*``. ``win_i[8*i +: 8]``
 and ``win_q[8*i +: 8]`` are window sample ``S[i]``. On a valid slot with
 ``win_first`` the four older beats are zero; on a slot without ``rd_read``
 the newest beat is zero. Without ``win_valid`` the window holds its samples.
@@ -116,11 +118,14 @@ Hypotheses
 ----------
 
 ``hyp_tap`` (tap base, 3 to 9), ``hyp_mu`` (7 bits), ``hyp_freq`` and
-``hyp_phase`` of each lane are valid in the cycle in which ``win_valid`` and
-``win_first`` are high, and describe that slot's pass. At other times they
-are free. A lane takes them in that cycle and carries each field beside the
-stage that uses it, loading each copy when the first-slot marker enters that
-stage. For a slot with ``win_first`` the lane uses the new values at once.
+``hyp_phase`` of each lane are valid in the cycle in which ``win_load`` is
+high, and describe the pass of the first slot that follows on ``win_*``. At
+other times they are free. A lane loads them in that cycle, so its tap select
+uses registered values from the first slot on, and carries each field beside
+the stage that uses it in a copy that follows every slot. Passes can be one
+slot long, so ``win_load`` can be high in consecutive cycles. The sequencer
+loads ``hyp_*`` when a first slot is on ``rd_*`` and holds them until the
+next first slot is there, which is never sooner than three cycles later.
 
 Expected symbols
 ----------------

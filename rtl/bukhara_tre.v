@@ -181,6 +181,7 @@ module bukhara_tre #(
     wire       rd_search;
 
     // window output, stage 2
+    wire        win_load;
     wire        win_valid;
     wire        win_first;
     wire        win_last;
@@ -205,6 +206,7 @@ module bukhara_tre #(
         .rd_last    (rd_last),
         .rd_symbol  (rd_symbol),
         .rd_search  (rd_search),
+        .win_load   (win_load),
         .win_valid  (win_valid),
         .win_first  (win_first),
         .win_last   (win_last),
@@ -266,6 +268,7 @@ module bukhara_tre #(
             hypothesis_lane u_lane (
                 .clk        (lane_clk[lane]),
                 .rst_n      (core_rst_n),
+                .win_load   (win_load),
                 .win_valid  (win_valid),
                 .win_first  (win_first),
                 .win_last   (win_last),

@@ -4,6 +4,7 @@ module hypothesis_lane (
     input  wire        clk,
     input  wire        rst_n,
 
+    input  wire        win_load,
     input  wire        win_valid,
     input  wire        win_first,
     input  wire        win_last,
@@ -53,17 +54,14 @@ module hypothesis_lane (
         end
     end
 
-    // hypothesis of the pass, taken with its first slot
-    wire        take;
+    // Load the pass's hypothesis one cycle before its first slot reaches the window, so the tap select needs no bypass.
     reg   [3:0] tap_held;
     reg   [6:0] mu_held;
     reg  [15:0] freq_held;
     reg  [15:0] phase_held;
 
-    assign take = win_valid & win_first;
-
     always @(posedge clk) begin
-        if (take) begin
+        if (win_load) begin
             tap_held <= hyp_tap;
             mu_held <= hyp_mu;
             freq_held <= hyp_freq;
@@ -72,40 +70,44 @@ module hypothesis_lane (
     end
 
     // The copies below follow every slot, so each stage sees its own pass's values however short the passes are.
+    reg  [6:0] mu_3;
     reg  [6:0] mu_4;
     reg  [6:0] mu_5;
     reg  [6:0] mu_6;
     reg  [6:0] mu_7;
+    reg [15:0] freq_3;
     reg [15:0] freq_4;
     reg [15:0] freq_5;
     reg [15:0] freq_6;
     reg [15:0] freq_7;
+    reg [15:0] phase_3;
     reg [15:0] phase_4;
     reg [15:0] phase_5;
     reg [15:0] phase_6;
     reg [15:0] phase_7;
 
     always @(posedge clk) begin
-        mu_4 <= mu_held;
+        mu_3 <= mu_held;
+        mu_4 <= mu_3;
         mu_5 <= mu_4;
         mu_6 <= mu_5;
         mu_7 <= mu_6;
-        freq_4 <= freq_held;
+        freq_3 <= freq_held;
+        freq_4 <= freq_3;
         freq_5 <= freq_4;
         freq_6 <= freq_5;
         freq_7 <= freq_6;
-        phase_4 <= phase_held;
+        phase_3 <= phase_held;
+        phase_4 <= phase_3;
         phase_5 <= phase_4;
         phase_6 <= phase_5;
         phase_7 <= phase_6;
     end
 
-    // tap select, new hypothesis at once on the first slot
-    wire [3:0] tap_base;
+    // tap select
     wire [6:0] tap_offset;
 
-    assign tap_base = take ? hyp_tap : tap_held;
-    assign tap_offset = {tap_base, 3'd0};
+    assign tap_offset = {tap_held, 3'd0};
 
     // x_m1 = S[tap_base] down to x_2 = S[tap_base - 3]
     wire [31:0] taps_i;
@@ -124,7 +126,7 @@ module hypothesis_lane (
         .tap_0     (taps_i[23:16]),
         .tap_1     (taps_i[15:8]),
         .tap_2     (taps_i[7:0]),
-        .mu_first  (mu_held),
+        .mu_first  (mu_3),
         .mu_second (mu_5),
         .mu_third  (mu_7),
         .y         (y_i)
@@ -136,7 +138,7 @@ module hypothesis_lane (
         .tap_0     (taps_q[23:16]),
         .tap_1     (taps_q[15:8]),
         .tap_2     (taps_q[7:0]),
-        .mu_first  (mu_held),
+        .mu_first  (mu_3),
         .mu_second (mu_5),
         .mu_third  (mu_7),
         .y         (y_q)

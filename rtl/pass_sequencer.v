@@ -302,7 +302,7 @@ module pass_sequencer #(
         end
     end
 
-    // hypotheses load while the first slot is on rd_* and hold until the window shows it
+    // hypotheses load while the first slot is on rd_* and hold past the lanes' load on win_load
     wire        hypothesis_load;
     wire  [3:0] redemod_tap;
 

@@ -19,6 +19,7 @@ module sample_window (
     input  wire        rd_symbol,
     input  wire        rd_search,
 
+    output reg         win_load,
     output reg         win_valid,
     output reg         win_first,
     output reg         win_last,
@@ -79,7 +80,7 @@ module sample_window (
         end
     endgenerate
 
-    // slot markers, edges 0 and 1
+    // slot markers, edges 0 and 1, and the hypothesis load one cycle ahead of a first slot
     always @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_issued <= 1'b0;
@@ -96,6 +97,7 @@ module sample_window (
             search_read <= 1'b0;
             read_read <= 1'b0;
             macro_read <= 2'd0;
+            win_load <= 1'b0;
         end else begin
             valid_issued <= rd_valid;
             first_issued <= rd_first;
@@ -111,6 +113,7 @@ module sample_window (
             search_read <= search_issued;
             read_read <= read_issued;
             macro_read <= macro_issued;
+            win_load <= valid_issued & first_issued;
         end
     end
 
