@@ -224,7 +224,8 @@ module pass_sequencer #(
                 WINNER: begin
                     if (update) begin
                         est_load <= 1'b1;
-                        last_slot <= burst_last + {10'd0, ~updated_tau[9]};
+                        // The clamp keeps the winner's sign, so that sign picks the last slot without an adder.
+                        last_slot <= winner_tau[9] ? burst_last : burst_length;
                         slot <= 11'd0;
                         state <= REDEMOD;
                     end
