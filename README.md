@@ -20,7 +20,7 @@ Figures come from commit `FIGURE_COMMIT`; each row names the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Iteration on a full burst, 4 lanes | at most 4,300 cycles | 4,172 cycles (`FIGURE iteration_cycles`) | bench `workload` |
+| Iteration on a full burst, 4 lanes | at most 4,300 cycles | 4,174 cycles (`FIGURE iteration_cycles`) | bench `workload` |
 | Testbench runs, bit-exact against the reference model | all pass | 12 of 12 | `signoff run --only bench` |
 | Coverage of lines and branches | 90% | passed | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | passed, 10 survivors listed | `signoff run --only mutants` |
