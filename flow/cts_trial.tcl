@@ -146,7 +146,7 @@ foreach net [concat $tap_nets $gated_nets] {
     lappend leaf_nets [$net getName]
 }
 lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
-clock_tree_synthesis -clk_nets $leaf_nets -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable -apply_ndr none
 
 # legalize the tree and connect its supplies

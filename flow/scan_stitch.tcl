@@ -177,6 +177,11 @@ puts "scan: $lockups lockup latches"
 # connect the latches to the supplies
 global_connect
 
+# Legalize the lockup latches, and the tie cells that the placer leaves at
+# the macro pins inside the keep-outs.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 # save the database
 write_db $::env(OUT_DB)
 puts "scan: wrote $::env(OUT_DB)"

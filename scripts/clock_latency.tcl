@@ -64,29 +64,47 @@ foreach pin [get_pins -of_objects $macros -filter "name == clk0"] {
         [expr {$x / 1000.0}] [expr {$y / 1000.0}] [latency_of $pin]]
 }
 
-# list the east port registers
-puts "latency: east port registers"
-set east_inputs [get_ports {llr_* sym_ready est_ready}]
-set east_outputs [get_ports {llr_ready sym_valid sym_last sym_data[*] est_valid est_data[*]}]
-set port_registers [concat \
-    [all_fanout -from $east_inputs -endpoints_only -only_cells -flat] \
-    [all_fanin -to $east_outputs -startpoints_only -only_cells -flat]]
-set east_values {}
-foreach cell [lsort -unique $port_registers] {
-    set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
-    if {[llength $pin] != 1} {
-        continue
+# Find the registers on a port's net, through the port buffers.
+proc port_registers {net} {
+    set found {}
+    set queue [list $net]
+    for {set step 0} {$step < 16 && [llength $queue]} {incr step} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend found $inst
+            } elseif {[regexp {__buf_} $master]} {
+                set other [expr {[$iterm isOutputSignal] ? [$inst findITerm A] : [$inst findITerm X]}]
+                lappend queue [$other getNet]
+            }
+        }
     }
-    lappend east_values [latency_of $pin]
+    return $found
+}
+
+# list the east port registers
+set east_registers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(llr|sym|est)_} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend east_registers {*}[port_registers [$bterm getNet]]
+    }
+}
+set east_values {}
+set east_lines {}
+foreach inst [lsort -unique $east_registers] {
+    set pin [get_pins "[$inst getName]/CLK"]
+    set value [latency_of $pin]
+    lappend east_values $value
+    lappend east_lines [list $value [get_full_name $pin]]
 }
 if {[llength $east_values]} {
-    puts [format "latency:   %d east port registers, %.3f to %.3f ns" [llength $east_values] \
+    puts [format "latency: east port registers, %d, %.3f to %.3f ns" [llength $east_values] \
         [tcl::mathfunc::min {*}$east_values] [tcl::mathfunc::max {*}$east_values]]
-    foreach cell [lrange [lsort -unique $port_registers] 0 9] {
-        set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
-        if {[llength $pin] == 1} {
-            puts [format "latency:   %-55s %.3f ns" [get_full_name $pin] [latency_of $pin]]
-        }
+    foreach line [lrange [lsort -real -decreasing -index 0 $east_lines] 0 9] {
+        puts [format "latency:   %-55s %.3f ns" [lindex $line 1] [lindex $line 0]]
     }
 }
 
