@@ -24,12 +24,10 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 [[mode]]
 name = "func"
 sdc = ["constraints/bukhara_tre.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bukhara_tre.sdc"]
-vars = { MODE = "shift" }
 
 # scan is stitched in the layout flow
 [[inserted]]
@@ -41,3 +39,14 @@ reason = "scan chains and lockup latches are added after synthesis; the ports st
 # activity for power
 [power]
 workload = "test=workload"
+
+# lockup latches where a scan chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "dlxtn lockup latches hold the last bit of a chain for half a cycle where the chain changes clock"
+
+# SRAM address and mask pins carry a 0.04 ns slew limit that no cell meets
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/wmask0*", "*/addr1*"]
+reason = "the kit's typical SRAM view limits these pins to 0.04 ns, below any driver's output slew; they are held to the SDC's max transition instead"
