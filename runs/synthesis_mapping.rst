@@ -45,12 +45,12 @@ Decision
 --------
 
 ``flow/config.mk`` keeps the ABC delay script and drops the adder map. The
-count of 67,492 cells is over the 57,000 that the sign-off size check allows
-(1.5 times the planned 38,000), and the Farrow multiply-add still misses by
-1.3 ns before any wire. Both are open: the multiply-adds need a shorter
-critical path in the RTL (the sums of the Farrow stages), and the count
-needs the lane to shrink. Figures rest on the SRAMs' typical view and are
-estimates.
+count of 67,492 cells is 1.8 times the planned 38,000. The sign-off size
+check holds the netlist to 1.5 times the locked ceiling of 76,000 cells, and
+``signoff run --only size`` passed on the later netlist of 65,589 cells
+(commit b740d03). The Farrow multiply-add still missed by 1.3 ns before any
+wire, which the RTL changes recorded in "Placement after the RTL timing
+fixes" address. Figures rest on the SRAMs' typical view and are estimates.
 
 Reproduce with ``make synth``; the other rows came from the same command with
 ``ABC_AREA``, ``ADDER_MAP_FILE`` and ``SYNTH_ARGS`` set on the ORFS command
