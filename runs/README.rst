@@ -1,0 +1,57 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Figures are at
+the slow corner (ss, 1.60 V, 100 C) with placement parasitics unless a record
+says otherwise. They rest on the SRAMs' typical view, derated, and are
+estimates. A dash means that the run did not reach the stage that gives the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Synthesis mapping trials
+     - 7d7fcbc
+     - synthesis
+     - -9.38 to -1.33 before wires
+     - -
+     - -
+     - -
+     - -
+     - 503,730 to 687,547 (cells)
+   * - First placement of the full RTL
+     - 8e51940
+     - placement
+     - -9.541 (data paths -2.018)
+     - -18,825.3
+     - -0.396, ideal clocks
+     - -
+     - -
+     - 2,727,151, 50% of the core
+   * - Clock trunk stages
+     - 0f450c6
+     - clock-tree trial, test netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Clock tree trial on the first placement
+     - 0f450c6
+     - clock-tree trial
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
