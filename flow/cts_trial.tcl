@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
     }
 }
 set band_middle [expr {($band_y0 + $band_y1) / 2}]
+set band_height [expr {$band_y1 - $band_y0}]
 set center_x [expr {($core_x0 + $core_x1) / 2}]
 set width [expr {$core_x1 - $core_x0}]
 puts "cts: band middle at y [format %.1f $band_middle], center x [format %.1f $center_x]"
@@ -45,82 +46,274 @@ puts "cts: [llength $sinks] sinks on clk"
 # Place one clock inverter on a net and return its output net. At the slow
 # corner a clkinv_16 stage over 400 um costs about half what a clkbuf_16
 # costs, so the trunk and spine are inverters, an even number to each tap.
-set buffer_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
-proc clock_buffer {name input x y} {
-    global block buffer_master dbu
-    set inst [odb::dbInst_create $block $buffer_master $name]
+set placed_cells {}
+proc clock_inverter {name input x y {size 16}} {
+    global block db dbu placed_cells
+    set master [$db findMaster sky130_fd_sc_hd__clkinv_$size]
+    set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
+    lappend placed_cells [list $name $x $y]
     return $output
 }
 
-# Run the trunk north through the pocket to the band middle, then east to
-# the band's center, with six inverters evenly along it.
+# Start the trunk with a small inverter at the pin, because the port's
+# driver is weak and a clkinv_16 input cost 0.3 ns behind it.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {[$pin_box xMin] / double($dbu)}]
 set trunk_x [expr {$pin_x + 20.0}]
-set north [expr {$band_middle - 40.0}]
+set net [clock_inverter clock_trunk_0 $clock_net $trunk_x 10.0 4]
+set trunk_nets [list $clock_net $net]
+
+# Run the trunk north through the pocket to the band middle, then east, with
+# five clkinv_16 evenly spaced so that the last wire ends at the band center.
+set north [expr {$band_middle - 10.0}]
 set east [expr {$center_x - $trunk_x}]
-set net $clock_net
-set trunk_nets [list $clock_net]
-for {set index 0} {$index < 6} {incr index} {
-    set along [expr {($north + $east) * $index / 5.0}]
+set stages 5
+for {set index 0} {$index < $stages} {incr index} {
+    set along [expr {($north + $east) * $index / double($stages)}]
     if {$along <= $north} {
-        set point [list $trunk_x [expr {40.0 + $along}]]
+        set point [list $trunk_x [expr {10.0 + $along}]]
     } else {
         set point [list [expr {$trunk_x + $along - $north}] $band_middle]
     }
-    set net [clock_buffer clock_trunk_$index $net {*}$point]
+    set net [clock_inverter clock_trunk_[expr {$index + 1}] $net {*}$point]
     lappend trunk_nets $net
 }
-set root $net
 
-# Split the spine in two at a quarter of the width each side, and each half
-# in two again, so that four taps at 1/8, 3/8, 5/8 and 7/8 of the band have
-# the same wire and buffers from the center. Each tap has a second buffer
-# that drives only clock gates, so a gate hangs on its tap directly and not
-# under the tap's leaf tree.
+# Branch the spine at the center, at a quarter of the width each side and
+# at each of the eight columns, with one inverter per branch beside the
+# branch point, so that no inverter drives two long wires. Each column's
+# inverter then drives a tap north and one south, sixteen in all.
 set spine_nets {}
-set tap_nets {}
-set gate_nets {}
-set tap_x {}
+set columns {}
 foreach side {west east} sign {-1 1} {
     set half_x [expr {$center_x + $sign * $width / 4}]
-    set half [clock_buffer clock_spine_$side $root $half_x $band_middle]
+    set half [clock_inverter clock_spine_$side $net [expr {$center_x + $sign * 10.0}] $band_middle]
     lappend spine_nets $half
     foreach part {inner outer} offset {-1 1} {
-        set x [expr {$half_x + $sign * $offset * $width / 8}]
-        lappend tap_nets [clock_buffer clock_tap_${side}_$part $half $x $band_middle]
-        lappend gate_nets [clock_buffer clock_gate_tap_${side}_$part $half $x [expr {$band_middle + 5.44}]]
-        lappend tap_x $x
+        set quarter_x [expr {$half_x + $sign * $offset * $width / 8}]
+        set quarter [clock_inverter clock_spine_${side}_$part $half \
+            [expr {$half_x + $sign * $offset * 10.0}] $band_middle]
+        lappend spine_nets $quarter
+        foreach end {near far} step {-1 1} {
+            set column_x [expr {$quarter_x + $sign * $offset * $step * $width / 16}]
+            set column [clock_inverter clock_spine_${side}_${part}_$end $quarter \
+                [expr {$quarter_x + $sign * $offset * $step * 10.0}] $band_middle]
+            lappend spine_nets $column
+            lappend columns [list ${side}_${part}_$end $column $column_x]
+        }
     }
 }
 
-# move each sink to the tap nearest to it, and each clock gate to its gate buffer
-set tap_counts {}
-foreach iterm $sinks {
-    set inst [$iterm getInst]
+# Mark a tap north and south of the band middle on each column, sixteen
+# in all, each served by its column's inverter.
+set taps {}
+foreach column [lsort -real -index 2 $columns] {
+    lassign $column name column_net column_x
+    foreach row {south north} sign {-1 1} {
+        set tap_y [expr {$band_middle + $sign * $band_height / 4}]
+        lappend taps [list ${name}_$row $column_net $column_x $tap_y]
+    }
+}
+puts "cts: [llength $taps] taps"
+
+# return the centre of an instance in microns
+proc centre {inst} {
+    global dbu
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set best 0
-    for {set tap 1} {$tap < [llength $tap_x]} {incr tap} {
-        if {abs($x - [lindex $tap_x $tap]) < abs($x - [lindex $tap_x $best])} {
-            set best $tap
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# return the index of the nearest tap among the allowed ones
+proc nearest_tap {inst {allowed {}}} {
+    global taps
+    lassign [centre $inst] x y
+    set best -1
+    set best_distance 1e12
+    for {set index 0} {$index < [llength $taps]} {incr index} {
+        if {[llength $allowed] && $index ni $allowed} {
+            continue
+        }
+        lassign [lindex $taps $index] name net tap_x tap_y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
         }
     }
-    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-        set target [lindex $gate_nets $best]
-    } else {
-        set target [lindex $tap_nets $best]
-    }
-    $iterm connect $target
-    dict incr tap_counts [$target getName]
+    return $best
 }
-puts "cts: sinks on each tap $tap_counts"
+
+# Group clock pins by nearest tap, and move the pins of a group smaller
+# than the minimum to the nearest tap whose group is large enough, because
+# a tree of a few sinks arrives early and adds skew.
+set smallest_group 20
+proc group_by_tap {iterms} {
+    global smallest_group
+    set groups {}
+    foreach iterm $iterms {
+        dict lappend groups [nearest_tap [$iterm getInst]] $iterm
+    }
+    set large {}
+    dict for {index members} $groups {
+        if {[llength $members] >= $smallest_group} {
+            lappend large $index
+        }
+    }
+    if {![llength $large]} {
+        return $groups
+    }
+    set merged {}
+    dict for {index members} $groups {
+        foreach iterm $members {
+            if {$index in $large} {
+                dict lappend merged $index $iterm
+            } else {
+                dict lappend merged [nearest_tap [$iterm getInst] $large] $iterm
+            }
+        }
+    }
+    return $merged
+}
+
+# Split a group of clock pins in halves along its longer side until no
+# part has more than the given number, so that each part's tree has a root
+# buffer and one level of leaf buffers.
+proc split_group {iterms largest} {
+    if {[llength $iterms] <= $largest} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lappend points [list $iterm {*}[centre [$iterm getInst]]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $largest] \
+        [split_group [lrange $sorted $half end] $largest]]
+}
+
+# return the mean centre of a group of clock pins
+proc group_centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [centre [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Sort the sinks. The SRAM clock pins wait until the leaves are built, so
+# that the tree builder makes no separate macro tree.
+set macro_pins {}
+set gates {}
+set registers {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    } elseif {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    } else {
+        lappend registers $iterm
+    }
+}
+
+# Give each part of a tap's ungated registers its own tap inverter from the
+# column, placed at the part's centre.
+set largest_group 150
+set tap_nets {}
+set counts {}
+dict for {index members} [group_by_tap $registers] {
+    lassign [lindex $taps $index] name column_net
+    set part 0
+    foreach group [split_group $members $largest_group] {
+        set tap [clock_inverter clock_tap_${name}_$part $column_net {*}[group_centre $group] 8]
+        foreach iterm $group {
+            $iterm connect $tap
+        }
+        lappend tap_nets $tap
+        lappend counts ${name}_$part [llength $group]
+        incr part
+    }
+}
+puts "cts: registers on each tap $counts"
+
+# Give each clock gate a copy for each small cluster of its registers at
+# each tap, placed at the cluster's centre, so that the copy drives its
+# registers without a tree and a gated branch has as many stages as an
+# ungated one. The copies share the gate's enable and test enable.
+set cluster_size 28
+set gate_copies {}
+set gate_count 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set enable [[$gate findITerm GATE] getNet]
+    set test_enable [[$gate findITerm SCE] getNet]
+    set counts {}
+    dict for {index members} [group_by_tap $loads] {
+        set name [lindex $taps $index 0]
+        set part 0
+        foreach group [split_group $members $cluster_size] {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_${name}_$part"]
+            lassign [group_centre $group] x y
+            $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $copy setPlacementStatus PLACED
+            [$copy findITerm GATE] connect $enable
+            [$copy findITerm SCE] connect $test_enable
+            set output [odb::dbNet_create $block "[$gated_net getName]_${name}_$part"]
+            $output setSigType CLOCK
+            [$copy findITerm GCLK] connect $output
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            dict lappend gate_copies $index [$copy findITerm CLK]
+            incr part
+            incr gate_count
+        }
+        lappend counts $name $part
+    }
+    puts "cts: gate [$gate getName] [llength $loads] registers, copies at each tap $counts"
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gated_net
+}
+puts "cts: $gate_count gate copies"
+
+# Feed the gate copies of each tap from the column, through one gate
+# inverter for each dozen copies, placed at their centre.
+set gate_taps 0
+dict for {index copies} $gate_copies {
+    lassign [lindex $taps $index] name column_net
+    set part 0
+    foreach group [split_group $copies 12] {
+        set gate_tap [clock_inverter clock_gate_tap_${name}_$part $column_net {*}[group_centre $group] 8]
+        foreach iterm $group {
+            $iterm connect $gate_tap
+        }
+        incr part
+        incr gate_taps
+    }
+}
+puts "cts: $gate_taps gate inverters"
 
 # Give the trunk and spine double width and spacing.
 create_ndr -name clock_double -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
@@ -128,26 +321,60 @@ foreach net [concat $trunk_nets $spine_nets] {
     assign_ndr -ndr clock_double -net [$net getName]
 }
 
-# list the gated clock nets, which need trees of their own
-set gated_nets {}
-foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-        lappend gated_nets [[$inst findITerm GCLK] getNet]
-    }
-}
-puts "cts: [llength $gated_nets] clock gates"
-
-# legalize the trunk buffers
+# legalize the trunk, spine, taps and gates, and report how far they moved
 detailed_placement
+set moved 0.0
+foreach cell $placed_cells {
+    lassign $cell name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    lassign [$inst getLocation] placed_x placed_y
+    set moved [expr {max($moved, abs($placed_x / double($dbu) - $x) + abs($placed_y / double($dbu) - $y))}]
+}
+puts "cts: trunk and spine cells moved at most [format %.1f $moved] um in legalization"
 
-# build the leaves from the taps, the gated nets and the ring clock
+# build the leaves from the ungated taps and the ring clock
 set leaf_nets {}
-foreach net [concat $tap_nets $gated_nets] {
+foreach net $tap_nets {
     lappend leaf_nets [$net getName]
 }
 lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
-clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable -apply_ndr none
+
+# Hang each SRAM clock pin on the nearest leaf buffer of an ungated tree,
+# a buffer that drives registers.
+set leaves {}
+foreach buffer [$block getInsts] {
+    if {![string match "clkbuf_*_clock_tap_*" [$buffer getName]]} {
+        continue
+    }
+    set output [[$buffer findITerm X] getNet]
+    foreach load [$output getITerms] {
+        if {[[$load getInst] findITerm CLK] ne "NULL"} {
+            lappend leaves $buffer
+            break
+        }
+    }
+}
+foreach iterm $macro_pins {
+    set pin_box [$iterm getBBox]
+    set best ""
+    set best_distance 1e12
+    foreach buffer $leaves {
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+        if {$distance < $best_distance} {
+            set best [[$buffer findITerm X] getNet]
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts "cts: [[$iterm getInst] getName] clock on [$best getName], [format %.0f [expr {$best_distance / double($dbu)}]] um away"
+}
 
 # legalize the tree and connect its supplies
 detailed_placement
