@@ -55,3 +55,12 @@ figure.
      - -
      - -
      - -
+   * - Clock tree trial with sixteen taps
+     - 08692be
+     - clock-tree trial
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
