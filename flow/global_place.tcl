@@ -7,9 +7,10 @@ source [file join [file dirname [info script]] load.tcl]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Place the cells, timing-driven at the slow corner. The placer's own
-# buffers are dropped, since it puts them inside the macro keep-outs; the
-# next stage repairs the nets in their place.
-global_placement -density 0.5 -timing_driven -keep_resize_below_overflow 0 -pad_left 0 -pad_right 0
+# buffers are kept, since without them repair_design spent over half an
+# hour on the unbuffered scan enable and reset nets. Some land inside the
+# macro keep-outs, and the scan stage's legalization moves them out.
+global_placement -density 0.5 -timing_driven -pad_left 0 -pad_right 0
 
 # save the database
 write_db $::env(OUT_DB)
