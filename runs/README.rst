@@ -64,3 +64,12 @@ figure.
      - -
      - -
      - -
+   * - Placement after the RTL timing fixes
+     - b740d03
+     - placement
+     - -0.355
+     - -1.446
+     - -0.391, ideal clocks
+     - -
+     - -
+     - 2,725,848, 50% of the core
