@@ -73,3 +73,12 @@ figure.
      - -
      - -
      - 2,725,848, 50% of the core
+   * - Clock tree trial with sixteen taps, on the placement after the RTL timing fixes
+     - 3aedf03
+     - clock-tree trial
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -102,8 +102,15 @@ by its load and diameter rather than by count. These fixes were not run.
 What was not checked
 --------------------
 
-The trials ran on the first placement. The placement of the new RTL was not
-ready, so none was repeated on it. The gate copies change the netlist (one
+The three trials ran on the first placement. The committed trial was then
+repeated once on the placement after the RTL timing fixes (commit 3aedf03),
+with the same result within 0.1 ns::
+
+    latency: clk       7680 pins, insertion 2.948 to 4.210 ns, mean 3.507, skew 1.262 ns
+    latency: ring_clk   302 pins, insertion 2.842 to 3.368 ns, mean 3.130, skew 0.526 ns
+    latency: east port registers, 126, 3.341 to 3.830 ns
+
+The corner macros were reached at 3.225 to 3.656 ns. The gate copies change the netlist (one
 gate becomes up to 62 copies with the same enable and test enable), and
 neither equivalence nor scan was run on it. Hold, slew limits and routing
 of the tree were not checked. SRAM clock pins were hung on the nearest
