@@ -10,34 +10,51 @@ burst into soft symbols for the next decoder iteration. It is one flat block,
 clock.
 
 The block is **not signed off**. The RTL, its testbench and the flow through
-placement are in place; clock tree, routing and GDS are not built yet.
+placement are in place, with a clock-tree trial on the placed design. The
+clock tree itself, routing, GDS and the whole sign-off run are not built yet.
 
 ![Placed layout](runs/placed.png)
 
 ## Targets and results
 
-Figures come from commit `FIGURE_COMMIT`; each row names the run that made it.
+Figures come from commit `3aedf03` (RTL of `b740d03`); each row names the
+run that made it. Layout figures are at the slow corner with placement
+parasitics, rest on the SRAMs' typical view, and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Iteration on a full burst, 4 lanes | at most 4,300 cycles | 4,174 cycles (`FIGURE iteration_cycles`) | bench `workload` |
-| Testbench runs, bit-exact against the reference model | all pass | 12 of 12 | `signoff run --only bench` |
+| Iteration on a full burst, 4 lanes | at most 4,300 cycles | 4,174 cycles | bench run `workload`, `FIGURE iteration_cycles` |
+| Testbench, bit-exact against the reference model | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage of lines and branches | 90% | passed | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | passed, 10 survivors listed | `signoff run --only mutants` |
-| Latency from sample read to soft symbol | at most 12 edges | see below | latency testbench |
-| Cell count | about 38,000 planned, 76,000 ceiling | see below | synthesis |
-| Placed WNS at ss | within 0.59 ns of the period | see below | placement |
-| Clock insertion delay and skew, trial | at most 3.5 ns and 0.6 ns | see below | clock-tree trial |
+| Mutants caught | 26 of 30 and 14 of 20 | passed; survivors in `tb/mutants.rst` | `signoff run --only mutants` |
+| Latency from sample read to soft symbol | at most 12 edges | 12 edges for every symbol | `make latency` |
+| No control output unknown after reset | none | none | `make xcheck` |
+| Cell count | about 38,000 planned, ceiling 76,000 | 65,597 | `make synth`, "Placement after the RTL timing fixes" |
+| Placed WNS at ss | within 0.59 ns of the period | -0.355 ns, TNS -1.446 ns | "Placement after the RTL timing fixes" |
+| Outline | 1.5:1, 46% starting utilization | die 2,900.88 x 1,933.92 um, core 2,868.10 x 1,912.16 um, 49.7% placed | floorplan check |
+| Clock insertion delay, trial | at most 3.5 ns | 2.948 to 4.210 ns (**missed**) | "Clock tree trial with sixteen taps" |
+| Clock skew, trial | at most 0.6 ns | 1.262 ns (**missed**) | "Clock tree trial with sixteen taps" |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the reference model
-and its cases; the full RTL; the self-checking testbench with every run
-passing; the crossing handshake proof.
+Closed: the specification, interface, unit contracts and review table; the
+reference model and its cases; the full RTL at full size; the self-checking
+testbench with every run passing from zero, all-ones and random starts; the
+latency and four-state checks; the crossing handshake proof; the
+constraints for both modes, which pass the early sign-off on the placed
+database; the floorplan, grid, scan and placement stages, with placed WNS
+within 5% of the period.
 
-Open: scan stitching checks at sign-off, the clock tree, routing, GDS, and
-every layout and timing check of the whole sign-off run. The list of open
-items is in `signoff/pending` once a whole run has been made.
+Open:
+
+- The clock tree misses both its insertion delay and its skew limit in the
+  trial. The taps arrive within 0.2 ns of each other; the gated leaf
+  branches are too deep.
+- 47 pins exceed the 0.75 ns maximum transition after placement repair.
+- Hold repair, routing, antenna repair, fill, GDS, extraction, the RC
+  correlation and stage margin tables, IR drop, and the whole sign-off run.
+- Six mutants survive (listed with reasons in `tb/mutants.rst`).
+- Gate-level simulation and equivalence have not been run.
 
 ## Using the repository
 
@@ -50,7 +67,7 @@ Icarus Verilog, SymbiYosys, KLayout, and the sky130A kit with its SRAM macros
 |---|---|
 | `make ci` | the test command: model checks, function sign-off with mutants, four-state and latency checks, crossing proof, flow through global placement, early sign-off, floorplan targets |
 | `make runs` | every testbench run, timed |
-| `make place` | synthesis, floorplan, grid, scan, placement and timing repair |
+| `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 40 minutes on 6 threads) |
 | `make cts_trial` | the clock-tree trial on the placed design |
 
 `build/` holds every generated file and may be a link to a cache folder.
