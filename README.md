@@ -53,7 +53,7 @@ Open:
 - 47 pins exceed the 0.75 ns maximum transition after placement repair.
 - Hold repair, routing, antenna repair, fill, GDS, extraction, the RC
   correlation and stage margin tables, IR drop, and the whole sign-off run.
-- Six mutants survive (listed with reasons in `tb/mutants.rst`).
+- Five mutants survive the check, which still passes; each is listed with the reason that no port shows it in `tb/mutants.rst`.
 - Gate-level simulation and equivalence have not been run.
 
 ## Using the repository
