@@ -492,8 +492,10 @@ Size
 
 The first synthesis of the full RTL with ``LANES = 4`` (run record
 "Synthesis mapping trials") gave 67,492 cells with the flow's delay mapping,
-of which about 12,500 are in each lane and 7,400 in the CORDIC. The planned
-size is corrected to this figure. Six lanes would add about 25,000 cells and
+of which about 12,500 are in each lane and 7,400 in the CORDIC. After the
+timing fixes of the first placement the count is 65,597 (run record
+"Placement after the RTL timing fixes"), and the planned size is corrected
+to this figure. Six lanes would add about 25,000 cells and
 take the block further from the planned 38,000, so ``LANES`` stays at 4 and
 an iteration has three search passes. The kit's ripple adder map gave 43,572
 cells but missed the clock by more than 9 ns at the slow corner, which is why
