@@ -520,6 +520,40 @@ and east core edges. The south row starts at least 250 um from the west core
 edge, which leaves a pocket at the southwest corner for the clock entry, the
 ring node and the test pins.
 
+The main sizes follow from the cell area and the macros. The figures are
+from the placement after the RTL timing fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Macro area
+     - 1,951,144 um2
+     - four 683.1 x 416.5 um and four 455.3 x 446.46 um macros
+   * - Standard-cell area after synthesis
+     - about 571,000 um2
+     - flow synthesis, before scan and repair
+   * - Core
+     - 2,868.10 x 1,912.16 um
+     - (macros + cells) / 0.46 at 1.5:1, rounded to rows and sites
+   * - Die
+     - 2,900.88 x 1,933.92 um
+     - core plus a margin for the pins and the met5 feeds
+   * - Band between the macro rows
+     - about 976 um high
+     - core height less two macro rows and their 20 um strips
+   * - Southwest pocket
+     - 250 um wide
+     - clock entry, ring node and test pins
+   * - Clock path to the farthest sink
+     - about 4.2 mm
+     - pin to band centre, then to the east port registers
+   * - Static IR budget
+     - 48 mV on each rail
+     - 3% of 1.60 V at the slow corner
+
 In the band, data flows west to east: the sample writer and the window's read
 registers beside the sample macros, the lanes as a 2 x 2 group in the middle,
 and the pass sequencer, the mapper, the posterior read registers and the
