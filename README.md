@@ -26,7 +26,7 @@ parasitics, rest on the SRAMs' typical view, and are estimates.
 | Iteration on a full burst, 4 lanes | at most 4,300 cycles | 4,174 cycles | bench run `workload`, `FIGURE iteration_cycles` |
 | Testbench, bit-exact against the reference model | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage of lines and branches | 90% | passed | `signoff run --only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | passed; survivors in `tb/mutants.rst` | `signoff run --only mutants` |
+| Mutants caught | 26 of 30 and 14 of 20 | passed; survivors in "Surviving mutants" | `signoff run --only mutants` |
 | Latency from sample read to soft symbol | at most 12 edges | 12 edges for every symbol | `make latency` |
 | No control output unknown after reset | none | none | `make xcheck` |
 | Cell count | about 38,000 planned, ceiling 76,000 | 65,597 | `make synth`, "Placement after the RTL timing fixes" |
@@ -53,7 +53,7 @@ Open:
 - 47 pins exceed the 0.75 ns maximum transition after placement repair.
 - Hold repair, routing, antenna repair, fill, GDS, extraction, the RC
   correlation and stage margin tables, IR drop, and the whole sign-off run.
-- Five mutants survive the check, which still passes; each is listed with the reason that no port shows it in `tb/mutants.rst`.
+- Five mutants survive the check, which still passes; each is listed with the reason that no port shows it in "Surviving mutants".
 - Gate-level simulation and equivalence have not been run.
 
 ## Using the repository
@@ -74,11 +74,10 @@ Icarus Verilog, SymbiYosys, KLayout, and the sky130A kit with its SRAM macros
 
 ## Documents
 
-- `doc/specification.rst`: the design, algorithm, number formats, pipeline,
-  clocks, resets, floorplan and clock plan.
-- `doc/interface.rst`: ports, registers, ring packets, and the outcome where
-  requests meet.
-- `doc/units.rst`: the contract between the RTL units.
-- `doc/design_review.rst`: the faults found in the plan, with their fixes and
-  the tests that cover them.
-- `runs/`: the table of runs and a record of each run that decided something.
+The folder `doc/` holds the specification (design, algorithm, number
+formats, pipeline, clocks, resets, floorplan and clock plan), the interface
+(ports, registers, ring packets, and the outcome where requests meet), the
+unit contracts, and the design review (faults found in the plan, with their
+fixes and the tests that cover them). The folder `runs/` holds the table of
+runs and a record of each run that decided something, and `tb/` the
+testbench with the table of surviving mutants.
