@@ -39,7 +39,7 @@ signoff_step() {
 # model and function
 step model make check-model
 step signoff_function signoff_step build/ci/signoff_function.txt run signoff/bukhara_tre.toml \
-    --only lock,design,bench,mutants --out build/signoff_ci_function -j 8
+    --only lock,design,bench,coverage,mutants --out build/signoff_ci_function -j 8
 step xcheck make xcheck
 step latency make latency
 step formal make formal

@@ -65,7 +65,7 @@ Icarus Verilog, SymbiYosys, KLayout, and the sky130A kit with its SRAM macros
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, function sign-off with mutants, four-state and latency checks, crossing proof, flow through global placement, early sign-off, floorplan targets |
+| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks, crossing proof, flow through global placement, early sign-off, floorplan targets |
 | `make runs` | every testbench run, timed |
 | `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 40 minutes on 6 threads) |
 | `make cts_trial` | the clock-tree trial on the placed design |
