@@ -43,30 +43,33 @@ foreach iterm $sinks {
 }
 puts "cts: [llength $sinks] sinks on clk"
 
-# Place one clock inverter on a net and return its output net. At the slow
-# corner a clkinv_16 stage over 400 um costs about half what a clkbuf_16
-# costs, so the trunk and spine are inverters, an even number to each tap.
+# Place one clock inverter or buffer on a net and return its output net.
+# At the slow corner a clkinv_16 stage over 400 um costs about half what a
+# clkbuf_16 costs, so the trunk and spine are inverters.
 set placed_cells {}
-proc clock_inverter {name input x y {size 16}} {
+proc clock_inverter {name input x y {size 16} {kind clkinv}} {
     global block db dbu placed_cells
-    set master [$db findMaster sky130_fd_sc_hd__clkinv_$size]
+    set master [$db findMaster sky130_fd_sc_hd__${kind}_$size]
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
+    if {$input ne "NULL"} {
+        [$inst findITerm A] connect $input
+    }
     set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
+    [$inst findITerm [expr {$kind eq "clkinv" ? "Y" : "X"}]] connect $output
     lappend placed_cells [list $name $x $y]
     return $output
 }
 
-# Start the trunk with a small inverter at the pin, because the port's
-# driver is weak and a clkinv_16 input cost 0.3 ns behind it.
+# Start the trunk with a small buffer at the pin, because the port's
+# driver is weak and a clkinv_16 input cost 0.3 ns behind it. It is a
+# buffer, not an inverter, since each tap's driver pair adds an inversion.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {[$pin_box xMin] / double($dbu)}]
 set trunk_x [expr {$pin_x + 20.0}]
-set net [clock_inverter clock_trunk_0 $clock_net $trunk_x 10.0 4]
+set net [clock_inverter clock_trunk_0 $clock_net $trunk_x 10.0 4 clkbuf]
 set trunk_nets [list $clock_net $net]
 
 # Run the trunk north through the pocket to the band middle, then east, with
@@ -87,8 +90,8 @@ for {set index 0} {$index < $stages} {incr index} {
 
 # Branch the spine at the center, at a quarter of the width each side and
 # at each of the eight columns, with one inverter per branch beside the
-# branch point, so that no inverter drives two long wires. Each column's
-# inverter then drives a tap north and one south, sixteen in all.
+# branch point, so that no inverter drives two long wires. Each column has
+# one inverter for its north tap and one for its south tap.
 set spine_nets {}
 set columns {}
 foreach side {west east} sign {-1 1} {
@@ -102,23 +105,24 @@ foreach side {west east} sign {-1 1} {
         lappend spine_nets $quarter
         foreach end {near far} step {-1 1} {
             set column_x [expr {$quarter_x + $sign * $offset * $step * $width / 16}]
-            set column [clock_inverter clock_spine_${side}_${part}_$end $quarter \
-                [expr {$quarter_x + $sign * $offset * $step * 10.0}] $band_middle]
-            lappend spine_nets $column
-            lappend columns [list ${side}_${part}_$end $column $column_x]
+            foreach row {south north} {
+                set column [clock_inverter clock_spine_${side}_${part}_${end}_$row $quarter \
+                    [expr {$quarter_x + $sign * $offset * $step * 10.0}] $band_middle]
+                lappend spine_nets $column
+                lappend columns [list ${side}_${part}_$end $row $column $column_x]
+            }
         }
     }
 }
 
 # Mark a tap north and south of the band middle on each column, sixteen
-# in all, each served by its column's inverter.
+# in all, each served by its own column inverter.
 set taps {}
-foreach column [lsort -real -index 2 $columns] {
-    lassign $column name column_net column_x
-    foreach row {south north} sign {-1 1} {
-        set tap_y [expr {$band_middle + $sign * $band_height / 4}]
-        lappend taps [list ${name}_$row $column_net $column_x $tap_y]
-    }
+foreach column [lsort -real -index 3 $columns] {
+    lassign $column name row column_net column_x
+    set sign [expr {$row eq "south" ? -1 : 1}]
+    set tap_y [expr {$band_middle + $sign * $band_height / 4}]
+    lappend taps [list ${name}_$row $column_net $column_x $tap_y]
 }
 puts "cts: [llength $taps] taps"
 
@@ -183,24 +187,25 @@ proc group_by_tap {iterms} {
 }
 
 # Split a group of clock pins in halves along its longer side until no
-# part has more than the given number, so that each part's tree has a root
-# buffer and one level of leaf buffers.
-proc split_group {iterms largest} {
-    if {[llength $iterms] <= $largest} {
-        return [list $iterms]
-    }
+# part has more than the given number or spans more than the given half
+# perimeter in um, so that one leaf cell drives each part.
+proc split_group {iterms largest {span 1e9}} {
     set points {}
     foreach iterm $iterms {
         lappend points [list $iterm {*}[centre [$iterm getInst]]]
     }
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set width_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set width_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] < 2 || ([llength $iterms] <= $largest && $width_x + $width_y <= $span)} {
+        return [list $iterms]
+    }
+    set axis [expr {$width_x > $width_y ? 1 : 2}]
     set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $largest] \
-        [split_group [lrange $sorted $half end] $largest]]
+    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $largest $span] \
+        [split_group [lrange $sorted $half end] $largest $span]]
 }
 
 # return the mean centre of a group of clock pins
@@ -231,32 +236,37 @@ foreach iterm $sinks {
     }
 }
 
-# Give each part of a tap's ungated registers its own tap inverter from the
-# column, placed at the part's centre.
-set largest_group 150
-set tap_nets {}
-set counts {}
+# Bound each leaf cluster by count and by span in um, since the sdlclkp_4
+# gate is the largest and a spread cluster of 28 gave it 0.88 ns of output
+# slew.
+set cluster_size 16
+set cluster_span 100.0
+
+# Give each small cluster of a tap's ungated registers a clkbuf_4 leaf at
+# its centre, the same stage as a gate copy, so that gated and ungated
+# registers see the same tree. The tree builder's trees took 0.55 to
+# 0.85 ns below a tap inverter.
+set leaves {}
+set leaf_count 0
 dict for {index members} [group_by_tap $registers] {
-    lassign [lindex $taps $index] name column_net
+    set name [lindex $taps $index 0]
     set part 0
-    foreach group [split_group $members $largest_group] {
-        set tap [clock_inverter clock_tap_${name}_$part $column_net {*}[group_centre $group] 8]
+    foreach group [split_group $members $cluster_size $cluster_span] {
+        set leaf [clock_inverter clock_leaf_${name}_$part "NULL" {*}[group_centre $group] 4 clkbuf]
         foreach iterm $group {
-            $iterm connect $tap
+            $iterm connect $leaf
         }
-        lappend tap_nets $tap
-        lappend counts ${name}_$part [llength $group]
+        dict lappend leaves $index [[$block findInst clock_leaf_${name}_$part] findITerm A]
         incr part
+        incr leaf_count
     }
 }
-puts "cts: registers on each tap $counts"
+puts "cts: $leaf_count register leaves"
 
 # Give each clock gate a copy for each small cluster of its registers at
 # each tap, placed at the cluster's centre, so that the copy drives its
 # registers without a tree and a gated branch has as many stages as an
 # ungated one. The copies share the gate's enable and test enable.
-set cluster_size 28
-set gate_copies {}
 set gate_count 0
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -272,7 +282,7 @@ foreach gate $gates {
     dict for {index members} [group_by_tap $loads] {
         set name [lindex $taps $index 0]
         set part 0
-        foreach group [split_group $members $cluster_size] {
+        foreach group [split_group $members $cluster_size $cluster_span] {
             set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_${name}_$part"]
             lassign [group_centre $group] x y
             $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -286,7 +296,7 @@ foreach gate $gates {
                 $iterm disconnect
                 $iterm connect $output
             }
-            dict lappend gate_copies $index [$copy findITerm CLK]
+            dict lappend leaves $index [$copy findITerm CLK]
             incr part
             incr gate_count
         }
@@ -298,22 +308,32 @@ foreach gate $gates {
 }
 puts "cts: $gate_count gate copies"
 
-# Feed the gate copies of each tap from the column, through one gate
-# inverter for each dozen copies, placed at their centre.
-set gate_taps 0
-dict for {index copies} $gate_copies {
+# Feed the leaves of each tap from its column through two inverter levels:
+# a clkinv_8 for each eight leaves at their centre, and a clkinv_16 driver
+# for each six of those at theirs, so that no inverter drives a whole tap.
+set drivers {}
+set driver_count 0
+set inverter_count 0
+dict for {index tap_leaves} $leaves {
     lassign [lindex $taps $index] name column_net
     set part 0
-    foreach group [split_group $copies 12] {
-        set gate_tap [clock_inverter clock_gate_tap_${name}_$part $column_net {*}[group_centre $group] 8]
-        foreach iterm $group {
-            $iterm connect $gate_tap
+    foreach driver_group [split_group $tap_leaves 48] {
+        set driver [clock_inverter clock_driver_${name}_$part $column_net {*}[group_centre $driver_group]]
+        lappend drivers [list $driver {*}[group_centre $driver_group]]
+        set level 0
+        foreach group [split_group $driver_group 8] {
+            set inverter [clock_inverter clock_leaf_inverter_${name}_${part}_$level $driver {*}[group_centre $group] 8]
+            foreach iterm $group {
+                $iterm connect $inverter
+            }
+            incr level
+            incr inverter_count
         }
         incr part
-        incr gate_taps
+        incr driver_count
     }
 }
-puts "cts: $gate_taps gate inverters"
+puts "cts: $driver_count tap drivers, $inverter_count leaf inverters"
 
 # Give the trunk and spine double width and spacing.
 create_ndr -name clock_double -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
@@ -335,45 +355,53 @@ foreach cell $placed_cells {
 }
 puts "cts: trunk and spine cells moved at most [format %.1f $moved] um in legalization"
 
-# build the leaves from the ungated taps and the ring clock
-set leaf_nets {}
-foreach net $tap_nets {
-    lappend leaf_nets [$net getName]
-}
-lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
-clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
+# build the ring clock's tree
+clock_tree_synthesis -clk_nets [[[$block findBTerm ring_clk] getNet] getName] \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable -apply_ndr none
 
-# Hang each SRAM clock pin on the nearest leaf buffer of an ungated tree,
-# a buffer that drives registers.
-set leaves {}
-foreach buffer [$block getInsts] {
-    if {![string match "clkbuf_*_clock_tap_*" [$buffer getName]]} {
-        continue
-    }
-    set output [[$buffer findITerm X] getNet]
-    foreach load [$output getITerms] {
-        if {[[$load getInst] findITerm CLK] ne "NULL"} {
-            lappend leaves $buffer
-            break
-        }
-    }
-}
+# Feed each SRAM clock pin from the nearest tap driver through a clkbuf_8
+# halfway and a clkinv_8 beside the pin, in place of a leaf of the register
+# trees, which lay up to 1,047 um from some pins.
 foreach iterm $macro_pins {
     set pin_box [$iterm getBBox]
-    set best ""
+    set pin_x [expr {[$pin_box xMin] / double($dbu)}]
+    set pin_y [expr {[$pin_box yMin] / double($dbu)}]
+    set macro_box [[$iterm getInst] getBBox]
+    if {$pin_y > $band_middle} {
+        set beside_y [expr {[$macro_box yMin] / double($dbu) - 10.0}]
+    } else {
+        set beside_y [expr {[$macro_box yMax] / double($dbu) + 10.0}]
+    }
+    set best -1
     set best_distance 1e12
-    foreach buffer $leaves {
-        lassign [$buffer getLocation] x y
-        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    foreach candidate $drivers {
+        lassign $candidate driver tap_x tap_y
+        set distance [expr {abs($pin_x - $tap_x) + abs($beside_y - $tap_y)}]
         if {$distance < $best_distance} {
-            set best [[$buffer findITerm X] getNet]
+            set best $candidate
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts "cts: [[$iterm getInst] getName] clock on [$best getName], [format %.0f [expr {$best_distance / double($dbu)}]] um away"
+    lassign $best register_driver tap_x tap_y
+    set macro_name [string map {\\ {} / _ [ _ ] _ . _} [[$iterm getInst] getName]]
+    set middle [clock_inverter clock_macro_buffer_$macro_name $register_driver \
+        [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $beside_y) / 2}] 8 clkbuf]
+    set macro_clock [clock_inverter clock_macro_$macro_name $middle $pin_x $beside_y 8]
+    $iterm connect $macro_clock
+    puts "cts: [[$iterm getInst] getName] clock from [$register_driver getName], [format %.0f $best_distance] um away"
+}
+
+# remove the column inverters that drive nothing
+foreach tap $taps {
+    foreach driver [list [lindex $tap 1]] {
+        if {[llength [$driver getITerms]] == 1} {
+            set inst [[lindex [$driver getITerms] 0] getInst]
+            puts "cts: removed [$inst getName], which drives nothing"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $driver
+        }
+    }
 }
 
 # legalize the tree and connect its supplies

@@ -117,3 +117,97 @@ of the tree were not checked. SRAM clock pins were hung on the nearest
 ungated leaf buffer, up to 766 um away, which adds wire the estimate sees
 only roughly. Figures rest on placement parasitics and the SRAMs' typical
 view, so they are estimates.
+
+Split columns and leaf clusters
+-------------------------------
+
+Two further trials ran on the placement after the RTL timing fixes, each in
+under two minutes on four threads. The slow corner is read by
+``scripts/clock_latency.tcl``. The fast corner is read in a session that
+loads only the fast Liberty, and its figures are late arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - ss ``clk`` insertion (ns)
+     - ss skew (ns)
+     - ff ``clk`` insertion (ns)
+     - ff skew (ns)
+     - East port registers, ss (ns)
+     - Corner macros, ss (ns)
+   * - before, the third trial above
+     - 2.948 to 4.210
+     - 1.262
+     - 1.273 to 1.820
+     - 0.546
+     - 3.341 to 3.830
+     - 3.225 to 3.656
+   * - 4: split columns, driver pair at each tap
+     - 3.077 to 4.046
+     - 0.970
+     - 1.328 to 1.721
+     - 0.393
+     - 3.542 to 3.661
+     - 3.077 to 3.291
+   * - 5: two inverter levels to every leaf, no tree builder on ``clk``
+     - 2.927 to 3.682
+     - 0.756
+     - 1.261 to 1.586
+     - 0.325
+     - 3.244 to 3.452
+     - 3.201 to 3.428
+
+``ring_clk`` stayed at 2.842 to 3.368 ns at the slow corner and 1.081 to
+1.297 ns at the fast one. Neither trial meets the limits of 3.5 ns and
+0.6 ns at the slow corner, and both meet them at the fast one. The script
+keeps the fifth trial, which is the best on every figure but the low end.
+
+In the fourth trial each column has one inverter for its north tap and one
+for its south tap, and each tap has a driver for its register parts and one
+for its gate inverters. The trunk starts with a ``clkbuf_4`` in place of the
+``clkinv_4``, since the driver adds an inversion. A gate copy's cluster is
+bounded by 16 registers and a half perimeter of 100 um, which made 727
+copies with at most 0.30 ns of output slew, in place of 0.88 ns. Each SRAM
+clock pin gets a ``clkbuf_8`` halfway from its tap and a ``clkinv_8``
+beside the pin, in place of a leaf up to 1,047 um away. The gated branches
+then carried one stage more than before. A tap's gate driver fed up to 16
+gate inverters over the whole tap (0.6 ns of output slew), so gated
+registers still reached 4.05 ns. The tree builder's trees below the tap
+inverters took 0.55 to 0.85 ns, so ungated registers reached 3.85 ns.
+
+The fifth trial treats ungated registers like gated ones. Each cluster of
+at most 16 registers within 100 um gets a ``clkbuf_4`` leaf, the same
+stage as a gate copy. Every eight leaves share a ``clkinv_8``, and every six
+of those share a ``clkinv_16`` driver from the column, each at the centre
+of its loads. The tree builder then builds only ``ring_clk``.
+
+The tool's own lines from the fifth trial::
+
+    cts: 294 register leaves
+    cts: 727 gate copies
+    cts: 32 tap drivers, 169 leaf inverters
+    latency: clk       7680 pins, insertion 2.927 to 3.682 ns, mean 3.467, skew 0.756 ns
+    latency: FAIL, clk is over the limits of 3.5 ns insertion or 0.6 ns skew
+
+What remains
+------------
+
+In the fifth trial the column inverters switch at about 2.45 ns, the tap
+drivers at 2.53 to 2.88 ns, and the leaf inverters at 2.87 to 3.20 ns. A
+gate copy adds 0.31 to 0.57 ns, so the latest registers sit behind gate
+copies at 3.66 to 3.68 ns. Three causes remain.
+
+* The ``clkbuf_4`` at the pin made the trunk 0.12 ns slower than the
+  ``clkinv_4`` did, and the center is reached 0.16 ns later. One
+  ``clkinv_16`` fewer in the trunk would restore the inversion count.
+* The span bound leaves gate copies with one or two registers, which arrive
+  early, while copies with 16 arrive late. Clusters bounded by load, with
+  a lower bound as well, would even the gate delay.
+* Tap drivers spread by 0.35 ns, with fanout from one to eight. Their count
+  should follow the load at each tap.
+
+The gate copies change the netlist as before, and neither equivalence nor
+scan was run on it. Hold, slew limits and routing of the tree were not
+checked. Figures rest on placement parasitics and the SRAMs' typical view,
+so they are estimates.
