@@ -566,10 +566,13 @@ Clock tree and power
 The clock enters at the southwest corner. The farthest sinks, the east port
 registers and the northeast posterior macro, are about 4.2 mm of wire from the
 pin, so a chain of taps along the band would arrive up to 1 ns apart. The
-tree is therefore balanced by design: a placed trunk of large clock buffers
-runs from the pin to the middle of the band, and a balanced spine from there
-gives every tap the same delay. The tree builder makes the leaves from the
-taps. The insertion delay must be at most 3.5 ns and the skew at most
+tree is therefore balanced by design: a placed trunk of large clock
+inverters runs from the pin to the middle of the band, and a balanced spine
+from there gives sixteen taps the same delay. Below each tap, the flow's
+script builds two inverter levels to leaf clusters of at most 16 registers
+within 100 um. A cluster is driven by a buffer, or by its own copy of the
+clock gate for gated registers, so gated and free registers see the same
+number of stages. The tree builder makes only the ``ring_clk`` tree. The insertion delay must be at most 3.5 ns and the skew at most
 0.6 ns at every corner.
 
 The grid is met1 rails, met4 vertical straps over the logic and met5

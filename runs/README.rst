@@ -82,3 +82,12 @@ figure.
      - -
      - -
      - -
+   * - Clock tree with two inverter levels to every leaf cluster
+     - 7636644
+     - clock-tree trial
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

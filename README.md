@@ -17,7 +17,7 @@ clock tree itself, routing, GDS and the whole sign-off run are not built yet.
 
 ## Targets and results
 
-Figures come from commit `3aedf03` (RTL of `b740d03`); each row names the
+Figures come from commit `7636644` (RTL of `b740d03`); each row names the
 run that made it. Layout figures are at the slow corner with placement
 parasitics, rest on the SRAMs' typical view, and are estimates.
 
@@ -32,8 +32,8 @@ parasitics, rest on the SRAMs' typical view, and are estimates.
 | Cell count | about 38,000 planned, ceiling 76,000 | 65,597 | `make synth`, "Placement after the RTL timing fixes" |
 | Placed WNS at ss | within 0.59 ns of the period | -0.355 ns, TNS -1.446 ns | "Placement after the RTL timing fixes" |
 | Outline | 1.5:1, 46% starting utilization | die 2,900.88 x 1,933.92 um, core 2,868.10 x 1,912.16 um, 49.7% placed | floorplan check |
-| Clock insertion delay, trial | at most 3.5 ns | 2.948 to 4.210 ns (**missed**) | "Clock tree trial with sixteen taps" |
-| Clock skew, trial | at most 0.6 ns | 1.262 ns (**missed**) | "Clock tree trial with sixteen taps" |
+| Clock insertion delay, trial | at most 3.5 ns | 2.927 to 3.682 ns at ss (**missed**), 1.261 to 1.586 ns at ff | "Clock tree trial with sixteen taps", trial 2 |
+| Clock skew, trial | at most 0.6 ns | 0.756 ns at ss (**missed**), 0.325 ns at ff | "Clock tree trial with sixteen taps", trial 2 |
 
 ## What is closed and what is open
 
@@ -47,9 +47,9 @@ within 5% of the period.
 
 Open:
 
-- The clock tree misses both its insertion delay and its skew limit in the
-  trial. The taps arrive within 0.2 ns of each other; the gated leaf
-  branches are too deep.
+- The clock tree misses its insertion delay and skew limits at the slow
+  corner in the trial, by 0.18 ns and 0.16 ns. The latest registers sit
+  behind clock-gate copies; the fast corner meets both limits.
 - 47 pins exceed the 0.75 ns maximum transition after placement repair.
 - Hold repair, routing, antenna repair, fill, GDS, extraction, the RC
   correlation and stage margin tables, IR drop, and the whole sign-off run.
