@@ -102,6 +102,13 @@ CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 check_floorplan: $(CHECK_DB)
 	$(STAGE_ENV) IN_DB=$(CURDIR)/$(CHECK_DB) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
+# shift a pattern through every scan chain of the netlist
+SCAN_DB ?= $(FLOW_DIR)/3_stitch.odb
+.PHONY: scan_sim
+scan_sim: $(SCAN_DB)
+	scripts/scan_shift_sim.sh $(abspath $(SCAN_DB)) \
+	    $(CURDIR)/build/scan/$(notdir $(patsubst %/,%,$(dir $(abspath $(SCAN_DB)))))_$(basename $(notdir $(SCAN_DB)))
+
 # continuous integration: through global placement, with the flow's checks
 flow_ci: $(FLOW_DIR)/3_stitch.odb
 	$(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_stitch.odb $(OPENROAD_RUN) flow/ci_checks.tcl
