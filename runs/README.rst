@@ -91,3 +91,12 @@ figure.
      - -
      - -
      - -
+   * - Scan shift simulation
+     - 8e87d8b
+     - scan chains on the stitched and placed databases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

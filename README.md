@@ -29,6 +29,7 @@ parasitics, rest on the SRAMs' typical view, and are estimates.
 | Mutants caught | 26 of 30 and 14 of 20 | passed; survivors in "Surviving mutants" | `signoff run --only mutants` |
 | Latency from sample read to soft symbol | at most 12 edges | 12 edges for every symbol | `make latency` |
 | No control output unknown after reset | none | none | `make xcheck` |
+| Scan chains | 8; chains 1 to 7 within 10% | 302 flops on `ring_clk`, 7 x 1,092 on `clk`, 28 lockup latches; every chain shifts a pattern through | "Scan shift simulation" |
 | Cell count | about 38,000 planned, ceiling 76,000 | 65,597 | `make synth`, "Placement after the RTL timing fixes" |
 | Placed WNS at ss | within 0.59 ns of the period | -0.355 ns, TNS -1.446 ns | "Placement after the RTL timing fixes" |
 | Outline | 1.5:1, 46% starting utilization | die 2,900.88 x 1,933.92 um, core 2,868.10 x 1,912.16 um, 49.7% placed | floorplan check |
@@ -65,7 +66,7 @@ Icarus Verilog, SymbiYosys, KLayout, and the sky130A kit with its SRAM macros
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks, crossing proof, flow through global placement, early sign-off, floorplan targets |
+| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks, crossing proof, flow through global placement, early sign-off, floorplan targets, scan shift simulation |
 | `make runs` | every testbench run, timed |
 | `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 40 minutes on 6 threads) |
 | `make cts_trial` | the clock-tree trial on the placed design |
