@@ -13,7 +13,7 @@ OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 SESSION_INPUTS := flow/load.tcl constraints/bukhara_tre.sdc
 
 .PHONY: platform synth floorplan pdn scan_replace global_place scan_stitch place cts_trial \
-    check_floorplan flow_ci flow_dirs FORCE
+    cts_repair global_route check_floorplan flow_ci flow_dirs FORCE
 
 platform: $(PLATFORM_DIR)/config.mk
 synth: $(FLOW_DIR)/1_synth.v
@@ -24,6 +24,8 @@ global_place: $(FLOW_DIR)/3_stitch.odb
 scan_stitch: $(FLOW_DIR)/3_stitch.odb
 place: $(FLOW_DIR)/3_place.odb
 cts_trial: $(FLOW_DIR)/4_cts_trial.odb
+cts_repair: $(FLOW_DIR)/4_cts_repair.odb
+global_route: $(FLOW_DIR)/5_global_route.odb
 
 flow_dirs:
 	@mkdir -p $(STAMPS) $(LOGS) $(FLOW_DIR)/reports
@@ -47,6 +49,10 @@ $(STAMPS)/place: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/place.tcl
 $(STAMPS)/cts_trial: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/cts_trial.tcl scripts/clock_latency.tcl
+$(STAMPS)/cts_repair: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/cts_repair.tcl scripts/clock_latency.tcl
+$(STAMPS)/global_route: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/global_route.tcl scripts/congestion_image.py
 
 # build the run-time platform
 $(PLATFORM_DIR)/config.mk: $(STAMPS)/platform
@@ -96,6 +102,20 @@ $(FLOW_DIR)/4_cts_trial.odb: $(STAMPS)/cts_trial $(FLOW_DIR)/3_place.odb
 	    $(OPENROAD_RUN) flow/cts_trial.tcl > $(LOGS)/4_cts_trial.log 2>&1; grep -E '^(cts|\[ERROR)' $(LOGS)/4_cts_trial.log
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$@ \
 	    $(OPENROAD_RUN) scripts/clock_latency.tcl 2>&1 | tee $(FLOW_DIR)/reports/clock_latency.txt
+
+# repair after the tree, and its latency report
+$(FLOW_DIR)/4_cts_repair.odb: $(STAMPS)/cts_repair $(FLOW_DIR)/4_cts_trial.odb
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/4_cts_trial.odb OUT_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) flow/cts_repair.tcl > $(LOGS)/4_cts_repair.log 2>&1; grep -E '^(repair|Design area|\[ERROR)' $(LOGS)/4_cts_repair.log
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) scripts/clock_latency.tcl 2>&1 | tee $(FLOW_DIR)/reports/clock_latency_repair.txt
+
+# global route, antennas, timing and the congestion picture
+$(FLOW_DIR)/5_global_route.odb: $(STAMPS)/global_route $(FLOW_DIR)/4_cts_repair.odb
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/4_cts_repair.odb OUT_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) flow/global_route.tcl > $(LOGS)/5_global_route.log 2>&1; grep -E '^(route|\[ERROR)' $(LOGS)/5_global_route.log
+	klayout -zz -r scripts/congestion_image.py -rd report=$(CURDIR)/$(FLOW_DIR)/reports/congestion.rpt \
+	    -rd macros=$(CURDIR)/$(FLOW_DIR)/reports/macros.txt -rd image=$(CURDIR)/$(FLOW_DIR)/reports/congestion.png
 
 # hold the placed design to the floorplan and scan targets
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb

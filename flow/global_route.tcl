@@ -1,0 +1,139 @@
+# Bukhara-TRE global routing
+
+source [file join [file dirname [info script]] load.tcl]
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Count the pins or nets that break one electrical limit.
+proc violator_count {check} {
+    set file [file join $::env(REPORTS_DIR) violators_$check.txt]
+    report_check_types -$check -violators > $file
+    set count [regexp -all {\(VIOLATED\)} [read [set channel [open $file]]]]
+    close $channel
+    return $count
+}
+
+# time the built tree, port budgets from its mean arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+
+# Route signals and the clock on met1 to met4. The grid owns met5, and
+# its met4 straps already take part of met4.
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Leave room on the lower layers for pin access, as a flat block with
+# SRAMs needed on this kit. The placer never reads these values here.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# keep a site clear beside each tie cell
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Measure how full the placer left each channel between two SRAMs of a
+# row, from the cell area inside it.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+set channels {}
+foreach left $macros {
+    foreach right $macros {
+        set gap [expr {[$right xMin] - [$left xMax]}]
+        set low [expr {max([$left yMin], [$right yMin])}]
+        set high [expr {min([$left yMax], [$right yMax])}]
+        if {$gap > 0 && $gap < 100 * $dbu && $high > $low} {
+            lappend channels [list [$left xMax] $low [$right xMin] $high]
+        }
+    }
+}
+set cell_area {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set index 0} {$index < [llength $channels]} {incr index} {
+        lassign [lindex $channels $index] x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            dict incr cell_area $index [expr {[$box getDX] * [$box getDY]}]
+        }
+    }
+}
+set filled {}
+for {set index 0} {$index < [llength $channels]} {incr index} {
+    lassign [lindex $channels $index] x0 y0 x1 y1
+    set area [expr {[dict exists $cell_area $index] ? [dict get $cell_area $index] : 0}]
+    set density [expr {double($area) / (($x1 - $x0) * double($y1 - $y0))}]
+    puts [format "route: channel x %.0f to %.0f, y %.0f to %.0f um, cells fill %.0f%%" \
+        [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+        [expr {$y1 / double($dbu)}] [expr {100 * $density}]]
+    if {$density > 0.3} {
+        lappend filled [lindex $channels $index]
+    }
+}
+
+# Put a soft blockage over each filled channel. It keeps later buffers and
+# diodes out, but moves no placed cell: only global placement can empty a
+# channel.
+foreach channel $filled {
+    set blockage [odb::dbBlockage_create $block {*}$channel]
+    $blockage setSoft
+}
+puts "route: [llength $channels] channels, [llength $filled] filled past 30%, soft blockages over those"
+
+# route with a congestion report
+set start [clock seconds]
+file delete $reports/congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+puts "route: global route took [expr {[clock seconds] - $start}] s"
+
+# The router writes its report only while congestion is left, so write an
+# empty one otherwise, for the picture.
+if {![file exists $reports/congestion.rpt]} {
+    close [open $reports/congestion.rpt w]
+    puts "route: no congestion left, empty congestion report"
+}
+
+# Repair antennas. The SRAM inputs carry antenna gate areas in the
+# run-time copy of their LEFs, so their nets are judged too.
+set start [clock seconds]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/antennas.txt
+puts "route: antenna repair took [expr {[clock seconds] - $start}] s"
+
+# estimate parasitics from the routes
+estimate_parasitics -global_routing
+
+# report timing at ss and ff
+set setup [sta::worst_slack -max -corner slow]
+set tns [sta::total_negative_slack -max -corner slow]
+set hold [sta::worst_slack -min -corner fast]
+set hold_tns [sta::total_negative_slack -min -corner fast]
+set line [format "route: setup ss %.3f ns, tns ss %.3f ns, hold ff %.3f ns, hold tns ff %.3f ns, slew violators %d, cap violators %d" \
+    $setup $tns $hold $hold_tns [violator_count max_slew] [violator_count max_capacitance]]
+puts $line
+set channel [open $reports/global_route_summary.txt w]
+puts $channel $line
+close $channel
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $reports/global_route_endpoints.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/global_route_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/global_route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/global_route_electrical.txt
+
+# save the database and the macro outlines for the congestion picture
+set outline [open $reports/macros.txt w]
+foreach box $macros {
+    puts $outline [format "%.2f %.2f %.2f %.2f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $outline
+write_db $::env(OUT_DB)
+puts "route: wrote $::env(OUT_DB)"
