@@ -100,3 +100,12 @@ figure.
      - -
      - -
      - -
+   * - Repair after the clock tree, and global route
+     - d2d0152
+     - global route
+     - -2.994 (clk group -1.397), global-route parasitics
+     - -450.6
+     - 0.073 at ff
+     - 0 on met1 to met4
+     - -
+     - 2,754,244 before 4,197 diodes, 50% of the core
