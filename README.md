@@ -10,8 +10,9 @@ burst into soft symbols for the next decoder iteration. It is one flat block,
 clock.
 
 The block is **not signed off**. The RTL, its testbench and the flow through
-placement are in place, with a clock-tree trial on the placed design. The
-clock tree itself, routing, GDS and the whole sign-off run are not built yet.
+placement are in place, with trials of the clock tree and of global routing
+on the placed design. Detailed routing, GDS and the whole sign-off run are
+not built yet.
 
 ![Placed layout](runs/placed.png)
 
@@ -51,9 +52,14 @@ Open:
 - The clock tree misses its insertion delay and skew limits at the slow
   corner in the trial, by 0.18 ns and 0.16 ns. The latest registers sit
   behind clock-gate copies; the fast corner meets both limits.
-- 47 pins exceed the 0.75 ns maximum transition after placement repair.
-- Hold repair, routing, antenna repair, fill, GDS, extraction, the RC
-  correlation and stage margin tables, IR drop, and the whole sign-off run.
+- A trial of repair after the tree and global route ("Global route
+  trial") routes globally with no overflow on met1 to met4 and meets hold at
+  ff (+0.073 ns), but setup misses at ss (-1.397 ns in the `clk` group, with
+  the flow mode's own scan-enable paths at -3.0 ns), and 660 pins exceed the
+  slew limit, since nothing repairs on global-route parasitics yet.
+- Detailed routing, fill, GDS, extraction, the RC correlation and stage
+  margin tables, IR drop, the `make signoff` target and the whole sign-off
+  run.
 - Five mutants survive the check, which still passes; each is listed with the reason that no port shows it in "Surviving mutants".
 - Gate-level simulation and equivalence have not been run.
 
