@@ -52,8 +52,8 @@ Open:
 - The clock tree misses its insertion delay and skew limits at the slow
   corner in the trial, by 0.18 ns and 0.16 ns. The latest registers sit
   behind clock-gate copies; the fast corner meets both limits.
-- A trial of repair after the tree and global route ("Global route
-  trial") routes globally with no overflow on met1 to met4 and meets hold at
+- A trial of repair after the tree and global route ("Repair after the
+  clock tree, and global route") routes globally with no overflow on met1 to met4 and meets hold at
   ff (+0.073 ns), but setup misses at ss (-1.397 ns in the `clk` group, with
   the flow mode's own scan-enable paths at -3.0 ns), and 660 pins exceed the
   slew limit, since nothing repairs on global-route parasitics yet.
