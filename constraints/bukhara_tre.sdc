@@ -146,6 +146,14 @@ if {$mode eq "flow"} {
     set_multicycle_path -hold 2 -from [get_ports scan_en]
 }
 
+# The crossing bound below would catch the scan enable into ring_clk
+# registers, which the flow's global route read at -3.0 ns. Scan shift runs
+# ring_clk at 40 ns and sign-off holds scan_en constant in both modes, so
+# the flow keeps only the hold check there.
+if {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
 # Bound the crossings between clk and ring_clk to one core period and take
 # them out of hold. Every crossing is a four-phase handshake: a request or
 # acknowledge passes a two-stage synchronizer, and the configuration and

@@ -13,7 +13,7 @@ OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 SESSION_INPUTS := flow/load.tcl constraints/bukhara_tre.sdc
 
 .PHONY: platform synth floorplan pdn scan_replace global_place scan_stitch place cts_trial \
-    cts_repair global_route check_floorplan flow_ci flow_dirs FORCE
+    cts_repair global_route detail_route final check_floorplan flow_ci flow_dirs FORCE
 
 platform: $(PLATFORM_DIR)/config.mk
 synth: $(FLOW_DIR)/1_synth.v
@@ -26,6 +26,8 @@ place: $(FLOW_DIR)/3_place.odb
 cts_trial: $(FLOW_DIR)/4_cts_trial.odb
 cts_repair: $(FLOW_DIR)/4_cts_repair.odb
 global_route: $(FLOW_DIR)/5_global_route.odb
+detail_route: $(FLOW_DIR)/6_route.odb
+final: $(FLOW_DIR)/final.gds
 
 flow_dirs:
 	@mkdir -p $(STAMPS) $(LOGS) $(FLOW_DIR)/reports
@@ -53,6 +55,10 @@ $(STAMPS)/cts_repair: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/cts_repair.tcl scripts/clock_latency.tcl
 $(STAMPS)/global_route: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/global_route.tcl scripts/congestion_image.py
+$(STAMPS)/detail_route: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/detail_route.tcl
+$(STAMPS)/final: FORCE | flow_dirs
+	@scripts/stamp.sh $@ scripts/write_gds.sh
 
 # build the run-time platform
 $(PLATFORM_DIR)/config.mk: $(STAMPS)/platform
@@ -117,6 +123,18 @@ $(FLOW_DIR)/5_global_route.odb: $(STAMPS)/global_route $(FLOW_DIR)/4_cts_repair.
 	klayout -zz -r scripts/congestion_image.py -rd report=$(CURDIR)/$(FLOW_DIR)/reports/congestion.rpt \
 	    -rd macros=$(CURDIR)/$(FLOW_DIR)/reports/macros.txt -rd image=$(CURDIR)/$(FLOW_DIR)/reports/congestion.png
 
+# detailed route, antennas and fill
+$(FLOW_DIR)/6_route.odb: $(STAMPS)/detail_route $(FLOW_DIR)/5_global_route.odb
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/5_global_route.odb OUT_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) flow/detail_route.tcl > $(LOGS)/6_route.log 2>&1; grep -E '^(detail|\[ERROR)' $(LOGS)/6_route.log
+
+# the final database, its DEF and the GDS with the cells' and SRAMs' layouts
+$(FLOW_DIR)/final.gds: $(STAMPS)/final $(FLOW_DIR)/6_route.odb
+	cp $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/final.odb
+	cp $(FLOW_DIR)/6_route.def $(FLOW_DIR)/final.def
+	scripts/write_gds.sh $(CURDIR)/$(FLOW_DIR)/final.def $(PLATFORM_DIR) $(CURDIR)/$@ > $(LOGS)/final_gds.log 2>&1; \
+	    status=$$?; tail -n 3 $(LOGS)/final_gds.log; exit $$status
+
 # hold the placed design to the floorplan and scan targets
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 check_floorplan: $(CHECK_DB)
@@ -146,3 +164,17 @@ layout_image: $(IMAGE_DB)
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(CURDIR)/$(IMAGE_DB:.odb=.def) \
 	    -rd lefs=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEFS) \
 	    -rd image=$(CURDIR)/$(IMAGE_DB:.odb=.png)
+
+# feed points at the met5 strap ends, checked against the committed list
+.PHONY: power_sources power_sources_check signoff
+power_sources: $(FLOW_DIR)/final.gds
+	$(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/final.odb OUT_TOML=$(CURDIR)/signoff/power_sources.toml \
+	    $(OPENROAD_RUN) scripts/power_sources.tcl
+power_sources_check: $(FLOW_DIR)/final.gds
+	$(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/final.odb OUT_TOML=$(CURDIR)/$(FLOW_DIR)/power_sources.toml \
+	    $(OPENROAD_RUN) scripts/power_sources.tcl
+	diff signoff/power_sources.toml $(FLOW_DIR)/power_sources.toml
+
+# everything from a clean checkout to GDS, the whole sign-off run and the own checks
+signoff: $(FLOW_DIR)/final.gds
+	bash scripts/signoff.sh

@@ -102,31 +102,62 @@ if {![file exists $reports/congestion.rpt]} {
     puts "route: no congestion left, empty congestion report"
 }
 
-# Repair antennas. The SRAM inputs carry antenna gate areas in the
-# run-time copy of their LEFs, so their nets are judged too.
+# Write the worst slacks and the electrical violators under a step name.
+proc report_step {step} {
+    global reports
+    estimate_parasitics -global_routing
+    set setup [sta::worst_slack -max -corner slow]
+    set tns [sta::total_negative_slack -max -corner slow]
+    set hold [sta::worst_slack -min -corner fast]
+    set hold_tns [sta::total_negative_slack -min -corner fast]
+    set line [format "route: %-8s setup ss %7.3f ns, tns ss %9.3f ns, hold ff %7.3f ns, hold tns ff %8.3f ns, slew violators %d, cap violators %d" \
+        $step $setup $tns $hold $hold_tns [violator_count max_slew] [violator_count max_capacitance]]
+    puts $line
+    set channel [open $reports/global_route_summary.txt a]
+    puts $channel $line
+    close $channel
+}
+file delete $reports/global_route_summary.txt
+
+# time the routes as the router left them
+report_step routed
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $reports/global_route_endpoints_before.txt
+
+# Legalize the cells that a repair adds, and route the nets that moved.
+proc legalize_and_reroute {} {
+    global reports
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+}
+
+# Repair slew and capacitance on global-route parasitics, diodes included.
+repair_design -slew_margin 20 -cap_margin 20
+legalize_and_reroute
+report_step design
+
+# Repair setup without new buffers, since buffers that repair strings on
+# global-route parasitics came as chains at the tree stage, then hold.
+repair_timing -setup -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+legalize_and_reroute
+report_step timing
+
+# Repair antennas, then slew again on the diodes' load. The SRAM inputs
+# carry antenna gate areas in the run-time copy of their LEFs, so their
+# nets are judged too.
 set start [clock seconds]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_antennas -report_file $reports/antennas.txt
 puts "route: antenna repair took [expr {[clock seconds] - $start}] s"
-
-# estimate parasitics from the routes
-estimate_parasitics -global_routing
-
-# report timing at ss and ff
-set setup [sta::worst_slack -max -corner slow]
-set tns [sta::total_negative_slack -max -corner slow]
-set hold [sta::worst_slack -min -corner fast]
-set hold_tns [sta::total_negative_slack -min -corner fast]
-set line [format "route: setup ss %.3f ns, tns ss %.3f ns, hold ff %.3f ns, hold tns ff %.3f ns, slew violators %d, cap violators %d" \
-    $setup $tns $hold $hold_tns [violator_count max_slew] [violator_count max_capacitance]]
-puts $line
-set channel [open $reports/global_route_summary.txt w]
-puts $channel $line
-close $channel
+repair_design -slew_margin 20 -cap_margin 20
+legalize_and_reroute
+check_antennas -report_file $reports/antennas_after_repair.txt
+report_step final
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $reports/global_route_endpoints.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/global_route_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/global_route_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/global_route_electrical.txt
+report_design_area
 
 # save the database and the macro outlines for the congestion picture
 set outline [open $reports/macros.txt w]

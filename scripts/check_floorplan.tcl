@@ -29,13 +29,16 @@ set core_y1 [expr {[$core yMax] / $dbu}]
 set ratio [expr {$die_width / $die_height}]
 check "outline 1.5:1" [expr {abs($ratio - 1.5) < 0.002}] [format "%.2f x %.2f um, %.4f" $die_width $die_height $ratio]
 
-# utilization, with the cells of this stage
+# utilization, with the cells of this stage, filler cells left out
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match sky130_fd_sc_hd__fill_* [$master getName]]} {
+        continue
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -161,6 +164,28 @@ foreach net [$block getNets] {
     }
 }
 check "no signal wire on met5" [expr {$high_wires == 0}] "$high_wires shapes"
+
+# Grid layers: met1 rails, met4 and met5 straps, and no other wire longer
+# than 10 um, since the via stacks leave small pads on met2 and met3.
+set grid_layers {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        dict incr grid_layers "no $net_name net"
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && max([$box getDX], [$box getDY]) > 10.0 * $dbu} {
+                dict incr grid_layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+set stray [lsearch -all -inline -not -regexp [dict keys $grid_layers] {^met[145]$}]
+check "grid on met1 rails and met4 and met5 straps" \
+    [expr {[llength $stray] == 0 && [dict exists $grid_layers met4] && [dict exists $grid_layers met5]}] \
+    "layers [dict keys $grid_layers]"
 
 # Follow a scan path from a net to the next scan flop or lockup latch,
 # through buffers that repair may have put on it.

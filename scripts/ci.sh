@@ -42,6 +42,7 @@ step signoff_function signoff_step build/ci/signoff_function.txt run signoff/buk
     --only lock,design,bench,coverage,mutants --out build/signoff_ci_function -j 8
 step xcheck make xcheck
 step latency make latency
+step latency_fails bash tests/latency_fails.sh
 step formal make formal
 
 # layout flow through global placement, then the early sign-off and the floorplan targets

@@ -1,6 +1,6 @@
 # Bukhara-TRE sign-off configuration
 
-include = "signoff/bukhara_tre.limits.toml"
+include = ["signoff/bukhara_tre.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # the whole design is tested here, so the long-run timeouts scale up
@@ -11,13 +11,17 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
-# SRAM macros, simulated from quiet models with the kit's read timing
+# SRAM macros, simulated from quiet models with the kit's read timing. The
+# layout used run-time copies of their LEFs, which add antenna gate areas
+# to the input pins so that the flow protects the nets into them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/platform/sky130hd/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/platform/sky130hd/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 # modes
@@ -36,7 +40,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are added after synthesis; the ports stand in the RTL"
 
-# activity for power
+# activity for power; the feed points are in signoff/power_sources.toml
 [power]
 workload = "test=workload"
 

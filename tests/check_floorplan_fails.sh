@@ -24,10 +24,10 @@ if [ $status -eq 0 ]; then
     echo "test: FAIL, the check passed a mutated floorplan"
     exit 1
 fi
-for expected in "south row orientations" "pins on their sides"; do
+for expected in "south row orientations" "pins on their sides" "grid on met1 rails"; do
     if ! grep -q "FAIL  $expected" "$work/check.log"; then
         echo "test: FAIL, the check missed: $expected"
         exit 1
     fi
 done
-echo "test: PASS, the check failed on both planted faults"
+echo "test: PASS, the check failed on all three planted faults"

@@ -24,4 +24,11 @@ $pin setPlacementStatus PLACED
 odb::dbBox_create $pin $layer 100000 [expr {[$die yMax] - 2000}] 100280 [$die yMax]
 puts "mutation: smp_valid moved to the north edge"
 
+# add a 100 um met3 strap to VDD
+set net [$block findNet VDD]
+set swire [odb::dbSWire_create $net ROUTED]
+set met3 [[ord::get_db_tech] findLayer met3]
+odb::dbSBox_create $swire $met3 200000 200000 300000 201600 STRIPE
+puts "mutation: a met3 strap on VDD"
+
 write_db $::env(OUT_DB)

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Whole sign-off run
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+flow=build/flow
+signoff_out=build/signoff/bukhara_tre
+mkdir -p $flow/reports build/own_checks
+passed=0
+failed=0
+failures=()
+
+# run one own check and count it
+check() {
+    local name=$1
+    shift
+    echo "signoff: own check $name: $*"
+    local start=$SECONDS
+    if "$@" > "build/own_checks/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff: own check $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "signoff: own check $name FAILED in $((SECONDS - start)) s"
+    fi
+    grep -E '^[a-z_]+: (PASS|FAIL)' "build/own_checks/$name.log" | tail -n 5
+}
+
+# Check that the committed feed points are the final grid's.
+echo "signoff: feed points from the final grid"
+make --no-print-directory power_sources_check || { echo "signoff: FAIL, signoff/power_sources.toml is stale"; exit 1; }
+
+# Run every sign-off check and record its figures in runs/signoff.csv.
+echo "signoff: signoff run $(date -u +%H:%M)"
+signoff run signoff/bukhara_tre.toml -j "${SIGNOFF_CORES:-8}" --record > $flow/reports/signoff.log 2>&1
+signoff_status=$?
+tail -n 40 $flow/reports/signoff.log
+echo "signoff: signoff run ended $(date -u +%H:%M) with status $signoff_status"
+
+# the project's own checks on the final layout
+check floorplan make --no-print-directory check_floorplan CHECK_DB=$flow/final.odb
+check clock_tree make --no-print-directory check_clock_tree CLOCK_DB=$flow/final.odb CLOCK_SPEF_DIR=$signoff_out/parasitics
+check rc_correlation make --no-print-directory rc_correlation FINAL_DB=$flow/final.odb FINAL_SPEF_DIR=$signoff_out/parasitics
+check stage_margins make --no-print-directory stage_margins FINAL_DB=$flow/final.odb FINAL_SPEF_DIR=$signoff_out/parasitics
+check latency make --no-print-directory latency
+check scan_shift make --no-print-directory scan_sim SCAN_DB=$flow/final.odb
+
+# give the verdicts
+echo "signoff: own checks failed: ${failures[*]:-none}"
+echo "signoff: own checks $passed passed, $failed failed"
+echo "signoff: $(tail -n 1 $flow/reports/signoff.log)"
+[ "$signoff_status" -eq 0 ] && [ "$failed" -eq 0 ]
