@@ -149,6 +149,7 @@ report_step timing
 set start [clock seconds]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 puts "route: antenna repair took [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 legalize_and_reroute
 check_antennas -report_file $reports/antennas_after_repair.txt
