@@ -580,3 +580,32 @@ horizontal straps over the whole core, joined to the macros' met4 rings. The
 chip feeds the block at the west and east ends of the met5 straps, so those
 points are the block's power pins. The static drop must stay within 3% of
 the supply on each rail, with 4 mW for every SRAM.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit b740d03 (the last change to ``rtl/``), with line
+coverage at 98.0% and branch coverage at 96.1% on the bench's twelve runs.
+From here on, an RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason.
+
+The outline is fixed with the freeze. It follows from the 46% starting
+utilization: the macros' 1,951,144 um2 and the synthesized cells' 571,000 um2
+over 0.46 give a core of about 5,483,000 um2 at 1.5:1, rounded to whole rows
+and sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 2,900.88
+     - 1,933.92
+     - 5,610,070
+   * - Core, from (16.10, 10.88) to (2,884.20, 1,923.04)
+     - 2,868.10
+     - 1,912.16
+     - 5,484,266
