@@ -102,6 +102,14 @@ if {![file exists $reports/congestion.rpt]} {
     puts "route: no congestion left, empty congestion report"
 }
 
+# Repair antennas before timing repair, so that the repairs see the diodes'
+# load. The SRAM inputs carry antenna gate areas in the run-time copy of
+# their LEFs, so their nets are judged too. A repair after the incremental
+# routes of timing repair left the parasitics unusable (EST-0104).
+set start [clock seconds]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+puts "route: antenna repair took [expr {[clock seconds] - $start}] s"
+
 # Write the worst slacks and the electrical violators under a step name.
 proc report_step {step} {
     global reports
@@ -143,15 +151,8 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 legalize_and_reroute
 report_step timing
 
-# Repair antennas, then slew again on the diodes' load. The SRAM inputs
-# carry antenna gate areas in the run-time copy of their LEFs, so their
-# nets are judged too.
-set start [clock seconds]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-puts "route: antenna repair took [expr {[clock seconds] - $start}] s"
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-legalize_and_reroute
+# Count the antenna violations that the repairs' new wires leave, for the
+# detailed-route stage to repair.
 check_antennas -report_file $reports/antennas_after_repair.txt
 report_step final
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $reports/global_route_endpoints.txt
