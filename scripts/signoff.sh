@@ -25,6 +25,7 @@ check() {
         echo "signoff: own check $name FAILED in $((SECONDS - start)) s"
     fi
     grep -E '^[a-z_]+: (PASS|FAIL)' "build/own_checks/$name.log" | tail -n 5
+    return 0
 }
 
 # Check that the committed feed points are the final grid's.
@@ -45,6 +46,14 @@ check rc_correlation make --no-print-directory rc_correlation FINAL_DB=$flow/fin
 check stage_margins make --no-print-directory stage_margins FINAL_DB=$flow/final.odb FINAL_SPEF_DIR=$signoff_out/parasitics
 check latency make --no-print-directory latency
 check scan_shift make --no-print-directory scan_sim SCAN_DB=$flow/final.odb
+
+# each own check once more, on a bad input that it must fail
+check floorplan_check_fails bash tests/check_floorplan_fails.sh $flow/final.odb
+check clock_tree_fails bash tests/check_clock_tree_fails.sh $flow/4_cts_repair.odb
+check rc_correlation_fails bash tests/rc_correlation_fails.sh $flow/5_global_route.odb
+check stage_margins_fails bash tests/stage_margins_fails.sh $flow
+check latency_fails bash tests/latency_fails.sh
+check scan_shift_fails bash tests/scan_sim_fails.sh
 
 # give the verdicts
 echo "signoff: own checks failed: ${failures[*]:-none}"
