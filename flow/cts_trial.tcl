@@ -63,20 +63,21 @@ proc clock_inverter {name input x y {size 16} {kind clkinv}} {
     return $output
 }
 
-# Start the trunk with a small buffer at the pin, because the port's
-# driver is weak and a clkinv_16 input cost 0.3 ns behind it. It is a
-# buffer, not an inverter, since each tap's driver pair adds an inversion.
+# Start the trunk with a small inverter at the pin, because the port's
+# driver is weak and a clkinv_16 input cost 0.3 ns behind it. A clkbuf_4
+# there cost 0.12 ns more.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {[$pin_box xMin] / double($dbu)}]
 set trunk_x [expr {$pin_x + 20.0}]
-set net [clock_inverter clock_trunk_0 $clock_net $trunk_x 10.0 4 clkbuf]
+set net [clock_inverter clock_trunk_0 $clock_net $trunk_x 10.0 4]
 set trunk_nets [list $clock_net $net]
 
 # Run the trunk north through the pocket to the band middle, then east, with
-# five clkinv_16 evenly spaced so that the last wire ends at the band center.
+# four clkinv_16 evenly spaced so that the last wire ends at the band center.
+# The count keeps an even number of inversions to every leaf.
 set north [expr {$band_middle - 10.0}]
 set east [expr {$center_x - $trunk_x}]
-set stages 5
+set stages 4
 for {set index 0} {$index < $stages} {incr index} {
     set along [expr {($north + $east) * $index / double($stages)}]
     if {$along <= $north} {
@@ -247,6 +248,7 @@ set cluster_span 100.0
 # registers see the same tree. The tree builder's trees took 0.55 to
 # 0.85 ns below a tap inverter.
 set leaves {}
+set leaf_cells {}
 set leaf_count 0
 dict for {index members} [group_by_tap $registers] {
     set name [lindex $taps $index 0]
@@ -256,6 +258,7 @@ dict for {index members} [group_by_tap $registers] {
         foreach iterm $group {
             $iterm connect $leaf
         }
+        lappend leaf_cells [$block findInst clock_leaf_${name}_$part]
         dict lappend leaves $index [[$block findInst clock_leaf_${name}_$part] findITerm A]
         incr part
         incr leaf_count
@@ -312,6 +315,8 @@ puts "cts: $gate_count gate copies"
 # a clkinv_8 for each eight leaves at their centre, and a clkinv_16 driver
 # for each six of those at theirs, so that no inverter drives a whole tap.
 set drivers {}
+set driver_cells {}
+set inverter_cells {}
 set driver_count 0
 set inverter_count 0
 dict for {index tap_leaves} $leaves {
@@ -326,9 +331,11 @@ dict for {index tap_leaves} $leaves {
             foreach iterm $group {
                 $iterm connect $inverter
             }
+            lappend inverter_cells [$block findInst clock_leaf_inverter_${name}_${part}_$level]
             incr level
             incr inverter_count
         }
+        lappend driver_cells [$block findInst clock_driver_${name}_$part]
         incr part
         incr driver_count
     }
@@ -403,6 +410,159 @@ foreach tap $taps {
         }
     }
 }
+
+
+# Time the tree with propagated clocks for the sizing below.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# return a cell's clock input terminal
+proc clock_input {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+    }
+    return $input
+}
+
+# return the timing pin of a terminal
+proc timing_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# return the register and macro clock pins below a tree cell
+proc clock_pins_below {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm} {
+                continue
+            }
+            set below [$load getInst]
+            if {[$load getMTerm] eq [[$below getMaster] findMTerm GATE]} {
+                continue
+            }
+            if {[string match clock_* [$below getName]] || [[$load getMTerm] getName] eq "CLK" && [$below findITerm GCLK] ne "NULL"} {
+                lappend found {*}[clock_pins_below $below]
+            } else {
+                lappend found [timing_pin $load]
+            }
+        }
+    }
+    return $found
+}
+
+# Swap a cell's master and estimate its nets again, because a swap drops
+# the parasitics of the cell's nets and they would then time as bare pins.
+proc swap_cell {inst master} {
+    global db
+    $inst swapMaster [$db findMaster $master]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            est::estimate_parasitic_net [sta::find_net [$net getName]]
+        }
+    }
+}
+
+# Return the arrival at a cell's input, the latest rising arrival at the
+# clock pins below it and the worst slew at its output and at those pins.
+# The input edge follows from the inversions.
+proc subtree_timing {inst input_edge pins} {
+    set input_arrival [get_property [timing_pin [clock_input $inst]] arrival_max_$input_edge]
+    set latest -1e9
+    set slew 0.0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [timing_pin $iterm]
+            set slew [expr {max([get_property $output slew_max_rise], [get_property $output slew_max_fall])}]
+        }
+    }
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    return [list $input_arrival $latest $slew]
+}
+
+# Size the cells of one tree level so that the latest clock pin below each
+# cell arrives as late as its sizes allow without passing the latest of the
+# earliest arrivals that each cell can reach. Every size is timed on the whole level
+# at once, and its delay is added to the input arrival at the original size.
+# A size whose slew is over the limit is left out, but for the largest.
+proc balance_level {label cells sizes input_edge} {
+    global slew_limit
+    set pins_of {}
+    set original {}
+    foreach inst $cells {
+        dict set pins_of $inst [clock_pins_below $inst]
+        dict set original $inst [[$inst getMaster] getName]
+    }
+    set delays {}
+    foreach size $sizes {
+        foreach inst $cells {
+            swap_cell $inst $size
+        }
+        sta::delays_invalid
+        foreach inst $cells {
+            lassign [subtree_timing $inst $input_edge [dict get $pins_of $inst]] input_arrival latest slew
+            if {$slew <= $slew_limit || $size eq [lindex $sizes end]} {
+                dict lappend delays $inst [list $size [expr {$latest - $input_arrival}]]
+            }
+        }
+    }
+    foreach inst $cells {
+        swap_cell $inst [dict get $original $inst]
+    }
+    sta::delays_invalid
+    set target -1e9
+    set predicted {}
+    foreach inst $cells {
+        lassign [subtree_timing $inst $input_edge {}] input_arrival
+        set earliest 1e9
+        foreach delay [dict get $delays $inst] {
+            lassign $delay size cell_delay
+            dict lappend predicted $inst [list $size [expr {$input_arrival + $cell_delay}]]
+            set earliest [expr {min($earliest, $input_arrival + $cell_delay)}]
+        }
+        set target [expr {max($target, $earliest)}]
+    }
+    set arrivals {}
+    foreach inst $cells {
+        set chosen ""
+        set chosen_arrival -1e9
+        foreach option [lsort -real -index 1 [dict get $predicted $inst]] {
+            lassign $option size arrival
+            if {$chosen eq "" || $arrival <= $target + 0.01} {
+                set chosen $size
+                set chosen_arrival $arrival
+            }
+        }
+        swap_cell $inst $chosen
+        lappend arrivals $chosen_arrival
+    }
+    sta::delays_invalid
+    puts [format "cts: sized %d %s toward %.3f ns, latest clock pins expected %.3f to %.3f ns" \
+        [llength $cells] $label $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Keep each size's output slew well under the design's 0.75 ns limit,
+# because the smallest inverters reached 0.81 ns without a bound.
+set slew_limit 0.5
+
+# Size the tap drivers and the leaf inverters twice, since a leaf
+# inverter's size moves its driver, then the ungated register leaves.
+set inverter_sizes {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+foreach pass {1 2} {
+    balance_level "tap drivers" $driver_cells $inverter_sizes rise
+    balance_level "leaf inverters" $inverter_cells $inverter_sizes fall
+}
+set register_leaves [lsearch -all -inline -glob [lmap inst $leaf_cells {$inst getName}] clock_leaf_*]
+balance_level "register leaves" [lmap name $register_leaves {$block findInst $name}] \
+    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4} rise
 
 # legalize the tree and connect its supplies
 detailed_placement
