@@ -91,6 +91,15 @@ figure.
      - -
      - -
      - -
+   * - Clock tree balanced by sizing to load
+     - aeba68a
+     - clock-tree trial
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - Scan shift simulation
      - 8e87d8b
      - scan chains on the stitched and placed databases
