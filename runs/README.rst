@@ -91,15 +91,6 @@ figure.
      - -
      - -
      - -
-   * - Clock tree balanced by sizing to load
-     - aeba68a
-     - clock-tree trial
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
    * - Scan shift simulation
      - 8e87d8b
      - scan chains on the stitched and placed databases
@@ -118,3 +109,12 @@ figure.
      - 0 on met1 to met4
      - -
      - 2,754,244 before 4,197 diodes, 50% of the core
+   * - Clock tree balanced by sizing to load
+     - aeba68a
+     - clock-tree trial
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
