@@ -110,6 +110,12 @@ set start [clock seconds]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 puts "route: antenna repair took [expr {[clock seconds] - $start}] s"
 
+# Estimate from placement once, since only that clears the nets that the
+# diodes invalidated; a global-route estimate alone leaves them, and
+# repair_design then stops with EST-0104. The steps below estimate from
+# the global routes again.
+estimate_parasitics -placement
+
 # Write the worst slacks and the electrical violators under a step name.
 proc report_step {step} {
     global reports
