@@ -15,8 +15,8 @@ if {![grt::have_routes]} {
 
 # Route on met1 to met4, as the global router did, with the router's
 # markers written every fifth pass after the first two.
-set route_arguments [list -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set_routing_layers -signal met1-met4 -clock met3-met4
+set route_arguments [list -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 set start [clock seconds]
 detailed_route {*}$route_arguments
 puts "detail: detailed route took [expr {[clock seconds] - $start}] s"
