@@ -42,7 +42,27 @@ reason = "scan chains and lockup latches are added after synthesis; the ports st
 
 # activity for power; the feed points are in signoff/power_sources.toml
 [power]
-workload = "test=workload"
+workload = "test=workload,case=workload"
+
+# crossings between clk and ring_clk: four-phase handshakes whose request
+# and acknowledge pass two-stage synchronizers, and held words that the
+# receiver loads only on its synchronized request or acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_fetch.req", "u_register_file.cfg_ack", "u_register_file.sts_ack", "u_status_push.req"]
+reason = "request and acknowledge of the configuration and status handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_push.hold"]
+to = ["u_register_file.status"]
+reason = "status word held from the request until the acknowledge; the ring side loads it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.cfg_hold"]
+to = ["u_config_fetch.freq_step", "u_config_fetch.timing_step"]
+reason = "configuration word held from the acknowledge until the request falls; the core side loads it on its synchronized acknowledge"
 
 # lockup latches where a scan chain changes clock
 [[allow]]
