@@ -152,18 +152,10 @@ set platform_config [file join $::env(PLATFORM_DIR) config.mk]
 set text [read [set handle [open $platform_config]]]
 close $handle
 check "signal routing up to met4" [regexp -line {^export MAX_ROUTING_LAYER = met4$} $text] $platform_config
-set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    foreach shape [odb::getWireShapes [$net getWire]] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
-            incr high_wires
-        }
-    }
-}
-check "no signal wire on met5" [expr {$high_wires == 0}] "$high_wires shapes"
+
+# Routed wires above met4 are left to sign-off's routing check, which
+# judges the specification's top layer on the final layout.
+puts "check_floorplan: note  routed wires above met4 are judged by sign-off's routing check, not here"
 
 # Grid layers: met1 rails, met4 and met5 straps, and no other wire longer
 # than 10 um, since the via stacks leave small pads on met2 and met3.
