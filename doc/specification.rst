@@ -572,7 +572,9 @@ from there gives sixteen taps the same delay. Below each tap, the flow's
 script builds two inverter levels to leaf clusters of at most 16 registers
 within 100 um. A cluster is driven by a buffer, or by its own copy of the
 clock gate for gated registers, so gated and free registers see the same
-number of stages. The tree builder makes only the ``ring_clk`` tree. The insertion delay must be at most 3.5 ns and the skew at most
+number of stages. The script then sizes the tap drivers, leaf inverters and
+register leaves to their loads, so that lightly loaded branches arrive with
+the rest. The tree builder makes only the ``ring_clk`` tree. The insertion delay must be at most 3.5 ns and the skew at most
 0.6 ns at every corner.
 
 The grid is met1 rails, met4 vertical straps over the logic and met5

@@ -118,3 +118,12 @@ figure.
      - -
      - -
      - -
+   * - First full pass to GDS and the whole sign-off run
+     - 5a29b48, judged at 83a4c1a
+     - GDS and whole sign-off run
+     - -0.211, extracted
+     - -0.795
+     - +0.032 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 766,707 (cells), 50.6% of the core

@@ -9,64 +9,86 @@ burst into soft symbols for the next decoder iteration. It is one flat block,
 `bukhara_tre`, in sky130hd at 85 MHz, with a register ring on its own 20 MHz
 clock.
 
-The block is **not signed off**. The RTL, its testbench and the flow through
-placement are in place, with trials of the clock tree and of global routing
-on the placed design. Detailed routing, GDS and the whole sign-off run are
-not built yet.
+The block is **not signed off**. The whole flow runs from a clean checkout
+to GDS, and the whole sign-off run has given its first verdict,
+**SIGNOFF FAIL** on three checks (slack, clocks, electrical). Each miss is
+now listed in `signoff/pending`. The
+RTL is frozen, and the outline is fixed with it (see "RTL freeze and
+outline" in the specification).
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/final_layout.png)
 
 ## Targets and results
 
-Figures come from commit `7636644` (RTL of `b740d03`); each row names the
-run that made it. Layout figures are at the slow corner with placement
-parasitics, rest on the SRAMs' typical view, and are estimates.
+Layout and sign-off figures come from the run "First full pass to GDS and
+the whole sign-off run": the layout that commit `5a29b48` builds, judged by
+`signoff run` at commit `83a4c1a` (RTL of `b740d03`). Function figures come
+from that same sign-off run. Paths through the SRAMs rest on their typical
+view and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Iteration on a full burst, 4 lanes | at most 4,300 cycles | 4,174 cycles | bench run `workload`, `FIGURE iteration_cycles` |
-| Testbench, bit-exact against the reference model | every run passes | 12 of 12 | `signoff run --only bench` |
-| Coverage of lines and branches | 90% | passed | `signoff run --only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | passed; survivors in "Surviving mutants" | `signoff run --only mutants` |
+| Testbench, bit-exact against the reference model | every run passes | 12 of 12, on RTL, synthesized and final netlists | `signoff run`: bench, gatesim |
+| Coverage of lines and branches | 90% | 98.0% lines, 96.1% branches | `signoff run`: coverage |
+| Mutants caught | 26 of 30 and 14 of 20 | passed; survivors in "Surviving mutants" | `signoff run`: mutants |
+| Equivalence, final netlist against synthesis and RTL | proved | passed | `signoff run`: equiv, rtl |
 | Latency from sample read to soft symbol | at most 12 edges | 12 edges for every symbol | `make latency` |
 | No control output unknown after reset | none | none | `make xcheck` |
-| Scan chains | 8; chains 1 to 7 within 10% | 302 flops on `ring_clk`, 7 x 1,092 on `clk`, 28 lockup latches; every chain shifts a pattern through | "Scan shift simulation" |
-| Cell count | about 38,000 planned, ceiling 76,000 | 65,597 | `make synth`, "Placement after the RTL timing fixes" |
-| Placed WNS at ss | within 0.59 ns of the period | -0.355 ns, TNS -1.446 ns | "Placement after the RTL timing fixes" |
-| Outline | 1.5:1, 46% starting utilization | die 2,900.88 x 1,933.92 um, core 2,868.10 x 1,912.16 um, 49.7% placed | floorplan check |
-| Clock insertion delay, trial | at most 3.5 ns | 2.927 to 3.682 ns at ss (**missed**), 1.261 to 1.586 ns at ff | "Clock tree trial with sixteen taps", trial 2 |
-| Clock skew, trial | at most 0.6 ns | 0.756 ns at ss (**missed**), 0.325 ns at ff | "Clock tree trial with sixteen taps", trial 2 |
+| Scan chains | 8; chains 1 to 7 within 10% | 302 flops on `ring_clk`, 7 x 1,092 on `clk`, 28 lockup latches; every chain shifts a pattern through on the final netlist | `make scan_sim` |
+| Cell count | about 38,000 planned, ceiling 76,000 | 65,597 after synthesis | `signoff run`: size |
+| Outline | 1.5:1, 46% starting utilization | die 2,900.88 x 1,933.92 um (5,610,070 um2), core 2,868.10 x 1,912.16 um, 51% after routing | `make check_floorplan` |
+| Setup WNS at ss, extracted | 0 ns | **-0.211 ns**, TNS -0.795 ns, 8 of 19,476 endpoints | `signoff run`: slack |
+| Hold at ff, extracted | 0 ns | +0.032 ns at ff, +0.084 ns at tt, in both modes | `signoff run`: slack |
+| Global-route overflow | none | none on met1 to met4 | `make global_route` |
+| Router markers | none | 0 | `signoff run`: routing |
+| DRC | no marker | 0 markers (density not checked) | `signoff run`: drc |
+| LVS | clean | clean, 11 of 11 items | `signoff run`: lvs |
+| Antenna | none | 0 violations | `signoff run`: antenna |
+| Static IR drop, feeds at the met5 strap ends, 4 mW per SRAM | at most 3% | 0.334% on VDD (6.02 mV), 0.333% on VSS, 142 feed points each | `signoff run`: ir |
+| Power, workload run | recorded | 120.6 mW (SRAMs 47.9 mW, clock 16.6 mW) over a 280.9 us workload | `signoff run`: power |
+| Clock insertion delay, every corner and mode | at most 3.5 ns | 3.219 ns at ss (`clk`, extracted), 3.044 ns on `ring_clk`; 1.865 ns at tt, 1.292 ns at ff | `make check_clock_tree` |
+| Clock skew, every corner and mode | at most 0.6 ns | 0.540 ns at ss (`clk`), 0.436 ns on `ring_clk`; 0.330 ns at tt, 0.237 ns at ff | `make check_clock_tree` |
+| Clock-pin slew at tt | at most 150 ps | **314.8 ps**, 2,927 of 7,974 pins over | `signoff run`: clocks |
+| Slew at every pin | at most 0.75 ns | **1.322 ns** on the `ring_clk` port net, 0.83 ns on two data nets | `signoff run`: electrical |
+| RC correlation, 500 worst endpoints | within 0.3 ns, mean under 0.1 ns | **1.153 ns** worst, **0.622 ns** mean; global route is pessimistic | `make rc_correlation`, `runs/rc_correlation.csv` |
+| Stage margins against the final WNS | never more optimistic, at most 0.5 ns more pessimistic | placement -0.145 ns, clock tree **+0.069 ns**, global route -0.464 ns | `make stage_margins`, `runs/stage_margins.csv` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, unit contracts and review table; the
-reference model and its cases; the full RTL at full size; the self-checking
-testbench with every run passing from zero, all-ones and random starts; the
-latency and four-state checks; the crossing handshake proof; the
-constraints for both modes, which pass the early sign-off on the placed
-database; the floorplan, grid, scan and placement stages, with placed WNS
-within 5% of the period.
+reference model and its cases; the full RTL, now frozen; the self-checking
+testbench, passing on the RTL and on both netlists; coverage, mutants,
+equivalence, crossings and structure; the floorplan, grid, scan, placement,
+clock tree, global and detailed routing stages; GDS; routing, antenna,
+grid, placement and macro checks.
 
-Open:
+Open, by class:
 
-- The clock tree misses its insertion delay and skew limits at the slow
-  corner in the trial, by 0.18 ns and 0.16 ns. The latest registers sit
-  behind clock-gate copies; the fast corner meets both limits.
-- A trial of repair after the tree and global route ("Repair after the
-  clock tree, and global route") routes globally with no overflow on met1 to met4 and meets hold at
-  ff (+0.073 ns), but setup misses at ss (-1.397 ns in the `clk` group, with
-  the flow mode's own scan-enable paths at -3.0 ns), and 660 pins exceed the
-  slew limit, since nothing repairs on global-route parasitics yet.
-- Detailed routing, fill, GDS, extraction, the RC correlation and stage
-  margin tables, IR drop, the `make signoff` target and the whole sign-off
-  run.
-- Five mutants survive the check, which still passes; each is listed with the reason that no port shows it in "Surviving mutants".
-- Gate-level simulation and equivalence have not been run.
+- Timing: setup misses at ss by 0.211 ns on 8 endpoints (TNS -0.795 ns),
+  in the correlator pair sums and a Farrow coefficient; hold meets at every
+  corner. No ECO on the routed database has been made yet.
+- Electrical: the `ring_clk` port net reaches 1.322 ns of slew at ss,
+  since the tree builder's root buffer sits far from the pin, and two lane
+  data nets reach 0.83 ns and 0.76 ns, against 0.75 ns.
+- Clock: clock-pin slew at tt reaches 314.8 ps on 2,927 of 7,974 pins
+  against 150 ps, because the `clk` leaves were sized down to balance the
+  tree under a slew bound of 0.5 ns at ss.
+- Correlation and margins: the global-route estimate is pessimistic by
+  0.622 ns on average over the 500 worst endpoints (limit 0.1 ns), and the
+  clock tree stage reads 0.069 ns more optimistic than the final WNS.
+- Five mutants survive the check, which still passes; each is listed with
+  the reason that no port shows it in "Surviving mutants".
+- The own checks that need a tree or routes (clock tree, correlation,
+  stage margins and their failure tests) run in `make signoff`, not in
+  `make ci`, which stops at global placement.
+
+`signoff/pending` lists each sign-off miss with its figure.
 
 ## Using the repository
 
 You need these tools on the path: `signoff` (the project's sign-off
-command), Yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Verilator,
+command; only its SIGNOFF PASS counts as signed off), Yosys, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), Verilator,
 Icarus Verilog, SymbiYosys, KLayout, and the sky130A kit with its SRAM macros
 (`PDK_ROOT`).
 
@@ -74,8 +96,10 @@ Icarus Verilog, SymbiYosys, KLayout, and the sky130A kit with its SRAM macros
 |---|---|
 | `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks, crossing proof, flow through global placement, early sign-off, floorplan targets, scan shift simulation |
 | `make runs` | every testbench run, timed |
-| `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 40 minutes on 6 threads) |
-| `make cts_trial` | the clock-tree trial on the placed design |
+| `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 40 minutes on 8 threads) |
+| `make final` | everything to GDS: clock tree, repair, global and detailed routing, antennas, fill and the GDS merge (about three hours on 8 threads) |
+| `make signoff` | `make final`, then the whole `signoff run` with `--record` (`runs/signoff.csv`) and the own checks: floorplan, clock tree at every corner and mode, RC correlation, stage margins, latency and scan shift, each with its failure test |
+| `make check_clock_tree`, `make rc_correlation`, `make stage_margins` | one own check on the final layout |
 
 `build/` holds every generated file and may be a link to a cache folder.
 
