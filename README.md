@@ -12,8 +12,7 @@ clock.
 The block is **not signed off**. The whole flow runs from a clean checkout
 to GDS, and the whole sign-off run has given its first verdict,
 **SIGNOFF FAIL** on three checks (slack, clocks, electrical). Each miss is
-now listed in `signoff/pending`. The
-RTL is frozen, and the outline is fixed with it (see "RTL freeze and
+now listed in `signoff/pending`. The RTL is frozen, and the outline is fixed with it (see "RTL freeze and
 outline" in the specification).
 
 ![Routed layout](runs/final_layout.png)
@@ -37,7 +36,7 @@ view and are estimates.
 | No control output unknown after reset | none | none | `make xcheck` |
 | Scan chains | 8; chains 1 to 7 within 10% | 302 flops on `ring_clk`, 7 x 1,092 on `clk`, 28 lockup latches; every chain shifts a pattern through on the final netlist | `make scan_sim` |
 | Cell count | about 38,000 planned, ceiling 76,000 | 65,597 after synthesis | `signoff run`: size |
-| Outline | 1.5:1, 46% starting utilization | die 2,900.88 x 1,933.92 um (5,610,070 um2), core 2,868.10 x 1,912.16 um, 51% after routing | `make check_floorplan` |
+| Outline | 1.5:1, 46% starting utilization | die 2,900.88 x 1,933.92 um (5,610,070 um2), core 2,868.10 x 1,912.16 um (5,484,266 um2); 50.6% after routing, fill aside | `make check_floorplan`, `signoff run`: placement |
 | Setup WNS at ss, extracted | 0 ns | **-0.211 ns**, TNS -0.795 ns, 8 of 19,476 endpoints | `signoff run`: slack |
 | Hold at ff, extracted | 0 ns | +0.032 ns at ff, +0.084 ns at tt, in both modes | `signoff run`: slack |
 | Global-route overflow | none | none on met1 to met4 | `make global_route` |
@@ -94,7 +93,7 @@ Icarus Verilog, SymbiYosys, KLayout, and the sky130A kit with its SRAM macros
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks, crossing proof, flow through global placement, early sign-off, floorplan targets, scan shift simulation |
+| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks with the latency failure test, crossing proof, flow through global placement, early sign-off, floorplan targets, scan shift simulation |
 | `make runs` | every testbench run, timed |
 | `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 40 minutes on 8 threads) |
 | `make final` | everything to GDS: clock tree, repair, global and detailed routing, antennas, fill and the GDS merge (about three hours on 8 threads) |
