@@ -243,6 +243,14 @@ foreach iterm $sinks {
 set cluster_size 16
 set cluster_span 100.0
 
+# A gate copy drives its registers without a leaf after it, and the largest
+# gate, sdlclkp_4, gave up to 174 ps at clock pins at tt with 16 registers
+# on the first full pass (routed and extracted), against 150 ps; with 10 or
+# fewer it gave at most 131 ps there, but up to 0.226 ns at ss on this
+# stage's placement estimate, over the pin bound below. Gate copies
+# therefore take at most 8.
+set gate_cluster_size 8
+
 # Give each small cluster of a tap's ungated registers a clkbuf_4 leaf at
 # its centre, the same stage as a gate copy, so that gated and ungated
 # registers see the same tree. The tree builder's trees took 0.55 to
@@ -285,7 +293,7 @@ foreach gate $gates {
     dict for {index members} [group_by_tap $loads] {
         set name [lindex $taps $index 0]
         set part 0
-        foreach group [split_group $members $cluster_size $cluster_span] {
+        foreach group [split_group $members $gate_cluster_size $cluster_span] {
             set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_${name}_$part"]
             lassign [group_centre $group] x y
             $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -313,7 +321,10 @@ puts "cts: $gate_count gate copies"
 
 # Feed the leaves of each tap from its column through two inverter levels:
 # a clkinv_8 for each eight leaves at their centre, and a clkinv_16 driver
-# for each six of those at theirs, so that no inverter drives a whole tap.
+# for each four of those at theirs, so that no inverter drives a whole tap.
+# With six, a tap driver behind six clkinv_16 leaf inverters gave them
+# 0.42 ns of input slew at ss, and its gate copies came 0.2 ns after the
+# rest of the tree.
 set drivers {}
 set driver_cells {}
 set inverter_cells {}
@@ -322,7 +333,7 @@ set inverter_count 0
 dict for {index tap_leaves} $leaves {
     lassign [lindex $taps $index] name column_net
     set part 0
-    foreach driver_group [split_group $tap_leaves 48] {
+    foreach driver_group [split_group $tap_leaves 32] {
         set driver [clock_inverter clock_driver_${name}_$part $column_net {*}[group_centre $driver_group]]
         lappend drivers [list $driver {*}[group_centre $driver_group]]
         set level 0
@@ -362,8 +373,29 @@ foreach cell $placed_cells {
 }
 puts "cts: trunk and spine cells moved at most [format %.1f $moved] um in legalization"
 
+# Drive the ring clock's tree from a clkbuf_16 beside the pin. On the first
+# full pass the tree builder's root buffer stood far from the pin, and the
+# port net behind the weak port driver reached 1.322 ns of slew at ss.
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+set ring_sinks {}
+foreach iterm [$ring_port_net getITerms] {
+    lappend ring_sinks $iterm
+}
+foreach iterm $ring_sinks {
+    $iterm disconnect
+}
+set ring_pin_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_pin_x [expr {([$ring_pin_box xMin] + [$ring_pin_box xMax]) / 2.0 / $dbu}]
+set ring_pin_y [expr {([$ring_pin_box yMin] + [$ring_pin_box yMax]) / 2.0 / $dbu}]
+set ring_root [clock_inverter clock_ring_pin $ring_port_net $ring_pin_x [expr {max($ring_pin_y, 10.0)}] 16 clkbuf]
+foreach iterm $ring_sinks {
+    $iterm connect $ring_root
+}
+detailed_placement
+puts "cts: ring_clk drives clock_ring_pin beside its pin, which drives [llength $ring_sinks] clock pins"
+
 # build the ring clock's tree
-clock_tree_synthesis -clk_nets [[[$block findBTerm ring_clk] getNet] getName] \
+clock_tree_synthesis -clk_nets [$ring_root getName] \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable -apply_ndr none
 
@@ -475,6 +507,7 @@ proc subtree_timing {inst input_edge pins} {
     set input_arrival [get_property [timing_pin [clock_input $inst]] arrival_max_$input_edge]
     set latest -1e9
     set slew 0.0
+    set pin_slew 0.0
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
             set output [timing_pin $iterm]
@@ -483,9 +516,9 @@ proc subtree_timing {inst input_edge pins} {
     }
     foreach pin $pins {
         set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        set pin_slew [expr {max($pin_slew, [get_property $pin slew_max_rise])}]
     }
-    return [list $input_arrival $latest $slew]
+    return [list $input_arrival $latest $slew $pin_slew]
 }
 
 # Size the cells of one tree level so that the latest clock pin below each
@@ -493,8 +526,8 @@ proc subtree_timing {inst input_edge pins} {
 # earliest arrivals that each cell can reach. Every size is timed on the whole level
 # at once, and its delay is added to the input arrival at the original size.
 # A size whose slew is over the limit is left out, but for the largest.
-proc balance_level {label cells sizes input_edge} {
-    global slew_limit
+proc balance_level {label cells sizes input_edge {cap 1e9}} {
+    global slew_limit pin_slew_limit balance_target
     set pins_of {}
     set original {}
     foreach inst $cells {
@@ -508,8 +541,8 @@ proc balance_level {label cells sizes input_edge} {
         }
         sta::delays_invalid
         foreach inst $cells {
-            lassign [subtree_timing $inst $input_edge [dict get $pins_of $inst]] input_arrival latest slew
-            if {$slew <= $slew_limit || $size eq [lindex $sizes end]} {
+            lassign [subtree_timing $inst $input_edge [dict get $pins_of $inst]] input_arrival latest slew pin_slew
+            if {($slew <= $slew_limit && $pin_slew <= $pin_slew_limit) || $size eq [lindex $sizes end]} {
                 dict lappend delays $inst [list $size [expr {$latest - $input_arrival}]]
             }
         }
@@ -530,6 +563,8 @@ proc balance_level {label cells sizes input_edge} {
         }
         set target [expr {max($target, $earliest)}]
     }
+    set target [expr {min($target, $cap)}]
+    set balance_target $target
     set arrivals {}
     foreach inst $cells {
         set chosen ""
@@ -549,20 +584,78 @@ proc balance_level {label cells sizes input_edge} {
         [llength $cells] $label $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# Keep each size's output slew well under the design's 0.75 ns limit,
+# Keep each tree cell's output slew well under the design's 0.75 ns limit,
 # because the smallest inverters reached 0.81 ns without a bound.
 set slew_limit 0.5
 
-# Size the tap drivers and the leaf inverters twice, since a leaf
-# inverter's size moves its driver, then the ungated register leaves.
+# Keep the slew at every register and gate clock pin below a cell under
+# 0.22 ns at ss, on this stage's placement estimate. The sign-off limit is
+# 150 ps at clock pins at tt, after extraction. On the first full pass the
+# extracted tt slew at clock pins was 0.63 of the extracted ss slew, and
+# gate copies of at most 10 registers read up to 0.226 ns here and at most
+# 0.131 ns at tt after extraction, so 0.22 ns here stands for about 0.13 ns
+# there. With only
+# the 0.5 ns bound, register leaves sized down to clkbuf_1 and clkbuf_2
+# left 2,252 of 2,510 leaf pins over the limit.
+set pin_slew_limit 0.22
+
+# Size the ungated register leaves first, and only once, since a leaf's
+# size loads the leaf inverter that also drives gate copies: sized last,
+# strong leaves made their sibling gate copies the latest pins (3.58 ns),
+# and a second pass after the inverters left leaves that no size brought
+# under 3.66 ns. Then size the tap drivers and the leaf inverters twice,
+# since a leaf inverter's size moves its driver. Every level keeps the
+# clock pins below it under the pin bound.
+set register_leaves [lsearch -all -inline -glob [lmap inst $leaf_cells {$inst getName}] clock_leaf_*]
+balance_level "register leaves" [lmap name $register_leaves {$block findInst $name}] \
+    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} rise
 set inverter_sizes {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 foreach pass {1 2} {
     balance_level "tap drivers" $driver_cells $inverter_sizes rise
     balance_level "leaf inverters" $inverter_cells $inverter_sizes fall
 }
-set register_leaves [lsearch -all -inline -glob [lmap inst $leaf_cells {$inst getName}] clock_leaf_*]
-balance_level "register leaves" [lmap name $register_leaves {$block findInst $name}] \
-    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4} rise
+
+# Time the sized tree as it stands and step up every cell whose latest clock
+# pin passes the target by one size, all at once, and again until none
+# passes it or each is at the largest size. balance_level predicts each size from the whole
+# level timed at that size at once, and a small leaf inverter behind a tap
+# driver whose other loads grew came out up to 0.2 ns later than predicted
+# (3.66 ns against 3.45 ns).
+proc fix_late {label cells sizes target} {
+    set pins_of {}
+    foreach inst $cells {
+        dict set pins_of $inst [clock_pins_below $inst]
+    }
+    set stepped 0
+    for {set round 0} {$round < [llength $sizes]} {incr round} {
+        sta::delays_invalid
+        set late {}
+        foreach inst $cells {
+            set latest -1e9
+            foreach pin [dict get $pins_of $inst] {
+                set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+            }
+            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$latest > $target + 0.02 && $index >= 0 && $index < [llength $sizes] - 1} {
+                lappend late [list $inst [lindex $sizes [expr {$index + 1}]]]
+            }
+        }
+        if {![llength $late]} {
+            break
+        }
+        foreach pair $late {
+            swap_cell {*}$pair
+        }
+        incr stepped [llength $late]
+    }
+    sta::delays_invalid
+    puts [format "cts: stepped up %s %d times toward %.3f ns" $label $stepped $target]
+}
+set late_target $balance_target
+foreach pass {1 2} {
+    fix_late "leaf inverters" $inverter_cells $inverter_sizes $late_target
+    fix_late "tap drivers" $driver_cells $inverter_sizes $late_target
+}
 
 # legalize the tree and connect its supplies
 detailed_placement

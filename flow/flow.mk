@@ -13,7 +13,7 @@ OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 SESSION_INPUTS := flow/load.tcl constraints/bukhara_tre.sdc
 
 .PHONY: platform synth floorplan pdn scan_replace global_place scan_stitch place cts_trial \
-    cts_repair global_route detail_route final check_floorplan flow_ci flow_dirs FORCE
+    cts_repair global_route detail_route eco final check_floorplan flow_ci flow_dirs fit_layer_rc FORCE
 
 platform: $(PLATFORM_DIR)/config.mk
 synth: $(FLOW_DIR)/1_synth.v
@@ -27,6 +27,7 @@ cts_trial: $(FLOW_DIR)/4_cts_trial.odb
 cts_repair: $(FLOW_DIR)/4_cts_repair.odb
 global_route: $(FLOW_DIR)/5_global_route.odb
 detail_route: $(FLOW_DIR)/6_route.odb
+eco: $(FLOW_DIR)/7_eco.odb
 final: $(FLOW_DIR)/final.gds
 
 flow_dirs:
@@ -54,9 +55,11 @@ $(STAMPS)/cts_trial: FORCE | flow_dirs
 $(STAMPS)/cts_repair: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/cts_repair.tcl scripts/clock_latency.tcl
 $(STAMPS)/global_route: FORCE | flow_dirs
-	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/global_route.tcl scripts/congestion_image.py
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/global_route.tcl scripts/congestion_image.py flow/fitted_rc.tcl flow/layer_rc.tcl
 $(STAMPS)/detail_route: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/detail_route.tcl
+$(STAMPS)/eco: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco.tcl flow/fitted_rc.tcl flow/layer_rc.tcl
 $(STAMPS)/final: FORCE | flow_dirs
 	@scripts/stamp.sh $@ scripts/write_gds.sh
 
@@ -130,10 +133,26 @@ $(FLOW_DIR)/6_route.odb: $(STAMPS)/detail_route $(FLOW_DIR)/5_global_route.odb
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/5_global_route.odb OUT_DB=$(CURDIR)/$@ \
 	    $(OPENROAD_RUN) flow/detail_route.tcl > $(LOGS)/6_route.log 2>&1; grep -E '^(detail|\[ERROR)' $(LOGS)/6_route.log
 
+# Parasitics of the routed database before the ECO, from sign-off's own
+# extraction (its parasitics check on -D layout=6_route), for the ECO and
+# the correlation check. The SPEFs are the same kind that sign-off judges.
+ROUTE_SIGNOFF := build/signoff_route
+$(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef: $(FLOW_DIR)/6_route.odb
+	signoff run signoff/bukhara_tre.toml --only parasitics -D layout=6_route --out $(ROUTE_SIGNOFF) \
+	    -j $(FLOW_THREADS) > $(LOGS)/6_route_parasitics.log 2>&1; status=$$?; tail -n 3 $(LOGS)/6_route_parasitics.log; \
+	    for corner in ss_100C_1v60 ff_n40C_1v95; do test -s $(ROUTE_SIGNOFF)/parasitics/$$corner.spef || status=1; done; exit $$status
+
+# timing and slew ECO on the routed database
+$(FLOW_DIR)/7_eco.odb: $(STAMPS)/eco $(FLOW_DIR)/6_route.odb $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/6_route.odb OUT_DB=$(CURDIR)/$@ \
+	    ECO_SPEF_SLOW=$(CURDIR)/$(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef \
+	    ECO_SPEF_FAST=$(CURDIR)/$(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef \
+	    $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1; grep -E '^(eco|\[ERROR)' $(LOGS)/7_eco.log
+
 # the final database, its DEF and the GDS with the cells' and SRAMs' layouts
-$(FLOW_DIR)/final.gds: $(STAMPS)/final $(FLOW_DIR)/6_route.odb
-	cp $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/final.odb
-	cp $(FLOW_DIR)/6_route.def $(FLOW_DIR)/final.def
+$(FLOW_DIR)/final.gds: $(STAMPS)/final $(FLOW_DIR)/7_eco.odb
+	cp $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/final.odb
+	cp $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/final.def
 	scripts/write_gds.sh $(CURDIR)/$(FLOW_DIR)/final.def $(PLATFORM_DIR) $(CURDIR)/$@ > $(LOGS)/final_gds.log 2>&1; \
 	    status=$$?; tail -n 3 $(LOGS)/final_gds.log; exit $$status
 
@@ -197,10 +216,14 @@ check_clock_tree:
 	$(CHECK_ENV) CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF_DIR=$(if $(CLOCK_SPEF_DIR),$(abspath $(CLOCK_SPEF_DIR))) \
 	    CLOCK_OUT=$(CURDIR)/build/checks/clock_tree $(CHECK_RUN) scripts/check_clock_tree.tcl
 
-# global-route slack against extracted slack on the worst endpoints
+# Global-route slack against extracted slack on the worst endpoints. The
+# routed database before the ECO has the global-routed netlist, which the
+# ECO changes on the worst paths; sign-off's extraction gives its SPEF.
+ROUTED_DB ?= $(FLOW_DIR)/6_route.odb
+ROUTED_SPEF ?= $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef
 rc_correlation:
-	$(CHECK_ENV) RC_GRT_DB=$(abspath $(GRT_DB)) RC_FINAL_DB=$(abspath $(FINAL_DB)) \
-	    RC_SPEF=$(abspath $(FINAL_SPEF_DIR))/ss_100C_1v60.spef RC_CSV=$(CURDIR)/runs/rc_correlation.csv \
+	$(CHECK_ENV) RC_GRT_DB=$(abspath $(GRT_DB)) RC_FINAL_DB=$(abspath $(ROUTED_DB)) \
+	    RC_SPEF=$(abspath $(ROUTED_SPEF)) RC_CSV=$(CURDIR)/runs/rc_correlation.csv \
 	    RC_OUT=$(CURDIR)/build/checks/rc_correlation $(CHECK_RUN) scripts/rc_correlation.tcl
 
 # each stage's WNS against the final extracted WNS
@@ -209,3 +232,20 @@ stage_margins:
 	    STAGE_GRT_DB=$(abspath $(GRT_DB)) STAGE_FINAL_DB=$(abspath $(FINAL_DB)) \
 	    STAGE_SPEF=$(abspath $(FINAL_SPEF_DIR))/ss_100C_1v60.spef STAGE_CSV=$(CURDIR)/runs/stage_margins.csv \
 	    STAGE_OUT=$(CURDIR)/build/checks/stage_margins $(CHECK_RUN) scripts/stage_margins.tcl
+
+# Fit the layer RC of the global-route estimate to extraction: the tables
+# of a global-routed database against the SPEFs of its routed layout at the
+# three corners, then flow/layer_rc.tcl. FIT_SOURCE names the layout.
+FIT_GRT_DB ?= $(FLOW_DIR)/5_global_route.odb
+FIT_SPEF_DIR ?= build/signoff/bukhara_tre/parasitics
+FIT_SOURCE ?= the layout in $(FIT_SPEF_DIR)
+fit_layer_rc:
+	mkdir -p build/checks/fit_layer_rc
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) FIT_CORNER=$$corner FIT_GRT_DB=$(abspath $(FIT_GRT_DB)) \
+	    FIT_SPEF=$(abspath $(FIT_SPEF_DIR))/$$corner.spef FIT_CSV=$(CURDIR)/build/checks/fit_layer_rc/$$corner.csv \
+	    $(CHECK_RUN) scripts/fit_layer_rc.tcl > build/checks/fit_layer_rc/$$corner.log 2>&1 & \
+	done; status=0; for job in 1 2 3; do wait -n || status=1; done; \
+	grep -h '^fit_layer_rc' build/checks/fit_layer_rc/*.log; exit $$status
+	python3 scripts/fit_layer_rc.py flow/layer_rc.tcl "$(FIT_SOURCE)" slow=build/checks/fit_layer_rc/ss_100C_1v60.csv \
+	    typical=build/checks/fit_layer_rc/tt_025C_1v80.csv fast=build/checks/fit_layer_rc/ff_n40C_1v95.csv

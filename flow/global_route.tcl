@@ -1,6 +1,11 @@
 # Bukhara-TRE global routing
 
 source [file join [file dirname [info script]] load.tcl]
+
+# Estimate global routes with the layer RC fitted to extraction. The
+# platform's pattern values read the total wire capacitance of the first
+# full pass 38% high, and global-route slack 0.62 ns low on average.
+source [file join [file dirname [info script]] fitted_rc.tcl]
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

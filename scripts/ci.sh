@@ -44,6 +44,7 @@ step xcheck make xcheck
 step latency make latency
 step latency_fails bash tests/latency_fails.sh
 step formal make formal
+step fit_layer_rc_fails bash tests/fit_layer_rc_fails.sh
 
 # layout flow through global placement, then the early sign-off and the floorplan targets
 step flow make flow_ci

@@ -47,7 +47,11 @@ proc corner_libraries {check corner} {
 # writes the slow corner from the max rules and the fast one from the min
 # rules; the typical corner takes the nominal rules' measurement in the
 # same way, mean of isolated and dense capacitance.
-proc corner_layer_rc {check corner} {
+#
+# From the clock tree on, the flow's stages take met1 to met4 from the fit to
+# extraction in flow/layer_rc.tcl (corners slow, typical and fast), and a
+# session of a database after the tree does the same.
+proc corner_layer_rc {check corner {after_tree 0}} {
     set platform [session_env $check PLATFORM_DIR [file join $::corner_session_root build platform sky130hd]]
     set source [dict get {ss_100C_1v60 slow tt_025C_1v80 slow ff_n40C_1v95 fast} $corner]
     set channel [open [session_file $check $platform/setRC.tcl]]
@@ -57,6 +61,23 @@ proc corner_layer_rc {check corner} {
         if {[regexp "^set_(layer|wire)_rc -corner $source " $line]} {
             eval [string map [list "-corner $source " "-corner $corner "] $line]
         }
+    }
+    if {$after_tree} {
+        set fitted [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
+        set channel [open [session_file $check flow/layer_rc.tcl]]
+        set lines [split [read $channel] "\n"]
+        close $channel
+        set count 0
+        foreach line $lines {
+            if {[regexp "^set_layer_rc -corner $fitted " $line]} {
+                eval [string map [list "-corner $fitted " "-corner $corner "] $line]
+                incr count
+            }
+        }
+        if {$count != 4} {
+            session_fail $check "flow/layer_rc.tcl sets $count layers at the $fitted corner, not met1 to met4"
+        }
+        return
     }
     if {$corner ne "tt_025C_1v80"} {
         return
@@ -142,7 +163,7 @@ proc corner_session {check corner database mode parasitics tree_built} {
     set ::session_parasitics $parasitics
     puts "$check: parasitics from [expr {$parasitics in {placement global_routing} ? "the $parasitics estimate" : $parasitics}]"
     if {$parasitics in {placement global_routing}} {
-        corner_layer_rc $check $corner
+        corner_layer_rc $check $corner $tree_built
     } else {
         set parasitics [session_file $check $parasitics]
     }

@@ -42,7 +42,7 @@ echo "signoff: signoff run ended $(date -u +%H:%M) with status $signoff_status"
 # the project's own checks on the final layout
 check floorplan make --no-print-directory check_floorplan CHECK_DB=$flow/final.odb
 check clock_tree make --no-print-directory check_clock_tree CLOCK_DB=$flow/final.odb CLOCK_SPEF_DIR=$signoff_out/parasitics
-check rc_correlation make --no-print-directory rc_correlation FINAL_DB=$flow/final.odb FINAL_SPEF_DIR=$signoff_out/parasitics
+check rc_correlation make --no-print-directory rc_correlation
 check stage_margins make --no-print-directory stage_margins FINAL_DB=$flow/final.odb FINAL_SPEF_DIR=$signoff_out/parasitics
 check latency make --no-print-directory latency
 check scan_shift make --no-print-directory scan_sim SCAN_DB=$flow/final.odb
@@ -54,6 +54,7 @@ check rc_correlation_fails bash tests/rc_correlation_fails.sh $flow/5_global_rou
 check stage_margins_fails bash tests/stage_margins_fails.sh $flow
 check latency_fails bash tests/latency_fails.sh
 check scan_shift_fails bash tests/scan_sim_fails.sh
+check fit_layer_rc_fails bash tests/fit_layer_rc_fails.sh
 
 # give the verdicts
 echo "signoff: own checks failed: ${failures[*]:-none}"

@@ -6,9 +6,14 @@ design = "design.json"
 # the whole design is tested here, so the long-run timeouts scale up
 patience = 3
 
+# the layout database; the flow's ECO stage runs the parasitics check on
+# the routed database before the ECO with -D layout=6_route
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$layout.odb"
 gds = "build/flow/final.gds"
 
 # SRAM macros, simulated from quiet models with the kit's read timing. The

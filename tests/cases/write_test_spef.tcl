@@ -10,7 +10,7 @@ foreach library [corner_libraries test_spef $corner] {
     read_liberty -corner $corner $library
 }
 read_db $::env(IN_DB)
-corner_layer_rc test_spef $corner
+corner_layer_rc test_spef $corner 1
 
 # Write the estimate as a SPEF. It stands in for extraction in tests only:
 # it has none of the extractor's coupling or via detail.

@@ -1,0 +1,197 @@
+# Bukhara-TRE timing and slew ECO on the routed database
+#
+# One round, as the sign-off notes for sky130hd describe it: time the
+# routed database on sign-off's extraction of it at ss and ff, remove the
+# fill, open an incremental global route, repair slew, setup and hold,
+# legalize only the new and resized cells, drop the wires of every net
+# whose pins changed or moved, close the incremental route, route in
+# detail, repair antennas, fill and connect the supplies. The clock tree is
+# left as it is: the repairs skip clock nets, and the tree's cells are FIRM.
+#
+# Environment: IN_DB, OUT_DB, ECO_SPEF_SLOW, ECO_SPEF_FAST, REPORTS_DIR and
+# those of flow/load.tcl.
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] fitted_rc.tcl]
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+# time the built tree, port budgets from its mean arrival, on the extraction
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+# The sign-off SPEFs name '|' as the divider, since the flat names hold '/'.
+sta::set_path_divider |
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+sta::set_path_divider /
+
+# Count the pins or nets that break one electrical limit.
+proc violator_count {check} {
+    set file [file join $::env(REPORTS_DIR) eco_violators_$check.txt]
+    report_check_types -$check -violators > $file
+    set count [regexp -all {\(VIOLATED\)} [read [set channel [open $file]]]]
+    close $channel
+    return $count
+}
+
+# Write the worst slacks and the electrical violators under a step name.
+proc report_step {step} {
+    global reports
+    set line [format "eco: %-8s setup ss %7.3f ns, tns ss %8.3f ns, hold ff %7.3f ns, slew violators %d, cap violators %d" \
+        $step [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+        [sta::worst_slack -min -corner fast] [violator_count max_slew] [violator_count max_capacitance]]
+    puts $line
+    set channel [open $reports/eco_summary.txt a]
+    puts $channel $line
+    close $channel
+}
+file delete $reports/eco_summary.txt
+report_step routed
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $reports/eco_endpoints_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/eco_electrical_before.txt
+
+# Record every instance's master and place, and every signal net's pins,
+# so that the nets to route again can be found after the repairs.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set masters {}
+set places {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+
+# keep a site clear beside each tie cell before every legalization
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# open the incremental route with the fill taken out
+remove_fillers
+global_route -start_incremental
+
+# Repair slew and capacitance, then setup at ss without new buffers first,
+# since a new net has no extracted parasitics and times as a bare pin, then
+# with buffers for what is left, then hold at ff.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 50
+repair_timing -setup -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+report_step repaired
+
+# Legalize only new and resized cells: lock the others in place for the
+# legalizer, then free them again.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Route again every net whose pins changed, or whose cells are new,
+# resized or moved.
+set changed_insts {}
+set new_count 0
+set resized_count 0
+set moved_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr new_count
+        lappend changed_insts $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized_count
+        lappend changed_insts $inst
+    } elseif {[dict get $places $name] ne [$inst getLocation]} {
+        incr moved_count
+        lappend changed_insts $inst
+    }
+}
+set reroute {}
+foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set reroute [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set reroute $name $net
+    }
+}
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $new_count)}]
+dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $new_count new, $resized_count resized, $moved_count moved and $removed removed cells; [dict size $reroute] nets to route again"
+
+# close the incremental route, on the same layers as the first
+set_routing_layers -signal met1-met4 -clock met3-met4
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# route in detail, then repair antennas, at most three rounds
+set route_arguments [list -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set start [clock seconds]
+detailed_route {*}$route_arguments
+puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $reports/eco_antennas_$round.txt]
+    puts "eco: round $round, $violations antenna violations"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+    set start [clock seconds]
+    detailed_route {*}$route_arguments
+    puts "eco: detailed route after antenna repair took [expr {[clock seconds] - $start}] s"
+}
+puts "eco: [check_antennas -report_file $reports/eco_antennas.txt] antenna violations left"
+set markers 0
+if {[file exists $reports/eco_route_drc.rpt]} {
+    set channel [open $reports/eco_route_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+}
+puts "eco: $markers router markers left"
+
+# Fill, check the placement and connect the supplies. The tie cells'
+# padding is for legalization only: fill may abut them, and the placement
+# check would read the padding as a failure.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+report_design_area
+
+# save the database and the DEF
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
+puts "eco: wrote $::env(OUT_DB)"
