@@ -569,13 +569,21 @@ pin, so a chain of taps along the band would arrive up to 1 ns apart. The
 tree is therefore balanced by design: a placed trunk of large clock
 inverters runs from the pin to the middle of the band, and a balanced spine
 from there gives sixteen taps the same delay. Below each tap, the flow's
-script builds two inverter levels to leaf clusters of at most 16 registers
-within 100 um. A cluster is driven by a buffer, or by its own copy of the
-clock gate for gated registers, so gated and free registers see the same
-number of stages. The script then sizes the tap drivers, leaf inverters and
-register leaves to their loads, so that lightly loaded branches arrive with
-the rest. The tree builder makes only the ``ring_clk`` tree. The insertion delay must be at most 3.5 ns and the skew at most
-0.6 ns at every corner.
+script builds two inverter levels (a tap driver for every four leaf
+inverters, a leaf inverter for every eight leaves) to leaf clusters within
+100 um: at most 16 free registers behind a buffer, or at most 8 gated
+registers behind their own copy of the clock gate, so gated and free
+registers see the same number of stages. The script then sizes the
+register leaves, and after them the tap drivers and leaf inverters, to
+their loads, so that lightly loaded branches arrive with the rest, while
+the slew at every clock pin stays under a bound that stands for the 150 ps
+that sign-off allows at tt. The ``ring_clk`` tree hangs below a large
+clock buffer beside its pin and is built by the tree builder. The insertion
+delay must be at most 3.5 ns and the skew at most 0.6 ns at every corner.
+
+After detailed routing, an ECO stage times the routed layout on sign-off's
+own extraction at ss and ff, repairs slew, setup and hold on it, and routes
+the changed nets again; the clock tree is not touched.
 
 The grid is met1 rails, met4 vertical straps over the logic and met5
 horizontal straps over the whole core, joined to the macros' met4 rings. The

@@ -127,3 +127,21 @@ figure.
      - 0 on met1 to met4
      - 0
      - 766,707 (cells), 50.6% of the core
+   * - Layer RC of the global-route estimate fitted to extraction
+     - d2f95bc, on the first full pass's layout
+     - global route against extraction
+     - -0.271 at global route against -0.211 extracted
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - Clock tree rebuilt for clock-pin slew, and a buffer at the ring_clk pin
+     - d2f95bc, on the first full pass's placement
+     - clock-tree trial
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
