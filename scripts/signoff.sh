@@ -32,6 +32,27 @@ check() {
 echo "signoff: feed points from the final grid"
 make --no-print-directory power_sources_check || { echo "signoff: FAIL, signoff/power_sources.toml is stale"; exit 1; }
 
+# The own checks that need no sign-off SPEF of the final layout run
+# beside the sign-off run, with their counts in a file of their own.
+rm -f build/own_checks/beside.result
+(
+    check floorplan make --no-print-directory check_floorplan CHECK_DB=$flow/final.odb
+    check rc_correlation make --no-print-directory rc_correlation
+    check latency make --no-print-directory latency
+    check scan_shift make --no-print-directory scan_sim SCAN_DB=$flow/final.odb
+
+    # each own check once more, on a bad input that it must fail
+    check floorplan_check_fails bash tests/check_floorplan_fails.sh $flow/final.odb
+    check clock_tree_fails bash tests/check_clock_tree_fails.sh $flow/4_cts_repair.odb
+    check rc_correlation_fails bash tests/rc_correlation_fails.sh $flow/5_global_route.odb
+    check stage_margins_fails bash tests/stage_margins_fails.sh $flow
+    check latency_fails bash tests/latency_fails.sh
+    check scan_shift_fails bash tests/scan_sim_fails.sh
+    check fit_layer_rc_fails bash tests/fit_layer_rc_fails.sh
+    echo "$passed $failed ${failures[*]:-}" > build/own_checks/beside.result
+) > build/own_checks/beside.log 2>&1 &
+beside=$!
+
 # Run every sign-off check and record its figures in runs/signoff.csv.
 echo "signoff: signoff run $(date -u +%H:%M)"
 signoff run signoff/bukhara_tre.toml -j "${SIGNOFF_CORES:-8}" --record > $flow/reports/signoff.log 2>&1
@@ -39,22 +60,22 @@ signoff_status=$?
 tail -n 40 $flow/reports/signoff.log
 echo "signoff: signoff run ended $(date -u +%H:%M) with status $signoff_status"
 
-# the project's own checks on the final layout
-check floorplan make --no-print-directory check_floorplan CHECK_DB=$flow/final.odb
+# the own checks on the sign-off SPEFs of the final layout
 check clock_tree make --no-print-directory check_clock_tree CLOCK_DB=$flow/final.odb CLOCK_SPEF_DIR=$signoff_out/parasitics
-check rc_correlation make --no-print-directory rc_correlation
 check stage_margins make --no-print-directory stage_margins FINAL_DB=$flow/final.odb FINAL_SPEF_DIR=$signoff_out/parasitics
-check latency make --no-print-directory latency
-check scan_shift make --no-print-directory scan_sim SCAN_DB=$flow/final.odb
 
-# each own check once more, on a bad input that it must fail
-check floorplan_check_fails bash tests/check_floorplan_fails.sh $flow/final.odb
-check clock_tree_fails bash tests/check_clock_tree_fails.sh $flow/4_cts_repair.odb
-check rc_correlation_fails bash tests/rc_correlation_fails.sh $flow/5_global_route.odb
-check stage_margins_fails bash tests/stage_margins_fails.sh $flow
-check latency_fails bash tests/latency_fails.sh
-check scan_shift_fails bash tests/scan_sim_fails.sh
-check fit_layer_rc_fails bash tests/fit_layer_rc_fails.sh
+# add the counts of the checks that ran beside the sign-off run
+wait $beside
+cat build/own_checks/beside.log
+if [ -f build/own_checks/beside.result ]; then
+    read -r beside_passed beside_failed beside_failures < build/own_checks/beside.result
+    passed=$((passed + beside_passed))
+    failed=$((failed + beside_failed))
+    [ -n "${beside_failures:-}" ] && failures+=($beside_failures)
+else
+    failed=$((failed + 1))
+    failures+=(beside_run)
+fi
 
 # give the verdicts
 echo "signoff: own checks failed: ${failures[*]:-none}"
