@@ -82,12 +82,35 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 remove_fillers
 global_route -start_incremental
 
+# Bring the ring_clk pin buffer back beside its pin. The tree stage placed
+# it there, but legalization in the pocket by the southwest SRAM moved it
+# 970 um away on the second pass, and the port net then reached 1.38 ns of
+# slew at ss. It is placed here at the pin and legalized with the new and
+# resized cells, and both its nets are routed again.
+set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_x [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}]
+set ring_y [expr {max([$ring_box yMax], [[$block getCoreArea] yMin])}]
+set ring_buffer [$block findInst clock_ring_pin]
+if {$ring_buffer eq "NULL"} {
+    error "eco: the ring_clk pin buffer clock_ring_pin is missing"
+}
+lassign [$ring_buffer getLocation] buffer_x buffer_y
+set ring_distance [expr {(abs($buffer_x - $ring_x) + abs($buffer_y - $ring_y)) / double([$block getDbUnitsPerMicron])}]
+if {$ring_distance > 50.0} {
+    $ring_buffer setPlacementStatus PLACED
+    $ring_buffer setLocation $ring_x $ring_y
+    dict set places clock_ring_pin moved
+    puts [format "eco: clock_ring_pin stood %.0f um from the ring_clk pin; placed at the pin" $ring_distance]
+}
+
 # Repair slew and capacitance, then setup at ss without new buffers first,
 # since a new net has no extracted parasitics and times as a bare pin, then
 # with buffers for what is left, then hold at ff.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 50
-repair_timing -setup -repair_tns 100 -max_passes 20
+# A margin of 0.03 ns stands for the new wires of the changed nets: with
+# none, the second pass's repair stopped at exactly 0.000 ns.
+repair_timing -setup -setup_margin 0.03 -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 50
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 report_step repaired
 
@@ -97,7 +120,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+            && [dict get $places $name] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -105,6 +128,12 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+lassign [$ring_buffer getLocation] buffer_x buffer_y
+set ring_distance [expr {(abs($buffer_x - $ring_x) + abs($buffer_y - $ring_y)) / double([$block getDbUnitsPerMicron])}]
+puts [format "eco: clock_ring_pin legalized %.0f um from the ring_clk pin" $ring_distance]
+if {$ring_distance > 50.0} {
+    error "eco: legalization left clock_ring_pin [format %.0f $ring_distance] um from the ring_clk pin"
 }
 
 # Route again every net whose pins changed, or whose cells are new,
