@@ -173,6 +173,38 @@ foreach net [$block getNets] {
         dict set reroute $name $net
     }
 }
+# Route the signal nets of the cells beside a changed one again too: on the
+# second pass the router stopped with DRT-1231 (a pin without an access
+# point) on RESET_B of an untouched register, as the sign-off notes warn,
+# and they advise dropping such nets' wires as well.
+set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+set boxes {}
+foreach inst $changed_insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set reroute [$net getName] $net
+                }
+            }
+            incr neighbours
+            break
+        }
+    }
+}
+puts "eco: $neighbours cells lie within 10 um of a changed cell"
 set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $new_count)}]
 dict for {name net} $reroute {
     set wire [$net getWire]
