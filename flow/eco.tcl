@@ -106,12 +106,20 @@ if {$ring_distance > 50.0} {
 # Repair slew and capacitance, then setup at ss without new buffers first,
 # since a new net has no extracted parasitics and times as a bare pin, then
 # with buffers for what is left, then hold at ff.
+#
+# Registers keep their masters: on the second pass the repair gave a
+# register another size, and the router then found no access point on its
+# RESET_B pin at its placed site (DRT-1231), even with the nets around it
+# routed again.
+set registers [all_registers -cells]
+set_dont_touch $registers
 repair_design -slew_margin 10 -cap_margin 10
 # A margin of 0.03 ns stands for the new wires of the changed nets: with
 # none, the second pass's repair stopped at exactly 0.000 ns.
 repair_timing -setup -setup_margin 0.03 -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 50
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+unset_dont_touch $registers
 report_step repaired
 
 # Legalize only new and resized cells: lock the others in place for the
@@ -213,6 +221,12 @@ dict for {name net} $reroute {
     }
 }
 puts "eco: $new_count new, $resized_count resized, $moved_count moved and $removed removed cells; [dict size $reroute] nets to route again"
+set channel [open $reports/eco_changed_cells.txt w]
+foreach inst $changed_insts {
+    set name [$inst getName]
+    puts $channel "$name [expr {[dict exists $masters $name] ? [dict get $masters $name] : "new"}] [[$inst getMaster] getName]"
+}
+close $channel
 
 # close the incremental route, on the same layers as the first
 set_routing_layers -signal met1-met4 -clock met3-met4
