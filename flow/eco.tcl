@@ -103,9 +103,13 @@ if {$ring_distance > 50.0} {
     puts [format "eco: clock_ring_pin stood %.0f um from the ring_clk pin; placed at the pin" $ring_distance]
 }
 
-# Repair slew and capacitance, then setup at ss without new buffers first,
-# since a new net has no extracted parasitics and times as a bare pin, then
-# with buffers for what is left, then hold at ff.
+# Repair setup at ss without new buffers first, since a new net has no
+# extracted parasitics and times as a bare pin, then with buffers for what
+# is left, then hold at ff. Slew and capacitance are not repaired here: on
+# the second pass the only violator was the ring_clk port net, which the
+# move above mends, and repair_design with a 10% margin added three buffers
+# beside which the router found no access point on a register's RESET_B
+# pin (DRT-1231) in three rounds.
 #
 # Registers keep their masters: on the second pass the repair gave a
 # register another size, and the router then found no access point on its
@@ -113,7 +117,6 @@ if {$ring_distance > 50.0} {
 # routed again.
 set registers [all_registers -cells]
 set_dont_touch $registers
-repair_design -slew_margin 10 -cap_margin 10
 # A margin of 0.03 ns stands for the new wires of the changed nets: with
 # none, the second pass's repair stopped at exactly 0.000 ns.
 repair_timing -setup -setup_margin 0.03 -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 50
