@@ -105,18 +105,18 @@ if {$ring_distance > 50.0} {
 
 # Repair setup at ss without new buffers first, since a new net has no
 # extracted parasitics and times as a bare pin, then with buffers for what
-# is left, then hold at ff. Slew and capacitance are not repaired here: on
-# the second pass the only violator was the ring_clk port net, which the
-# move above mends, and repair_design with a 10% margin added three buffers
-# beside which the router found no access point on a register's RESET_B
-# pin (DRT-1231) in three rounds.
+# is left, then hold at ff. Slew and capacitance are repaired without a
+# margin: with 10% repair_design added three buffers on the second pass,
+# and the router then found no access point on a register's RESET_B pin
+# (DRT-1231) in three rounds. Without repair_design, repair_timing stopped
+# on a global route that it could not build into a tree (RSZ-0074).
 #
-# Registers keep their masters: on the second pass the repair gave a
-# register another size, and the router then found no access point on its
-# RESET_B pin at its placed site (DRT-1231), even with the nets around it
-# routed again.
+# Registers keep their masters, a precaution taken after the router found
+# no access point on a register's RESET_B pin (DRT-1231) on the second
+# pass; it did not avoid that stop by itself.
 set registers [all_registers -cells]
 set_dont_touch $registers
+repair_design -slew_margin 0 -cap_margin 0
 # A margin of 0.03 ns stands for the new wires of the changed nets: with
 # none, the second pass's repair stopped at exactly 0.000 ns.
 repair_timing -setup -setup_margin 0.03 -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 50

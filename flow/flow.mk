@@ -60,8 +60,13 @@ $(STAMPS)/detail_route: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/detail_route.tcl
 $(STAMPS)/eco: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco.tcl flow/fitted_rc.tcl flow/layer_rc.tcl
+# ECO=0 takes the final database from detailed routing, without the ECO
+ECO ?= 1
+FINAL_SOURCE := $(if $(filter 0,$(ECO)),6_route,7_eco)
 $(STAMPS)/final: FORCE | flow_dirs
-	@scripts/stamp.sh $@ scripts/write_gds.sh
+	@echo $(FINAL_SOURCE) > $(FLOW_DIR)/final_source.new
+	@cmp -s $(FLOW_DIR)/final_source.new $(FLOW_DIR)/final_source.txt || cp $(FLOW_DIR)/final_source.new $(FLOW_DIR)/final_source.txt
+	@scripts/stamp.sh $@ scripts/write_gds.sh $(FLOW_DIR)/final_source.txt
 
 # build the run-time platform
 $(PLATFORM_DIR)/config.mk: $(STAMPS)/platform
@@ -150,9 +155,9 @@ $(FLOW_DIR)/7_eco.odb: $(STAMPS)/eco $(FLOW_DIR)/6_route.odb $(ROUTE_SIGNOFF)/pa
 	    $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1; grep -E '^(eco|\[ERROR)' $(LOGS)/7_eco.log
 
 # the final database, its DEF and the GDS with the cells' and SRAMs' layouts
-$(FLOW_DIR)/final.gds: $(STAMPS)/final $(FLOW_DIR)/7_eco.odb
-	cp $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/final.odb
-	cp $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/final.def
+$(FLOW_DIR)/final.gds: $(STAMPS)/final $(FLOW_DIR)/$(FINAL_SOURCE).odb
+	cp $(FLOW_DIR)/$(FINAL_SOURCE).odb $(FLOW_DIR)/final.odb
+	cp $(FLOW_DIR)/$(FINAL_SOURCE).def $(FLOW_DIR)/final.def
 	scripts/write_gds.sh $(CURDIR)/$(FLOW_DIR)/final.def $(PLATFORM_DIR) $(CURDIR)/$@ > $(LOGS)/final_gds.log 2>&1; \
 	    status=$$?; tail -n 3 $(LOGS)/final_gds.log; exit $$status
 
