@@ -105,18 +105,17 @@ if {$ring_distance > 50.0} {
 
 # Repair setup at ss without new buffers first, since a new net has no
 # extracted parasitics and times as a bare pin, then with buffers for what
-# is left, then hold at ff. Slew and capacitance are repaired without a
-# margin: with 10% repair_design added three buffers on the second pass,
-# and the router then found no access point on a register's RESET_B pin
-# (DRT-1231) in three rounds. Without repair_design, repair_timing stopped
-# on a global route that it could not build into a tree (RSZ-0074).
+# is left, then hold at ff, after slew and capacitance with a 10% margin.
+# Without repair_design, or with no margin, repair_timing stopped on a
+# global route that it could not build into a tree (RSZ-0074) on the
+# second pass; the three buffers that it adds with the margin avoid that.
 #
 # Registers keep their masters, a precaution taken after the router found
 # no access point on a register's RESET_B pin (DRT-1231) on the second
 # pass; it did not avoid that stop by itself.
 set registers [all_registers -cells]
 set_dont_touch $registers
-repair_design -slew_margin 0 -cap_margin 0
+repair_design -slew_margin 10 -cap_margin 10
 # A margin of 0.03 ns stands for the new wires of the changed nets: with
 # none, the second pass's repair stopped at exactly 0.000 ns.
 repair_timing -setup -setup_margin 0.03 -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 50
@@ -136,7 +135,12 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The moved cells keep two sites from their neighbours: on the second pass,
+# legalized flush against them, the new buffers left a register's RESET_B
+# pin without an access point for the router (DRT-1231), three times.
+set_placement_padding -global -left 2 -right 2
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
