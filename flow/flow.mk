@@ -60,8 +60,11 @@ $(STAMPS)/detail_route: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/detail_route.tcl
 $(STAMPS)/eco: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco.tcl flow/fitted_rc.tcl flow/layer_rc.tcl
-# ECO=0 takes the final database from detailed routing, without the ECO
-ECO ?= 1
+# ECO=1 takes the final database from the ECO stage, ECO=0 from detailed
+# routing. The default is 0: on the second full pass the ECO's detailed
+# route stopped with DRT-1231 (no access point on a register's RESET_B pin)
+# in four rounds, so make final could not reach GDS through it.
+ECO ?= 0
 FINAL_SOURCE := $(if $(filter 0,$(ECO)),6_route,7_eco)
 $(STAMPS)/final: FORCE | flow_dirs
 	@echo $(FINAL_SOURCE) > $(FLOW_DIR)/final_source.new
@@ -226,7 +229,7 @@ check_clock_tree:
 # ECO changes on the worst paths; sign-off's extraction gives its SPEF.
 ROUTED_DB ?= $(FLOW_DIR)/6_route.odb
 ROUTED_SPEF ?= $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef
-rc_correlation:
+rc_correlation: $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef
 	$(CHECK_ENV) RC_GRT_DB=$(abspath $(GRT_DB)) RC_FINAL_DB=$(abspath $(ROUTED_DB)) \
 	    RC_SPEF=$(abspath $(ROUTED_SPEF)) RC_CSV=$(CURDIR)/runs/rc_correlation.csv \
 	    RC_OUT=$(CURDIR)/build/checks/rc_correlation $(CHECK_RUN) scripts/rc_correlation.tcl

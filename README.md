@@ -96,8 +96,8 @@ Icarus Verilog, SymbiYosys, KLayout, and the sky130A kit with its SRAM macros
 | `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks with the latency failure test, crossing proof, the layer-RC fit's failure test, flow through global placement, early sign-off, floorplan targets, scan shift simulation |
 | `make runs` | every testbench run, timed |
 | `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 40 minutes on 8 threads) |
-| `make final` | everything to GDS: clock tree, repair, global and detailed routing, antennas, fill, the ECO on sign-off's extraction of the routed database, and the GDS merge (about three hours on 8 threads) |
-| `make eco` | the ECO stage alone: sign-off's parasitics check on the routed database (`-D layout=6_route`), then slew, setup and hold repair and an incremental route |
+| `make final` | everything to GDS: clock tree, repair, global and detailed routing, antennas, fill and the GDS merge (about three hours on 8 threads); with `ECO=1`, the final database comes from the ECO stage (see "What is closed and what is open") |
+| `make eco` | the ECO stage alone: sign-off's parasitics check on the routed database (`-D layout=6_route`), then slew, setup and hold repair and an incremental route; it stops at present in detailed routing (DRT-1231) |
 | `make fit_layer_rc` | fit the global-route estimate's layer RC to a routed layout's extraction (`FIT_GRT_DB`, `FIT_SPEF_DIR`) and write `flow/layer_rc.tcl` |
 | `make signoff` | `make final`, then the whole `signoff run` with `--record` (`runs/signoff.csv`) and the own checks: floorplan, clock tree at every corner and mode, RC correlation, stage margins, latency and scan shift, each with its failure test |
 | `make check_clock_tree`, `make rc_correlation`, `make stage_margins` | one own check on the final layout |
