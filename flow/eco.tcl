@@ -135,9 +135,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# The moved cells keep two sites from their neighbours: on the second pass,
-# legalized flush against them, the new buffers left a register's RESET_B
-# pin without an access point for the router (DRT-1231), three times.
+# The moved cells keep two sites from their neighbours, a precaution taken
+# after the router found no access point on a register's RESET_B pin
+# (DRT-1231) on the second pass; it did not avoid that stop.
 set_placement_padding -global -left 2 -right 2
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -188,10 +188,11 @@ foreach net [$block getNets] {
         dict set reroute $name $net
     }
 }
-# Route the signal nets of the cells beside a changed one again too: on the
-# second pass the router stopped with DRT-1231 (a pin without an access
-# point) on RESET_B of an untouched register, as the sign-off notes warn,
-# and they advise dropping such nets' wires as well.
+# Route the signal nets of the cells beside a changed one again too, since
+# the router stopped with DRT-1231 (a pin without an access point) on
+# RESET_B of an untouched register on the second pass. This did not avoid
+# the stop, which the sign-off notes mend by dropping the wires of the
+# stopped pin's own net; that is not done here yet.
 set margin [expr {10 * [$block getDbUnitsPerMicron]}]
 set boxes {}
 foreach inst $changed_insts {
