@@ -10,20 +10,28 @@ burst into soft symbols for the next decoder iteration. It is one flat block,
 clock.
 
 The block is **not signed off**. The whole flow runs from a clean checkout
-to GDS, and the whole sign-off run has given its first verdict,
-**SIGNOFF FAIL** on three checks (slack, clocks, electrical). Each miss is
-now listed in `signoff/pending`. The RTL is frozen, and the outline is fixed with it (see "RTL freeze and
-outline" in the specification).
+to GDS. The first full pass's whole sign-off run gave **SIGNOFF FAIL** on
+three checks (slack, clocks, electrical). The second full pass rebuilt the
+clock tree for clock-pin slew, put a buffer at the `ring_clk` pin and fitted
+the global-route estimate to extraction; its layout misses setup at ss by
+0.169 ns, and the ECO stage that was to mend it stops in detailed routing.
+Each known miss is listed in `signoff/pending`. The RTL is frozen, and the
+outline is fixed with it (see "RTL freeze and outline" in the
+specification).
 
-![Routed layout](runs/final_layout.png)
+![Routed layout of the second full pass](runs/second_pass_layout.png)
 
 ## Targets and results
 
-Layout and sign-off figures come from the run "First full pass to GDS and
-the whole sign-off run": the layout that commit `5a29b48` builds, judged by
-`signoff run` at commit `83a4c1a` (RTL of `b740d03`). Function figures come
-from that same sign-off run. Paths through the SRAMs rest on their typical
-view and are estimates.
+Rows marked **(2)** come from the run "Second full pass: new clock tree,
+fitted global-route RC, and the ECO trials": the layout that commit
+`9948c25` builds (its flow stages are those of `d2f95bc`), timed on
+sign-off's own extraction of it (its parasitics check), with the flow's and
+own checks' reports. The other layout and sign-off rows come from the run
+"First full pass to GDS and the whole sign-off run": the layout of commit
+`5a29b48`, judged by `signoff run` at commit `83a4c1a`. Function figures
+come from that sign-off run (RTL of `b740d03`, unchanged since). Paths
+through the SRAMs rest on their typical view and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,21 +45,21 @@ view and are estimates.
 | Scan chains | 8; chains 1 to 7 within 10% | 302 flops on `ring_clk`, 7 x 1,092 on `clk`, 28 lockup latches; every chain shifts a pattern through on the final netlist | `make scan_sim` |
 | Cell count | about 38,000 planned, ceiling 76,000 | 65,597 after synthesis | `signoff run`: size |
 | Outline | 1.5:1, 46% starting utilization | die 2,900.88 x 1,933.92 um (5,610,070 um2), core 2,868.10 x 1,912.16 um (5,484,266 um2); 50.6% after routing, fill aside | `make check_floorplan`, `signoff run`: placement |
-| Setup WNS at ss, extracted | 0 ns | **-0.211 ns**, TNS -0.795 ns, 8 of 19,476 endpoints | `signoff run`: slack |
-| Hold at ff, extracted | 0 ns | +0.032 ns at ff, +0.084 ns at tt, in both modes | `signoff run`: slack |
-| Global-route overflow | none | none on met1 to met4 | `make global_route` |
-| Router markers | none | 0 | `signoff run`: routing |
+| Setup WNS at ss, extracted | 0 ns | **(2) -0.169 ns**, TNS -0.827 ns (first pass -0.211 ns) | `make eco` report on sign-off's SPEF |
+| Hold at ff, extracted | 0 ns | (2) +0.050 ns at ff in the flow's mode; first pass +0.032 ns at ff, +0.084 ns at tt, both modes | `make eco` report; `signoff run`: slack |
+| Global-route overflow | none | (2) none on met1 to met4 (23.8, 21.5, 14.1, 6.2%) | `make global_route` |
+| Router markers | none | (2) 0; first pass 0 in `signoff run` | `make detail_route`; `signoff run`: routing |
 | DRC | no marker | 0 markers (density not checked) | `signoff run`: drc |
 | LVS | clean | clean, 11 of 11 items | `signoff run`: lvs |
-| Antenna | none | 0 violations | `signoff run`: antenna |
+| Antenna | none | (2) 0 after three repair rounds; first pass 0 in `signoff run` | `make detail_route`; `signoff run`: antenna |
 | Static IR drop, feeds at the met5 strap ends, 4 mW per SRAM | at most 3% | 0.334% on VDD (6.02 mV), 0.333% on VSS, 142 feed points each | `signoff run`: ir |
 | Power, workload run | recorded | 120.6 mW (SRAMs 47.9 mW, clock 16.6 mW) over a 280.9 us workload | `signoff run`: power |
 | Clock insertion delay, every corner and mode | at most 3.5 ns | 3.219 ns at ss (`clk`, extracted), 3.044 ns on `ring_clk`; 1.865 ns at tt, 1.292 ns at ff | `make check_clock_tree` |
 | Clock skew, every corner and mode | at most 0.6 ns | 0.540 ns at ss (`clk`), 0.436 ns on `ring_clk`; 0.330 ns at tt, 0.237 ns at ff | `make check_clock_tree` |
-| Clock-pin slew at tt | at most 150 ps | **314.8 ps**, 2,927 of 7,974 pins over | `signoff run`: clocks |
-| Slew at every pin | at most 0.75 ns | **1.322 ns** on the `ring_clk` port net, 0.83 ns on two data nets | `signoff run`: electrical |
-| RC correlation, 500 worst endpoints | within 0.3 ns, mean under 0.1 ns | **1.153 ns** worst, **0.622 ns** mean; global route is pessimistic | `make rc_correlation`, `runs/rc_correlation.csv` |
-| Stage margins against the final WNS | never more optimistic, at most 0.5 ns more pessimistic | placement -0.145 ns, clock tree **+0.069 ns**, global route -0.464 ns | `make stage_margins`, `runs/stage_margins.csv` |
+| Clock-pin slew at tt | at most 150 ps | first pass **314.8 ps**, 2,927 of 7,974 pins over; (2) the tree keeps every clock pin under 0.22 ns at ss on its estimate (0.220 ns worst), which stands for about 0.13 ns at tt | `signoff run`: clocks; `runs/clock_pin_slew.rst` |
+| Slew at every pin | at most 0.75 ns | **(2) 1.38 ns** on the `ring_clk` port net (its pin buffer stood 962 um from the pin); first pass 1.322 ns there and 0.83 ns on two data nets | `make eco` report; `signoff run`: electrical |
+| RC correlation, 500 worst endpoints | within 0.3 ns, mean under 0.1 ns | **(2) 0.584 ns** worst, 2 endpoints over, 0.087 ns mean (first pass 1.153 and 0.622 ns) | `make rc_correlation`, `runs/rc_correlation.csv` |
+| Stage margins against the final WNS | never more optimistic, at most 0.5 ns more pessimistic | (2), from the stage reports: placement -0.186 ns, clock tree **+0.064 ns**, global route **+0.003 ns**; first pass by `make stage_margins`: -0.145, **+0.069**, -0.464 ns | `make stage_margins`, `runs/stage_margins.csv` (first pass) |
 
 ## What is closed and what is open
 
@@ -60,22 +68,37 @@ reference model and its cases; the full RTL, now frozen; the self-checking
 testbench, passing on the RTL and on both netlists; coverage, mutants,
 equivalence, crossings and structure; the floorplan, grid, scan, placement,
 clock tree, global and detailed routing stages; GDS; routing, antenna,
-grid, placement and macro checks.
+grid, placement and macro checks (first pass); the global-route layer RC
+fitted to extraction (global-route WNS within 0.003 ns of the extracted one
+on the second pass).
 
 Open, by class:
 
-- Timing: setup misses at ss by 0.211 ns on 8 endpoints (TNS -0.795 ns),
-  in the correlator pair sums and a Farrow coefficient; hold meets at every
-  corner. No ECO on the routed database has been made yet.
-- Electrical: the `ring_clk` port net reaches 1.322 ns of slew at ss,
-  since the tree builder's root buffer sits far from the pin, and two lane
-  data nets reach 0.83 ns and 0.76 ns, against 0.75 ns.
-- Clock: clock-pin slew at tt reaches 314.8 ps on 2,927 of 7,974 pins
-  against 150 ps, because the `clk` leaves were sized down to balance the
-  tree under a slew bound of 0.5 ns at ss.
-- Correlation and margins: the global-route estimate is pessimistic by
-  0.622 ns on average over the 500 worst endpoints (limit 0.1 ns), and the
-  clock tree stage reads 0.069 ns more optimistic than the final WNS.
+- Timing: on the second pass setup misses at ss by 0.169 ns (TNS
+  -0.827 ns) on sign-off's extraction of the routed layout; hold meets
+  (+0.050 ns at ff). The ECO stage (`flow/eco.tcl`, `make eco`) repairs it
+  to +0.034 ns on that extraction with 28 resized cells, but its detailed
+  route stops with DRT-1231 (no access point on `RESET_B` of
+  `u_sequencer/half_freq[5]`) in every round tried, so `make final` takes
+  the routed database as final (`ECO=0`). The next step is the sign-off
+  notes' remedy: drop the wires of the stopped pin's own net and route
+  again.
+- Electrical: the `ring_clk` port net reaches 1.38 ns of slew at ss on the
+  second pass, because the pin buffer that the tree stage places beside the
+  pin ends 962 um away in the routed database; which step moves it was not
+  found. The ECO stage moves it back, but does not finish.
+- Clock: clock-pin slew at tt is judged only by the sign-off run's clocks
+  check; on the second pass the tree was built for it, and that run had not
+  given its figure at this commit.
+- Correlation and margins: on the second pass the global-route estimate
+  has a mean error of 0.087 ns, but two CORDIC endpoints differ by 0.584
+  and 0.380 ns (limit 0.3 ns); the clock tree stage (-0.105 ns) and the
+  global route stage (-0.166 ns) read more optimistic than the final
+  -0.169 ns, by 0.064 and 0.003 ns. The layer RC was fitted on the first
+  pass's layout (`runs/layer_rc_fit.rst`).
+- The whole sign-off run on the second pass's layout was still running at
+  this commit; its verdict is not in this README or in `runs/signoff.csv`,
+  which hold the first pass's.
 - Five mutants survive the check, which still passes; each is listed with
   the reason that no port shows it in "Surviving mutants".
 - The own checks that need a tree or routes (clock tree, correlation,
