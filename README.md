@@ -13,9 +13,13 @@ The block is **not signed off**. The whole flow runs from a clean checkout
 to GDS. The first full pass's whole sign-off run gave **SIGNOFF FAIL** on
 three checks (slack, clocks, electrical). The second full pass rebuilt the
 clock tree for clock-pin slew, put a buffer at the `ring_clk` pin and fitted
-the global-route estimate to extraction; its layout misses setup at ss by
-0.169 ns, and the ECO stage that was to mend it stops in detailed routing.
-Each known miss is listed in `signoff/pending`. The RTL is frozen, and the
+the global-route estimate to extraction. Its whole sign-off run gave
+**SIGNOFF FAIL** with 26 checks passed, slack and electrical open (setup at
+ss -0.169 ns, the `ring_clk` port net 1.38 ns), and clocks failed only on
+the pending row for clock-pin slew, which no longer failed (135.3 ps) and
+is now removed; with the row gone that run's misses are all pending. The
+ECO stage that was to mend setup stops in detailed routing. Each known miss
+is listed in `signoff/pending`. The RTL is frozen, and the
 outline is fixed with it (see "RTL freeze and outline" in the
 specification).
 
@@ -27,7 +31,8 @@ Rows marked **(2)** come from the run "Second full pass: new clock tree,
 fitted global-route RC, and the ECO trials": the layout that commit
 `9948c25` builds (its flow stages are those of `d2f95bc`), timed on
 sign-off's own extraction of it (its parasitics check), with the flow's and
-own checks' reports. The other layout and sign-off rows come from the run
+own checks' reports, and judged by `make signoff` (`signoff run` at commit
+`cdd29a3`, the same configuration as `9948c25`). The other layout and sign-off rows come from the run
 "First full pass to GDS and the whole sign-off run": the layout of commit
 `5a29b48`, judged by `signoff run` at commit `83a4c1a`. Function figures
 come from that sign-off run (RTL of `b740d03`, unchanged since). Paths
@@ -45,19 +50,19 @@ through the SRAMs rest on their typical view and are estimates.
 | Scan chains | 8; chains 1 to 7 within 10% | 302 flops on `ring_clk`, 7 x 1,092 on `clk`, 28 lockup latches; every chain shifts a pattern through on the final netlist | `make scan_sim` |
 | Cell count | about 38,000 planned, ceiling 76,000 | 65,597 after synthesis | `signoff run`: size |
 | Outline | 1.5:1, 46% starting utilization | die 2,900.88 x 1,933.92 um (5,610,070 um2), core 2,868.10 x 1,912.16 um (5,484,266 um2); 50.6% after routing, fill aside | `make check_floorplan`, `signoff run`: placement |
-| Setup WNS at ss, extracted | 0 ns | **(2) -0.169 ns**, TNS -0.827 ns (first pass -0.211 ns) | `make eco` report on sign-off's SPEF |
-| Hold at ff, extracted | 0 ns | (2) +0.050 ns at ff in the flow's mode; first pass +0.032 ns at ff, +0.084 ns at tt, both modes | `make eco` report; `signoff run`: slack |
+| Setup WNS at ss, extracted | 0 ns | **(2) -0.169 ns**, 11 of 19,771 endpoints, TNS -0.827 ns (first pass -0.211 ns) | `signoff run`: slack |
+| Hold at ff, extracted | 0 ns | (2) +0.050 ns at ff, +0.093 ns at tt, in both modes | `signoff run`: slack |
 | Global-route overflow | none | (2) none on met1 to met4 (23.8, 21.5, 14.1, 6.2%) | `make global_route` |
-| Router markers | none | (2) 0; first pass 0 in `signoff run` | `make detail_route`; `signoff run`: routing |
-| DRC | no marker | 0 markers (density not checked) | `signoff run`: drc |
-| LVS | clean | clean, 11 of 11 items | `signoff run`: lvs |
-| Antenna | none | (2) 0 after three repair rounds; first pass 0 in `signoff run` | `make detail_route`; `signoff run`: antenna |
-| Static IR drop, feeds at the met5 strap ends, 4 mW per SRAM | at most 3% | 0.334% on VDD (6.02 mV), 0.333% on VSS, 142 feed points each | `signoff run`: ir |
-| Power, workload run | recorded | 120.6 mW (SRAMs 47.9 mW, clock 16.6 mW) over a 280.9 us workload | `signoff run`: power |
+| Router markers | none | (2) 0 | `signoff run`: routing |
+| DRC | no marker | (2) 0 markers (density not checked) | `signoff run`: drc |
+| LVS | clean | (2) clean, 11 of 11 items | `signoff run`: lvs |
+| Antenna | none | (2) 0 violations | `signoff run`: antenna |
+| Static IR drop, feeds at the met5 strap ends, 4 mW per SRAM | at most 3% | (2) 0.344% (6.18 mV), 142 feed points on each rail | `signoff run`: ir |
+| Power, workload run | recorded | (2) 123.2 mW (SRAMs 47.9 mW, clock 20.0 mW) over a 280.9 us workload | `signoff run`: power |
 | Clock insertion delay, every corner and mode | at most 3.5 ns | 3.219 ns at ss (`clk`, extracted), 3.044 ns on `ring_clk`; 1.865 ns at tt, 1.292 ns at ff | `make check_clock_tree` |
 | Clock skew, every corner and mode | at most 0.6 ns | 0.540 ns at ss (`clk`), 0.436 ns on `ring_clk`; 0.330 ns at tt, 0.237 ns at ff | `make check_clock_tree` |
-| Clock-pin slew at tt | at most 150 ps | first pass **314.8 ps**, 2,927 of 7,974 pins over; (2) the tree keeps every clock pin under 0.22 ns at ss on its estimate (0.220 ns worst), which stands for about 0.13 ns at tt | `signoff run`: clocks; `runs/clock_pin_slew.rst` |
-| Slew at every pin | at most 0.75 ns | **(2) 1.38 ns** on the `ring_clk` port net (its pin buffer stood 962 um from the pin); first pass 1.322 ns there and 0.83 ns on two data nets | `make eco` report; `signoff run`: electrical |
+| Clock-pin slew at tt | at most 150 ps | (2) 135.3 ps worst (first pass 314.8 ps) | `signoff run`: clocks |
+| Slew at every pin | at most 0.75 ns | **(2) 1.381 ns** at ss, 0.838 ns at tt, on the `ring_clk` port net (its pin buffer stood 962 um from the pin); nothing else over | `signoff run`: electrical |
 | RC correlation, 500 worst endpoints | within 0.3 ns, mean under 0.1 ns | **(2) 0.584 ns** worst, 2 endpoints over, 0.087 ns mean (first pass 1.153 and 0.622 ns) | `make rc_correlation`, `runs/rc_correlation.csv` |
 | Stage margins against the final WNS | never more optimistic, at most 0.5 ns more pessimistic | (2), from the stage reports: placement -0.186 ns, clock tree **+0.064 ns**, global route **+0.003 ns**; first pass by `make stage_margins`: -0.145, **+0.069**, -0.464 ns | `make stage_margins`, `runs/stage_margins.csv` (first pass) |
 
@@ -87,18 +92,19 @@ Open, by class:
   second pass, because the pin buffer that the tree stage places beside the
   pin ends 962 um away in the routed database; which step moves it was not
   found. The ECO stage moves it back, but does not finish.
-- Clock: clock-pin slew at tt is judged only by the sign-off run's clocks
-  check; on the second pass the tree was built for it, and that run had not
-  given its figure at this commit.
+- Clock: clock-pin slew at tt now passes (135.3 ps). The own clock-tree
+  check (insertion and skew at every corner and mode) had not ended on the
+  second pass at this commit; sign-off's own skew figure there is 0.601 ns,
+  against the specification's 0.6 ns, so the skew may well miss.
 - Correlation and margins: on the second pass the global-route estimate
   has a mean error of 0.087 ns, but two CORDIC endpoints differ by 0.584
   and 0.380 ns (limit 0.3 ns); the clock tree stage (-0.105 ns) and the
   global route stage (-0.166 ns) read more optimistic than the final
   -0.169 ns, by 0.064 and 0.003 ns. The layer RC was fitted on the first
   pass's layout (`runs/layer_rc_fit.rst`).
-- The whole sign-off run on the second pass's layout was still running at
-  this commit; its verdict is not in this README or in `runs/signoff.csv`,
-  which hold the first pass's.
+- The sign-off run on the second pass was not run again after the clocks
+  row was taken out of `signoff/pending`, so its OPEN verdict is expected,
+  not seen. `runs/signoff.csv` holds that run's figures.
 - Five mutants survive the check, which still passes; each is listed with
   the reason that no port shows it in "Surviving mutants".
 - The own checks that need a tree or routes (clock tree, correlation,
