@@ -147,10 +147,10 @@ figure.
      - -
    * - Second full pass: new clock tree, fitted global-route RC, and the ECO trials
      - d2f95bc (stages), 9948c25 (final without ECO)
-     - detailed route; ECO stopped in detailed routing
-     - -0.169, sign-off's extraction
+     - GDS and whole sign-off run; ECO stopped in detailed routing
+     - -0.169, extracted
      - -0.827
-     - +0.050 at ff, sign-off's extraction, flow mode
+     - +0.050 at ff, extracted
      - 0 on met1 to met4
-     - not judged at this commit
-     - 2,760,808 with macros, 50% of the core
+     - 0
+     - 764,320 (cells), 50.6% of the core

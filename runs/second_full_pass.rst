@@ -120,8 +120,18 @@ that round was not run.
 Sign-off
 --------
 
-The figures of ``make signoff`` on this layout are in the README's table
-and in ``runs/signoff.csv``.
+``make signoff`` on this layout (``signoff run`` at commit ``cdd29a3``,
+``ECO=0``) gave SIGNOFF FAIL: 26 checks passed; slack was open (setup at ss
+-0.169 ns, 11 of 19,771 endpoints, TNS -0.827 ns; hold +0.050 ns at ff);
+electrical was open (the ``ring_clk`` port net, 1.381 ns at ss and
+0.838 ns at tt); clocks failed only because its pending row for clock-pin
+slew no longer matched a failure (worst 135.3 ps at tt). DRC, LVS,
+antenna, routing, IR (0.344%) and the function checks passed. Power was
+123.2 mW (clock 20.0 mW, 16.6 on the first pass, from the 1,022 gate copies
+and 61 tap drivers). The own checks that ran beside it: floorplan, latency
+and scan shift passed, the correlation check failed as above, and each
+failure test passed. The clock-tree and stage-margin checks were still
+running when this record was written.
 
 What was not reached or checked
 -------------------------------
