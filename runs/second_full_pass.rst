@@ -129,8 +129,10 @@ slew no longer matched a failure (worst 135.3 ps at tt). DRC, LVS,
 antenna, routing, IR (0.344%) and the function checks passed. Power was
 123.2 mW (clock 20.0 mW, 16.6 on the first pass, from the 1,022 gate copies
 and 61 tap drivers). The own checks that ran beside it: floorplan, latency
-and scan shift passed, the correlation check failed as above, and each
-failure test passed. The clock-tree and stage-margin checks were still
+and scan shift passed, and each failure test passed. The correlation
+check failed there on a missing input (sign-off's SPEF of the routed
+database had not been copied into that working copy); run again with it,
+it failed with the figures above. The clock-tree and stage-margin checks were still
 running when this record was written.
 
 What was not reached or checked
