@@ -132,7 +132,9 @@ and 61 tap drivers). The own checks that ran beside it: floorplan, latency
 and scan shift passed, and each failure test passed. The correlation
 check failed there on a missing input (sign-off's SPEF of the routed
 database had not been copied into that working copy); run again with it,
-it failed with the figures above. The clock-tree and stage-margin checks were still
+it failed with the figures above. The own clock-tree check passed: insertion
+at most 3.296 ns and skew at most 0.526 ns over three corners, two modes
+and both clocks, on sign-off's SPEFs. The stage-margin check was still
 running when this record was written.
 
 What was not reached or checked

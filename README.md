@@ -59,8 +59,8 @@ through the SRAMs rest on their typical view and are estimates.
 | Antenna | none | (2) 0 violations | `signoff run`: antenna |
 | Static IR drop, feeds at the met5 strap ends, 4 mW per SRAM | at most 3% | (2) 0.344% (6.18 mV), 142 feed points on each rail | `signoff run`: ir |
 | Power, workload run | recorded | (2) 123.2 mW (SRAMs 47.9 mW, clock 20.0 mW) over a 280.9 us workload | `signoff run`: power |
-| Clock insertion delay, every corner and mode | at most 3.5 ns | 3.219 ns at ss (`clk`, extracted), 3.044 ns on `ring_clk`; 1.865 ns at tt, 1.292 ns at ff | `make check_clock_tree` |
-| Clock skew, every corner and mode | at most 0.6 ns | 0.540 ns at ss (`clk`), 0.436 ns on `ring_clk`; 0.330 ns at tt, 0.237 ns at ff | `make check_clock_tree` |
+| Clock insertion delay, every corner and mode | at most 3.5 ns | (2) 3.296 ns worst over 3 corners, 2 modes and both clocks, extracted (first pass 3.219 ns) | `make check_clock_tree` |
+| Clock skew, every corner and mode | at most 0.6 ns | (2) 0.526 ns worst over 3 corners, 2 modes and both clocks (first pass 0.540 ns) | `make check_clock_tree` |
 | Clock-pin slew at tt | at most 150 ps | (2) 135.3 ps worst (first pass 314.8 ps) | `signoff run`: clocks |
 | Slew at every pin | at most 0.75 ns | **(2) 1.381 ns** at ss, 0.838 ns at tt, on the `ring_clk` port net (its pin buffer stood 962 um from the pin); nothing else over | `signoff run`: electrical |
 | RC correlation, 500 worst endpoints | within 0.3 ns, mean under 0.1 ns | **(2) 0.584 ns** worst, 2 endpoints over, 0.087 ns mean (first pass 1.153 and 0.622 ns) | `make rc_correlation`, `runs/rc_correlation.csv` |
@@ -92,10 +92,11 @@ Open, by class:
   second pass, because the pin buffer that the tree stage places beside the
   pin ends 962 um away in the routed database; which step moves it was not
   found. The ECO stage moves it back, but does not finish.
-- Clock: clock-pin slew at tt now passes (135.3 ps). The own clock-tree
-  check (insertion and skew at every corner and mode) had not ended on the
-  second pass at this commit; sign-off's own skew figure there is 0.601 ns,
-  against the specification's 0.6 ns, so the skew may well miss.
+- Clock: closed on the second pass: clock-pin slew at tt 135.3 ps, and
+  the own clock-tree check passes (insertion at most 3.296 ns, skew at most
+  0.526 ns). Sign-off's own clock-skew figure reads 0.601 ns; sign-off
+  sets no limit on it, and the specification's 0.6 ns is judged by the own
+  check, whose skew counts each clock's registers and macros.
 - Correlation and margins: on the second pass the global-route estimate
   has a mean error of 0.087 ns, but two CORDIC endpoints differ by 0.584
   and 0.380 ns (limit 0.3 ns); the clock tree stage (-0.105 ns) and the
