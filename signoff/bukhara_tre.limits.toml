@@ -3,8 +3,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size is about 38,000 cells; this is a ceiling at twice that,
-# because synthesis settings alone move the count by half
+# The first estimate was about 38,000 cells, and this ceiling is twice that,
+# because synthesis settings alone move the count by half. Trial synthesis
+# at four lanes gave 65,589 cells, which is now the planned size.
 cells = 76000
 
 [limits]
@@ -102,3 +103,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 4300
+
+# outline fixed at RTL freeze: die 2,900.88 x 1,933.92 um (1.5:1) from the
+# 46% starting utilization; one row or one site column more or less falls
+# outside these bounds
+[[goal]]
+figure = "die_area_um2"
+min = 5609500
+max = 5610600
