@@ -578,18 +578,65 @@ register leaves, and after them the tap drivers and leaf inverters, to
 their loads, so that lightly loaded branches arrive with the rest, while
 the slew at every clock pin stays under a bound that stands for the 150 ps
 that sign-off allows at tt. The ``ring_clk`` tree hangs below a large
-clock buffer beside its pin and is built by the tree builder. The insertion
+clock buffer and is built by the tree builder. The buffer is locked on the
+free sites nearest the ``ring_clk`` pin, which must be within 50 um of it
+(a floorplan target), because the port's weak driver cannot drive a long
+net within the slew limit. The insertion
 delay must be at most 3.5 ns and the skew at most 0.6 ns at every corner.
 
 After detailed routing, an ECO stage times the routed layout on sign-off's
 own extraction at ss and ff, repairs slew, setup and hold on it, and routes
-the changed nets again; the clock tree is not touched.
+the changed nets again. The clock tree and the registers are not touched.
+When the router stops on a pin without an access point (DRT-1231), the
+stage reports what lies around the pin, drops the wires of that pin's net,
+keeps its guides and routes again.
 
 The grid is met1 rails, met4 vertical straps over the logic and met5
 horizontal straps over the whole core, joined to the macros' met4 rings. The
 chip feeds the block at the west and east ends of the met5 straps, so those
 points are the block's power pins. The static drop must stay within 3% of
 the supply on each rail, with 4 mW for every SRAM.
+
+Stage margins
+-------------
+
+Placement, the clock-tree repair and global routing each repair setup at ss
+to a margin of their own, and report their WNS less that margin. The
+margins are set in ``flow/margins.tcl``. A stage's reported WNS, with its
+margin applied, must be no more optimistic than the final extracted WNS and
+at most 0.5 ns more pessimistic. The same holds once the final WNS is
+positive: each stage must then still report at or below it.
+
+Each margin covers the largest gap seen between that stage's own timing and
+the final extracted WNS, where a positive gap means the stage read
+optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Gap, first pass (ns)
+     - Gap, second pass (ns)
+     - Margin (ns)
+     - Reason
+   * - Placement (ideal clocks)
+     - -0.145
+     - -0.186
+     - 0.00
+     - ideal clocks and the placement estimate read pessimistic
+   * - Clock tree (placement estimate)
+     - +0.069
+     - +0.064
+     - 0.10
+     - the placement estimate misses the routed clock and signal wires
+   * - Global route (fitted layer RC)
+     - -0.464
+     - +0.003
+     - 0.05
+     - the first pass predates the fitted RC, the second sets the need
+
+The first pass's global-route gap was measured with the platform's layer
+values, before the fit, so only the second pass bears on that margin.
 
 RTL freeze and outline
 ----------------------

@@ -1,6 +1,7 @@
 # Bukhara-TRE repair after the clock tree
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 
@@ -21,8 +22,8 @@ proc violator_count {check} {
 
 # Write the worst slacks and the electrical violators under a stage name.
 proc report_stage {stage} {
-    global reports
-    set setup [sta::worst_slack -max -corner slow]
+    global reports setup_margin_clock_tree
+    set setup [expr {[sta::worst_slack -max -corner slow] - $setup_margin_clock_tree}]
     set hold [sta::worst_slack -min -corner fast]
     set tns [sta::total_negative_slack -max -corner slow]
     set slews [violator_count max_slew]
@@ -35,6 +36,7 @@ proc report_stage {stage} {
     close $channel
 }
 file delete $reports/cts_repair_summary.txt
+puts [format "repair: setup figures below have the stage margin of %.3f ns applied" $setup_margin_clock_tree]
 
 # Time the built tree. The SDC is read again so that the port budgets
 # count from the tree's mean arrival.
@@ -51,7 +53,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >
 # alone, and the inverters that the trial placed are fixed here too, so
 # that legalization cannot move them off their wires.
 foreach inst [$block getInsts] {
-    if {[string match clock_* [$inst getName]]} {
+    if {[string match clock_* [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
         $inst setPlacementStatus FIRM
     }
 }
@@ -123,7 +125,7 @@ foreach inst [$block getInsts] {
 
 # Repair setup. With both corners loaded, repair_timing works on the worst
 # slack, which is the slow corner's for setup.
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin $setup_margin_clock_tree -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -max_passes 20
 report_stage setup
 
 # return the instance that drives a net, or NULL
@@ -178,7 +180,7 @@ puts "repair: removed $removed chained rebuffer cells"
 if {$removed} {
     estimate_parasitics -placement
     report_stage chains
-    repair_timing -setup -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 20
+    repair_timing -setup -setup_margin $setup_margin_clock_tree -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 20
     report_stage resize
 }
 

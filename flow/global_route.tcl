@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 # platform's pattern values read the total wire capacitance of the first
 # full pass 38% high, and global-route slack 0.62 ns low on average.
 source [file join [file dirname [info script]] fitted_rc.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -123,9 +124,9 @@ estimate_parasitics -placement
 
 # Write the worst slacks and the electrical violators under a step name.
 proc report_step {step} {
-    global reports
+    global reports setup_margin_global_route
     estimate_parasitics -global_routing
-    set setup [sta::worst_slack -max -corner slow]
+    set setup [expr {[sta::worst_slack -max -corner slow] - $setup_margin_global_route}]
     set tns [sta::total_negative_slack -max -corner slow]
     set hold [sta::worst_slack -min -corner fast]
     set hold_tns [sta::total_negative_slack -min -corner fast]
@@ -137,6 +138,7 @@ proc report_step {step} {
     close $channel
 }
 file delete $reports/global_route_summary.txt
+puts [format "route: setup figures below have the stage margin of %.3f ns applied" $setup_margin_global_route]
 
 # time the routes as the router left them
 report_step routed
@@ -157,7 +159,7 @@ report_step design
 
 # Repair setup without new buffers, since buffers that repair strings on
 # global-route parasitics came as chains at the tree stage, then hold.
-repair_timing -setup -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin $setup_margin_global_route -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 legalize_and_reroute
 report_step timing

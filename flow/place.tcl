@@ -1,6 +1,7 @@
 # Bukhara-TRE detailed placement and timing repair
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 set reports $::env(REPORTS_DIR)
 
 # estimate wires from the placement
@@ -20,7 +21,7 @@ detailed_placement
 estimate_parasitics -placement
 # Bound the passes, so that a design far from closing still reaches a
 # database whose worst paths can be read.
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin $setup_margin_placement -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -max_passes 20
 
 # legalize again and connect the new cells
 detailed_placement
@@ -37,6 +38,9 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/place_electrical.txt
 exec cat $reports/place_wns.txt >@ stdout
+set wns [sta::worst_slack -max -corner slow]
+puts [format "place: setup ss %.3f ns with the stage margin of %.3f ns applied (%.3f ns timed)" \
+    [expr {$wns - $setup_margin_placement}] $setup_margin_placement $wns]
 report_design_area
 
 # save the database

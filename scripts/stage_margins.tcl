@@ -18,7 +18,10 @@ if {[info exists ::env(STAGE_SESSION)]} {
     exit 0
 }
 
-# read the inputs
+# read the inputs and the stages' own setup margins
+source [file join [file dirname $script] .. flow margins.tcl]
+set stage_margin [dict create placement $setup_margin_placement clock_tree $setup_margin_clock_tree \
+    global_route $setup_margin_global_route final 0.0]
 set margin [session_env $check STAGE_MARGIN 0.5]
 set spef [file normalize [session_env $check STAGE_SPEF build/signoff/bukhara_tre/parasitics/$corner.spef]]
 set stages [list \
@@ -85,41 +88,44 @@ set failures {}
 set rows {}
 foreach stage [lrange $stages 0 end-1] {
     set name [lindex $stage 0]
-    set wns [dict get $figures $name wns]
+    set timed [dict get $figures $name wns]
+    set applied [dict get $stage_margin $name]
+    set wns [expr {$timed - $applied}]
     set difference [expr {$wns - $final}]
     set verdict pass
     if {$difference > 0.0005} {
         set verdict FAIL
-        lappend failures [format "%s WNS %.3f ns is %.3f ns more optimistic than the final" $name $wns $difference]
+        lappend failures [format "%s WNS %.3f ns (margin %.3f applied) is %.3f ns more optimistic than the final" $name $wns $applied $difference]
     } elseif {$difference < -$margin - 0.0005} {
         set verdict FAIL
-        lappend failures [format "%s WNS %.3f ns is %.3f ns more pessimistic than the final, limit %.3f" $name $wns [expr {-$difference}] $margin]
+        lappend failures [format "%s WNS %.3f ns (margin %.3f applied) is %.3f ns more pessimistic than the final, limit %.3f" \
+            $name $wns $applied [expr {-$difference}] $margin]
     }
-    lappend rows [list $name [dict get $figures $name parasitics] $wns [dict get $figures $name tns] $final $difference $verdict]
+    lappend rows [list $name [dict get $figures $name parasitics] $timed $applied $wns [dict get $figures $name tns] $final $difference $verdict]
 }
 
 # write the table
 set channel [open $csv w]
-puts $channel "stage,parasitics,wns_ns,tns_ns,final_wns_ns,difference_ns,verdict"
+puts $channel "stage,parasitics,timed_wns_ns,stage_margin_ns,wns_ns,tns_ns,final_wns_ns,difference_ns,verdict"
 foreach row $rows {
-    lassign $row name parasitics wns tns final_wns difference verdict
-    puts $channel [format "%s,%s,%.3f,%.3f,%.3f,%.3f,%s" $name [file tail $parasitics] $wns $tns $final_wns $difference $verdict]
+    lassign $row name parasitics timed applied wns tns final_wns difference verdict
+    puts $channel [format "%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%s" $name [file tail $parasitics] $timed $applied $wns $tns $final_wns $difference $verdict]
 }
-puts $channel [format "final,%s,%.3f,%.3f,%.3f,0.000,reference" [file tail [dict get $figures final parasitics]] \
-    $final [dict get $figures final tns] $final]
+puts $channel [format "final,%s,%.3f,0.000,%.3f,%.3f,%.3f,0.000,reference" [file tail [dict get $figures final parasitics]] \
+    $final $final [dict get $figures final tns] $final]
 close $channel
-puts [format "%s: %-13s %-22s %9s %11s %11s  %s" $check stage parasitics "WNS ns" "TNS ns" "- final ns" verdict]
+puts [format "%s: %-13s %-22s %9s %9s %9s %11s %11s  %s" $check stage parasitics "timed ns" "margin" "WNS ns" "TNS ns" "- final ns" verdict]
 foreach row $rows {
-    lassign $row name parasitics wns tns final_wns difference verdict
-    puts [format "%s: %-13s %-22s %9.3f %11.3f %11.3f  %s" $check $name [file tail $parasitics] $wns $tns $difference $verdict]
+    lassign $row name parasitics timed applied wns tns final_wns difference verdict
+    puts [format "%s: %-13s %-22s %9.3f %9.3f %9.3f %11.3f %11.3f  %s" $check $name [file tail $parasitics] $timed $applied $wns $tns $difference $verdict]
 }
-puts [format "%s: %-13s %-22s %9.3f %11.3f %11s  %s" $check final [file tail [dict get $figures final parasitics]] $final \
+puts [format "%s: %-13s %-22s %9.3f %9s %9.3f %11.3f %11s  %s" $check final [file tail [dict get $figures final parasitics]] $final "" $final \
     [dict get $figures final tns] "" reference]
-puts [format "%s: each stage must lie between the final WNS and %.3f ns below it; table in %s" $check $margin $csv]
+puts [format "%s: each stage's WNS, its margin applied, must lie between the final WNS and %.3f ns below it; table in %s" $check $margin $csv]
 
 # give the verdict
 if {[llength $failures]} {
     puts "$check: FAIL [join $failures {; }]"
     exit 1
 }
-puts [format "%s: PASS final WNS %.3f ns, every stage within 0 to %.3f ns below it" $check $final $margin]
+puts [format "%s: PASS final WNS %.3f ns, every stage with its margin within 0 to %.3f ns below it" $check $final $margin]
