@@ -373,9 +373,90 @@ foreach cell $placed_cells {
 }
 puts "cts: trunk and spine cells moved at most [format %.1f $moved] um in legalization"
 
-# Drive the ring clock's tree from a clkbuf_16 beside the pin. On the first
-# full pass the tree builder's root buffer stood far from the pin, and the
-# port net behind the weak port driver reached 1.322 ns of slew at ss.
+# Find the free sites nearest a point for one cell, within 200 um, and
+# return the row's origin and orientation there.
+proc nearest_free_site {master x y} {
+    global block dbu
+    set width [$master getWidth]
+    set reach [expr {round(200 * $dbu)}]
+    set target_x [expr {round($x * $dbu)}]
+    set target_y [expr {round($y * $dbu)}]
+
+    # collect what occupies the window, macros with their halos
+    set occupied {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        set halo [$inst getHalo]
+        if {$halo ne "NULL"} {
+            set x0 [expr {$x0 - [$halo xMin]}]
+            set y0 [expr {$y0 - [$halo yMin]}]
+            set x1 [expr {$x1 + [$halo xMax]}]
+            set y1 [expr {$y1 + [$halo yMax]}]
+        }
+        if {$x1 < $target_x - $reach || $x0 > $target_x + $reach || $y1 < $target_y - $reach || $y0 > $target_y + $reach} {
+            continue
+        }
+        lappend occupied [list $x0 $y0 $x1 $y1]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set box [$blockage getBBox]
+        lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    # take the nearest gap in each row near the point
+    set best {}
+    set best_distance 1e18
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {abs([$row_box yMin] - $target_y) > $reach} {
+            continue
+        }
+        set site_width [[$row getSite] getWidth]
+        set spans {}
+        foreach box $occupied {
+            lassign $box x0 y0 x1 y1
+            if {$y0 < [$row_box yMax] && $y1 > [$row_box yMin]} {
+                lappend spans [list $x0 $x1]
+            }
+        }
+        lappend spans [list [$row_box xMax] [$row_box xMax]]
+        set start [$row_box xMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span x0 x1
+            set first [expr {[$row_box xMin] + (($start - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+            set last [expr {[$row_box xMin] + (($x0 - $width - [$row_box xMin]) / $site_width) * $site_width}]
+            if {$last >= $first} {
+                set place_x [expr {min(max($target_x - $width / 2, $first), $last)}]
+                set place_x [expr {[$row_box xMin] + (($place_x - [$row_box xMin]) / $site_width) * $site_width}]
+                set place_x [expr {max($place_x, $first)}]
+                set distance [expr {abs($place_x + $width / 2 - $target_x) + abs([$row_box yMin] - $target_y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $place_x [$row_box yMin] [$row getOrient]]
+                }
+            }
+            set start [expr {max($start, $x1)}]
+        }
+    }
+    if {$best eq {}} {
+        error "cts: no free sites for [$master getName] within 200 um of ($x, $y)"
+    }
+    return $best
+}
+
+# Drive the ring clock's tree from a clkbuf_16 on the free sites nearest
+# the pin, locked there. On the first full pass the tree builder's root
+# buffer stood far from the pin, and on the second, legalization moved
+# this buffer 962 um from the pin, off the core's edge where it was put,
+# so the port net behind the weak port driver reached 1.38 ns of slew at
+# ss both times.
 set ring_port_net [[$block findBTerm ring_clk] getNet]
 set ring_sinks {}
 foreach iterm [$ring_port_net getITerms] {
@@ -387,12 +468,19 @@ foreach iterm $ring_sinks {
 set ring_pin_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
 set ring_pin_x [expr {([$ring_pin_box xMin] + [$ring_pin_box xMax]) / 2.0 / $dbu}]
 set ring_pin_y [expr {([$ring_pin_box yMin] + [$ring_pin_box yMax]) / 2.0 / $dbu}]
-set ring_root [clock_inverter clock_ring_pin $ring_port_net $ring_pin_x [expr {max($ring_pin_y, 10.0)}] 16 clkbuf]
+set ring_root [clock_inverter clock_ring_pin $ring_port_net $ring_pin_x $ring_pin_y 16 clkbuf]
 foreach iterm $ring_sinks {
     $iterm connect $ring_root
 }
+set ring_buffer [$block findInst clock_ring_pin]
+lassign [nearest_free_site [$ring_buffer getMaster] $ring_pin_x $ring_pin_y] site_x site_y site_orient
+$ring_buffer setOrient $site_orient
+$ring_buffer setLocation $site_x $site_y
+$ring_buffer setPlacementStatus LOCKED
 detailed_placement
-puts "cts: ring_clk drives clock_ring_pin beside its pin, which drives [llength $ring_sinks] clock pins"
+lassign [$ring_buffer getLocation] buffer_x buffer_y
+set ring_distance [expr {abs($buffer_x / double($dbu) - $ring_pin_x) + abs($buffer_y / double($dbu) - $ring_pin_y)}]
+puts [format "cts: ring_clk drives clock_ring_pin, locked %.1f um from its pin, which drives %d clock pins" $ring_distance [llength $ring_sinks]]
 
 # build the ring clock's tree
 clock_tree_synthesis -clk_nets [$ring_root getName] \

@@ -311,6 +311,28 @@ set high [tcl::mathfunc::max {*}$core_lengths]
 set mean [expr {[tcl::mathop::+ {*}$core_lengths] / 7.0}]
 check "chains 1 to 7 balanced within 10%" [expr {$mean > 0 && ($high - $low) / $mean <= 0.10}] "lengths $lengths"
 
+# ring_clk pin buffer, once the clock tree is built
+set ring_buffer [$block findInst clock_ring_pin]
+set tree_cells 0
+foreach inst $cells {
+    if {[string match clock_* [$inst getName]]} {
+        incr tree_cells
+    }
+}
+if {$ring_buffer ne "NULL"} {
+    set pin_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+    set buffer_box [$ring_buffer getBBox]
+    set distance [expr {(abs([$buffer_box xMin] + [$buffer_box xMax] - [$pin_box xMin] - [$pin_box xMax])
+        + abs([$buffer_box yMin] + [$buffer_box yMax] - [$pin_box yMin] - [$pin_box yMax])) / 2.0 / $dbu}]
+    check "ring_clk pin buffer within 50 um of its pin, locked" \
+        [expr {$distance <= 50.0 && [$ring_buffer getPlacementStatus] eq "LOCKED"}] \
+        [format "%.1f um, %s" $distance [$ring_buffer getPlacementStatus]]
+} elseif {$tree_cells} {
+    check "ring_clk pin buffer within 50 um of its pin, locked" 0 "clock_ring_pin missing beside $tree_cells tree cells"
+} else {
+    puts "check_floorplan: skip  ring_clk pin buffer (no clock tree in this database yet)"
+}
+
 # give the verdict
 if {$failures} {
     puts "check_floorplan: FAIL, $failures checks failed on $block_db"

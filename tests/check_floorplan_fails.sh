@@ -30,4 +30,12 @@ for expected in "south row orientations" "pins on their sides" "grid on met1 rai
         exit 1
     fi
 done
-echo "test: PASS, the check failed on all three planted faults"
+if grep -q '^mutation: clock_ring_pin moved' "$work/mutation.log"; then
+    if ! grep -q "FAIL  ring_clk pin buffer" "$work/check.log"; then
+        echo "test: FAIL, the check missed: ring_clk pin buffer"
+        exit 1
+    fi
+    echo "test: PASS, the check failed on all four planted faults"
+else
+    echo "test: PASS, the check failed on all three planted faults (no clock tree to move in this database)"
+fi

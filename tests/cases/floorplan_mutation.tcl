@@ -31,4 +31,13 @@ set met3 [[ord::get_db_tech] findLayer met3]
 odb::dbSBox_create $swire $met3 200000 200000 300000 201600 STRIPE
 puts "mutation: a met3 strap on VDD"
 
+# move the ring_clk pin buffer 300 um east, where the tree is built
+set ring_buffer [$block findInst clock_ring_pin]
+if {$ring_buffer ne "NULL"} {
+    lassign [$ring_buffer getLocation] x y
+    $ring_buffer setPlacementStatus PLACED
+    $ring_buffer setLocation [expr {$x + 300000}] $y
+    puts "mutation: clock_ring_pin moved 300 um east"
+}
+
 write_db $::env(OUT_DB)
