@@ -78,7 +78,15 @@ foreach net [$block getNets] {
 # keep a site clear beside each tie cell before every legalization
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# open the incremental route with the fill taken out
+# open the incremental route with the fill taken out, keeping its
+# outlines for the report on any pin that the router cannot reach
+set filler_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        set box [$inst getBBox]
+        lappend filler_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 remove_fillers
 global_route -start_incremental
 
@@ -109,10 +117,8 @@ if {$ring_distance > 50.0} {
 # Without repair_design, or with no margin, repair_timing stopped on a
 # global route that it could not build into a tree (RSZ-0074) on the
 # second pass; the three buffers that it adds with the margin avoid that.
-#
-# Registers keep their masters, a precaution taken after the router found
-# no access point on a register's RESET_B pin (DRT-1231) on the second
-# pass; it did not avoid that stop by itself.
+# Registers keep their masters, since a resized register changes the load
+# on its clock leaf, which the ECO does not rebalance.
 set registers [all_registers -cells]
 set_dont_touch $registers
 repair_design -slew_margin 10 -cap_margin 10
@@ -135,12 +141,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# The moved cells keep two sites from their neighbours, a precaution taken
-# after the router found no access point on a register's RESET_B pin
-# (DRT-1231) on the second pass; it did not avoid that stop.
-set_placement_padding -global -left 2 -right 2
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -188,39 +189,6 @@ foreach net [$block getNets] {
         dict set reroute $name $net
     }
 }
-# Route the signal nets of the cells beside a changed one again too, since
-# the router stopped with DRT-1231 (a pin without an access point) on
-# RESET_B of an untouched register on the second pass. This did not avoid
-# the stop, which the sign-off notes mend by dropping the wires of the
-# stopped pin's own net; that is not done here yet.
-set margin [expr {10 * [$block getDbUnitsPerMicron]}]
-set boxes {}
-foreach inst $changed_insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach area $boxes {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                    dict set reroute [$net getName] $net
-                }
-            }
-            incr neighbours
-            break
-        }
-    }
-}
-puts "eco: $neighbours cells lie within 10 um of a changed cell"
 set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $new_count)}]
 dict for {name net} $reroute {
     set wire [$net getWire]
@@ -240,11 +208,122 @@ close $channel
 set_routing_layers -signal met1-met4 -clock met3-met4
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# route in detail, then repair antennas, at most three rounds
+# Report what lies around a pin that the router found no access point on:
+# its shapes and the gcell lines that cross them, the cells within 5 um
+# with their state, and the fill that stood there before the ECO.
+proc report_stopped_pin {inst_name pin_name} {
+    global block reports changed_insts filler_boxes
+    set units [$block getDbUnitsPerMicron]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco: the router stopped on $inst_name/$pin_name, which the database does not hold"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set channel [open $reports/eco_stopped_pins.txt a]
+    set lines [list "pin $inst_name/$pin_name of [[$inst getMaster] getName] [$inst getOrient], net [$net getName] ([llength [$net getITerms]] pins)"]
+    set grid [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set origin [$inst getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set xs [list [$shape xMin] [$shape xMax]]
+            set ys [list [$shape yMin] [$shape yMax]]
+            if {$orient in {MY R180}} {
+                set xs [list [expr {$width - [$shape xMax]}] [expr {$width - [$shape xMin]}]]
+            }
+            if {$orient in {MX R180}} {
+                set ys [list [expr {$height - [$shape yMax]}] [expr {$height - [$shape yMin]}]]
+            }
+            set rect [list [expr {[$origin xMin] + [lindex $xs 0]}] [expr {[$origin yMin] + [lindex $ys 0]}] \
+                [expr {[$origin xMin] + [lindex $xs 1]}] [expr {[$origin yMin] + [lindex $ys 1]}]]
+            set crossings {}
+            set index 0
+            lassign $rect rx0 ry0 rx1 ry1
+            foreach line $grid_x {
+                if {$line > $rx0 && $line < $rx1} {
+                    lappend crossings "x [format %.3f [expr {$line / double($units)}]] (gcell line $index)"
+                }
+                incr index
+            }
+            set index 0
+            foreach line $grid_y {
+                if {$line > $ry0 && $line < $ry1} {
+                    lappend crossings "y [format %.3f [expr {$line / double($units)}]] (gcell line $index)"
+                }
+                incr index
+            }
+            lappend lines [format "  shape %-5s %.3f %.3f %.3f %.3f crossed by %s" [[$shape getTechLayer] getName] \
+                [expr {$rx0 / double($units)}] [expr {$ry0 / double($units)}] \
+                [expr {$rx1 / double($units)}] [expr {$ry1 / double($units)}] \
+                [expr {$crossings eq {} ? "no gcell line" : [join $crossings ", "]}]]
+        }
+    }
+    set box [$inst getBBox]
+    set reach [expr {5 * $units}]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+            continue
+        }
+        lappend lines [format "  cell %-48s %-30s %-7s %s %.3f %.3f" [$other getName] [[$other getMaster] getName] \
+            [$other getPlacementStatus] [expr {$other in $changed_insts ? "changed by the ECO" : "unchanged"}] \
+            [expr {[$other_box xMin] / double($units)}] [expr {[$other_box yMin] / double($units)}]]
+    }
+    foreach filler $filler_boxes {
+        lassign $filler name fx0 fy0 fx1 fy1
+        if {$fx1 >= $x0 && $fx0 <= $x1 && $fy1 >= $y0 && $fy0 <= $y1} {
+            lappend lines [format "  fill %-48s before the ECO, removed %.3f %.3f" $name [expr {$fx0 / double($units)}] [expr {$fy0 / double($units)}]]
+        }
+    }
+    foreach line $lines {
+        puts "eco: $line"
+        puts $channel $line
+    }
+    close $channel
+    return $net
+}
+
+# Route in detail. The router stopped with DRT-1231 (a pin without an
+# access point) on RESET_B of an untouched register on the second pass, in
+# every round; as the sign-off notes advise, that net's wires are dropped,
+# its guides kept, and the route run again.
 set route_arguments [list -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-set start [clock seconds]
-detailed_route {*}$route_arguments
-puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+file delete $reports/eco_stopped_pins.txt
+proc route_in_detail {step} {
+    global route_arguments
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+        set start [clock seconds]
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_arguments} message]
+        set output [utl::teeStringEnd]
+        puts "eco: $step detailed route, attempt $attempt, took [expr {[clock seconds] - $start}] s"
+        if {!$failed} {
+            return
+        }
+        if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+            error "eco: detailed route failed: $message"
+        }
+        set net [report_stopped_pin $inst_name $pin_name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "eco: dropped the wires of [$net getName] and kept its guides"
+    }
+    error "eco: detailed route still stopped after [incr attempt -1] attempts"
+}
+route_in_detail first
+
+# repair antennas, at most three rounds
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $reports/eco_antennas_$round.txt]
     puts "eco: round $round, $violations antenna violations"
@@ -252,9 +331,7 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
-    set start [clock seconds]
-    detailed_route {*}$route_arguments
-    puts "eco: detailed route after antenna repair took [expr {[clock seconds] - $start}] s"
+    route_in_detail "antenna round $round"
 }
 puts "eco: [check_antennas -report_file $reports/eco_antennas.txt] antenna violations left"
 set markers 0
