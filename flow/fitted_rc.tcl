@@ -20,3 +20,4 @@ if {$fitted_rc_count != 8} {
     error "fitted_rc: $fitted_rc_file sets $fitted_rc_count layer values at slow and fast, not 8"
 }
 puts "fitted_rc: met1 to met4 at slow and fast from $fitted_rc_file"
+source [file join [file dirname [info script]] local_nets.tcl]

@@ -55,11 +55,11 @@ $(STAMPS)/cts_trial: FORCE | flow_dirs
 $(STAMPS)/cts_repair: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/cts_repair.tcl flow/margins.tcl scripts/clock_latency.tcl
 $(STAMPS)/global_route: FORCE | flow_dirs
-	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/global_route.tcl flow/margins.tcl scripts/congestion_image.py flow/fitted_rc.tcl flow/layer_rc.tcl
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/global_route.tcl flow/margins.tcl scripts/congestion_image.py flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
 $(STAMPS)/detail_route: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/detail_route.tcl
 $(STAMPS)/eco: FORCE | flow_dirs
-	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco.tcl flow/fitted_rc.tcl flow/layer_rc.tcl
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco.tcl flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
 # ECO=1 takes the final database from the ECO stage, ECO=0 from detailed
 # routing. The default is 0: on the second full pass the ECO's detailed
 # route stopped with DRT-1231 (no access point on a register's RESET_B pin)

@@ -126,6 +126,7 @@ estimate_parasitics -placement
 proc report_step {step} {
     global reports setup_margin_global_route
     estimate_parasitics -global_routing
+    estimate_local_nets
     set setup [expr {[sta::worst_slack -max -corner slow] - $setup_margin_global_route}]
     set tns [sta::total_negative_slack -max -corner slow]
     set hold [sta::worst_slack -min -corner fast]

@@ -1,6 +1,7 @@
 # One-corner timing sessions
 
 set corner_session_root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $corner_session_root flow local_nets.tcl]
 
 # Fail with a verdict line, for a missing input or a broken session.
 proc session_fail {check message} {
@@ -142,6 +143,9 @@ proc driver_loads {pin} {
 proc corner_parasitics {check parasitics} {
     if {$parasitics in {placement global_routing}} {
         estimate_parasitics -$parasitics
+        if {$parasitics eq "global_routing"} {
+            estimate_local_nets
+        }
     } else {
         corner_read_spef $check $parasitics
     }

@@ -2,9 +2,10 @@
 #
 # Loads a global-routed database at one corner, and writes for every signal
 # net its estimated wire resistance and capacitance, its global-route length
-# on each routing layer and its cut count on each cut layer, and then the
-# same net's resistance and capacitance from a SPEF of the routed layout.
-# scripts/fit_layer_rc.py fits the layer RC to these lines.
+# on each routing layer and its cut count on each cut layer, the span of its
+# pins in gcells, and then the same net's resistance and capacitance from a
+# SPEF of the routed layout. scripts/fit_layer_rc.py fits the layer RC to
+# these lines.
 #
 # Environment: FIT_CORNER (ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95),
 # FIT_GRT_DB, FIT_SPEF, FIT_CSV, PLATFORM_DIR.
@@ -52,6 +53,40 @@ set estimated [record_rc]
 corner_read_spef $check $spef
 set extracted [record_rc]
 
+# read the gcell size
+set grid_x [[[ord::get_db_block] getGCellGrid] getGridX]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+if {$gcell <= 0} {
+    session_fail $check "$grt_db has no gcell grid"
+}
+
+# Return the larger side of a net's pin box, in gcells.
+proc pin_span {db_net gcell} {
+    set xs {}
+    set ys {}
+    foreach iterm [$db_net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$db_net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {max($width, $height) / double($gcell)}]
+}
+
 # write the lines; lengths in um on routing layers, counts on cut layers
 set tech [ord::get_db_tech]
 set channel [open $csv w]
@@ -59,6 +94,7 @@ set header {net fanout estimated_ohm estimated_f extracted_ohm extracted_f}
 foreach layer [$tech getLayers] {
     lappend header [$layer getName]
 }
+lappend header span_gcells
 puts $channel [join $header ,]
 set written 0
 dict for {name estimate} $estimated {
@@ -82,6 +118,7 @@ dict for {name estimate} $estimated {
         lappend fields $length
         incr index
     }
+    lappend fields [format %.3f [pin_span $db_net $gcell]]
     puts $channel [join $fields ,]
     incr written
 }

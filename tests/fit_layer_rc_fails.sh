@@ -22,7 +22,7 @@ fi
 
 # A line that does not parse must stop the fit too.
 broken="$out/broken.csv"
-{ head -n 50 "$case"; echo "n_bad,1,0.0,x,1.0,1e-15,0,0,0.0,2,1.0,2,0.0,2,0.0,0,0.0,0,0.0"; } > "$broken"
+{ head -n 50 "$case"; echo "n_bad,1,0.0,x,1.0,1e-15,0,0,0.0,2,1.0,2,0.0,2,0.0,0,0.0,0,0.0,5.0"; } > "$broken"
 echo "test: fitting a table with a line that does not parse"
 python3 scripts/fit_layer_rc.py "$out/layer_rc.tcl" "a test case" slow=$broken typical=$case fast=$case > "$out/broken.log" 2>&1
 status=$?
