@@ -117,17 +117,12 @@ if {$ring_distance > 50.0} {
 # Without repair_design, or with no margin, repair_timing stopped on a
 # global route that it could not build into a tree (RSZ-0074) on the
 # second pass; the three buffers that it adds with the margin avoid that.
-# Registers keep their masters, since a resized register changes the load
-# on its clock leaf, which the ECO does not rebalance.
-set registers [all_registers -cells]
-set_dont_touch $registers
 repair_design -slew_margin 10 -cap_margin 10
 # A margin of 0.03 ns stands for the new wires of the changed nets: with
 # none, the second pass's repair stopped at exactly 0.000 ns.
 repair_timing -setup -setup_margin 0.03 -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 50
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
-unset_dont_touch $registers
 report_step repaired
 
 # Legalize only new and resized cells: lock the others in place for the

@@ -40,3 +40,8 @@ source $platform/setRC.tcl
 # bar cells, and keep clock cells to the tree
 set_dont_use $barred_cells
 set_dont_use $clock_cells
+
+# Bar sedfxtp_4. Its clock-to-output fall at ss is 0.3 ns slower than
+# sedfxtp_2's at every load up to 0.1 pF, and repair had sized the lanes'
+# tap registers to it, which launched the second pass's worst paths.
+set_dont_use sky130_fd_sc_hd__sedfxtp_4
