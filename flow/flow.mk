@@ -61,10 +61,8 @@ $(STAMPS)/detail_route: FORCE | flow_dirs
 $(STAMPS)/eco: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco.tcl flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
 # ECO=1 takes the final database from the ECO stage, ECO=0 from detailed
-# routing. The default is 0: on the second full pass the ECO's detailed
-# route stopped with DRT-1231 (no access point on a register's RESET_B pin)
-# in four rounds, so make final could not reach GDS through it.
-ECO ?= 0
+# routing.
+ECO ?= 1
 FINAL_SOURCE := $(if $(filter 0,$(ECO)),6_route,7_eco)
 $(STAMPS)/final: FORCE | flow_dirs
 	@echo $(FINAL_SOURCE) > $(FLOW_DIR)/final_source.new
