@@ -581,8 +581,49 @@ that sign-off allows at tt. The ``ring_clk`` tree hangs below a large
 clock buffer and is built by the tree builder. The buffer is locked on the
 free sites nearest the ``ring_clk`` pin, which must be within 50 um of it
 (a floorplan target), because the port's weak driver cannot drive a long
-net within the slew limit. The insertion
-delay must be at most 3.5 ns and the skew at most 0.6 ns at every corner.
+net within the slew limit.
+
+The insertion delay must be at most 3.5 ns and the skew at most 0.6 ns. Both
+limits apply to each clock on its own, at the ss, tt and ff corners and in
+both modes, on sign-off's extraction of the final layout. They cover every
+sink of the tree at each edge at which the sink launches or captures data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink
+     - Clock pin
+     - Edges counted
+   * - Flip-flops, scan flops included
+     - ``CLK``
+     - rising
+   * - Lockup latches
+     - ``GATE_N``
+     - falling (the latch opens and launches) and rising (it closes)
+   * - SRAMs
+     - ``clk0``
+     - rising (address, data and controls are captured) and falling (read
+       data is launched)
+
+A sink's latency is its arrival less the time of the clock edge at the port
+that causes it, taken midway between the early and the late arrival. The 5%
+early and late derates of the constraints therefore cancel, because they
+belong to the path checks and not to the tree. Clock gates and the SRAMs'
+tied-off ``clk1`` are not sinks. The insertion delay is the largest latency
+over one clock's sinks and edges, and the skew is the largest less the
+smallest. You measure both with ``make check_clock_tree``, which names the
+sinks at both ends for each corner and mode.
+
+Sign-off's ``clock_skew_ns`` uses the same latency, but counts registers
+alone, each at the edge at which it launches data, and leaves the SRAMs out.
+Its ``clock_latency_ns`` is the largest of the clocks' mean register
+latencies, not the largest latency. Sign-off sets no limit on either. On the
+second full pass sign-off's skew read 0.601 ns at ss, from the earliest
+flip-flop to a lockup latch's falling edge. The own check's 0.526 ns on that
+pass took the late, derated arrival of every pin's rising edge, so it missed
+that falling edge. Measured as defined here, the same layout reads 0.656 ns
+at ss, because one sample SRAM launches its read data 0.055 ns before the
+earliest flip-flop is clocked.
 
 After detailed routing, an ECO stage times the routed layout on sign-off's
 own extraction at ss and ff, repairs slew, setup and hold on it, and routes

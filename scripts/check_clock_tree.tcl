@@ -17,90 +17,166 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     corner_session $check $corner $::env(CLOCK_DB) $mode $parasitics 1
     puts $result "parasitics $::session_parasitics"
 
-    # collect register and SRAM clock pins by clock, leaving out the SRAMs'
-    # read-only port, whose clock is tied off
-    set macros [get_cells -quiet -filter "ref_name =~ sky130_sram_*" *]
-    set macro_clocks [get_pins -quiet -of_objects $macros -filter "name == clk0"]
-    set excluded 0
-    set sinks {}
-    foreach clock {clk ring_clk} {
-        set pins {}
-        foreach pin [all_registers -clock $clock -clock_pins] {
-            if {[get_name $pin] eq "clk1"} {
-                incr excluded
+    # find the edges that a clock pin uses
+    proc pin_edges {libcell pin_name} {
+        set edges {}
+        foreach arcs [$libcell timing_arc_sets] {
+            if {[$arcs from] eq "NULL" || [[$arcs from] bus_name] ne $pin_name} {
                 continue
             }
-            lappend pins $pin
-        }
-        foreach pin $macro_clocks {
-            set names [lmap object [get_property $pin clocks] {get_name $object}]
-            if {[lsearch -exact $names $clock] >= 0 && [lsearch -exact $pins $pin] < 0} {
-                lappend pins $pin
+            set role [$arcs role]
+            if {$role in {"Reg Clk to Q" "Latch En to Q"}} {
+                set use launch
+            } elseif {$role in {setup hold recovery removal}} {
+                set use capture
+            } else {
+                continue
+            }
+            foreach arc [$arcs timing_arcs] {
+                dict set edges [$arc from_edge_name] $use 1
+                if {$role eq "Latch En to Q"} {
+                    dict set edges latch 1
+                }
             }
         }
-        dict set sinks $clock $pins
+        return $edges
     }
-    puts $result "excluded clk1 $excluded"
 
-    # count the SRAM clock pins that some clock reaches
-    set timed 0
-    foreach pin $macro_clocks {
-        if {[llength [get_property $pin clocks]]} {
-            incr timed
+    # read each clock's edge times
+    set edge_times {}
+    foreach clock [all_clocks] {
+        lassign [$clock waveform] rise_time fall_time
+        dict set edge_times [get_name $clock] [list [sta::time_sta_ui $rise_time] [sta::time_sta_ui $fall_time] \
+            [get_property $clock period]]
+    }
+
+    # Give a pin's latency at each edge that it uses, midway between early
+    # and late arrival, so that the derates cancel. The clock's sense at the
+    # pin is the one that leaves its rise and fall latencies closest, and
+    # is unknown if they are still a quarter period apart.
+    proc pin_latencies {pin edges times} {
+        lassign $times rise_time fall_time period
+        foreach transition {rise fall} {
+            set late [get_property $pin arrival_max_$transition]
+            set early [get_property $pin arrival_min_$transition]
+            foreach value [list $late $early] {
+                if {$value < -1e9 || $value > 1e9} {
+                    return unclocked
+                }
+            }
+            set middle($transition) [expr {($late + $early) / 2.0}]
+        }
+        set upright [expr {($middle(rise) - $rise_time) - ($middle(fall) - $fall_time)}]
+        set inverted [expr {($middle(rise) - $fall_time) - ($middle(fall) - $rise_time)}]
+        if {min(abs($upright), abs($inverted)) > $period / 4.0} {
+            return unknown_sense
+        }
+        if {abs($upright) <= abs($inverted)} {
+            set latency(rise) [expr {$middle(rise) - $rise_time}]
+            set latency(fall) [expr {$middle(fall) - $fall_time}]
+        } else {
+            set latency(rise) [expr {$middle(rise) - $fall_time}]
+            set latency(fall) [expr {$middle(fall) - $rise_time}]
+        }
+        set found {}
+        foreach edge {rise fall} {
+            if {[dict exists $edges $edge]} {
+                lappend found $edge $latency($edge)
+            }
+        }
+        return $found
+    }
+
+    # Measure every register and macro clock pin. A macro clock pin that no
+    # clock reaches (the SRAMs' tied-off clk1) is left out and listed.
+    set arc_cache {}
+    set problems {unclocked {} clocks {} unknown_sense {} no_edges {}}
+    set macros {}
+    set extremes {}
+    set counts {}
+    foreach pin [all_registers -clock_pins] {
+        set instance [get_cells -of_objects $pin]
+        set libcell [get_lib_cells -of_objects $instance]
+        set name [get_full_name $pin]
+        set macro [[[sta::sta_to_db_inst $instance] getMaster] isBlock]
+        if {$macro && ![dict exists $macros [get_full_name $instance]]} {
+            dict set macros [get_full_name $instance] 0
+        }
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 0} {
+            if {$macro} {
+                puts $result [list left_out $name]
+            } else {
+                dict lappend problems unclocked $name
+            }
+            continue
+        }
+        if {[llength $clocks] > 1} {
+            dict lappend problems clocks $name
+            continue
+        }
+        set clock [get_name [lindex $clocks 0]]
+        set key "[get_name $libcell]/[get_name $pin]"
+        if {![dict exists $arc_cache $key]} {
+            dict set arc_cache $key [pin_edges $libcell [get_name $pin]]
+        }
+        set edges [dict get $arc_cache $key]
+        if {![dict exists $edges rise] && ![dict exists $edges fall]} {
+            dict lappend problems no_edges $name
+            continue
+        }
+        set kind [expr {$macro ? "macro" : ([dict exists $edges latch] ? "latch" : "flop")}]
+        set latencies [pin_latencies $pin $edges [dict get $edge_times $clock]]
+        if {$latencies in {unclocked unknown_sense}} {
+            dict lappend problems $latencies $name
+            continue
+        }
+        if {$macro} {
+            dict set macros [get_full_name $instance] 1
+        }
+        dict incr counts "$clock $kind"
+
+        # keep the earliest and latest edge of each clock and kind
+        foreach {edge latency} $latencies {
+            foreach group [list "$clock all" "$clock $kind"] {
+                if {![dict exists $extremes $group]} {
+                    dict set extremes $group [list $latency $name $edge $latency $name $edge]
+                    continue
+                }
+                lassign [dict get $extremes $group] earliest earliest_pin earliest_edge latest latest_pin latest_edge
+                if {$latency < $earliest} {
+                    dict set extremes $group [list $latency $name $edge $latest $latest_pin $latest_edge]
+                } elseif {$latency > $latest} {
+                    dict set extremes $group [list $earliest $earliest_pin $earliest_edge $latency $name $edge]
+                }
+            }
         }
     }
-    puts $result "macros [llength $macros] clk0 [llength $macro_clocks] timed $timed"
 
-    # Write the constraints as read, for the clock waveforms and any
-    # clock-path slew limit, wherever the SDC set them.
+    # write the counts, problems and extremes
+    puts $result [list macros [dict size $macros] clocked [llength [lsearch -all [dict values $macros] 1]]]
+    dict for {problem pins} $problems {
+        puts $result [list problem $problem [llength $pins] [lindex $pins 0]]
+    }
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        set row [list pins $clock]
+        foreach kind {flop latch macro} {
+            lappend row [expr {[dict exists $counts "$clock $kind"] ? [dict get $counts "$clock $kind"] : 0}]
+        }
+        puts $result $row
+        foreach kind {all flop latch macro} {
+            if {[dict exists $extremes "$clock $kind"]} {
+                puts $result [list extreme $clock $kind {*}[dict get $extremes "$clock $kind"]]
+            }
+        }
+    }
+
+    # Write the constraints as read, for any clock-path slew limit.
     set written [file rootname $::env(CLOCK_RESULT)].sdc
     write_sdc $written
     set channel [open $written]
     set constraints [read $channel]
     close $channel
-
-    # Take each pin's latest arrival at its rising edge, less the time of
-    # the clock edge that launches it (rise at 0 and fall at half the
-    # period unless the SDC gives a waveform).
-    set unclocked 0
-    dict for {clock pins} $sinks {
-        set period [get_property [get_clocks $clock] period]
-        set fall_edge [expr {$period / 2.0}]
-        if {[regexp "create_clock -name $clock -period \\S+ -waveform \\{(\\S+) (\\S+)\\}" $constraints -> rise_edge fall_edge]} {
-            if {$rise_edge != 0.0} {
-                session_fail $check "$clock rises at $rise_edge ns, not at 0"
-            }
-        }
-        set latest -1e30
-        set earliest 1e30
-        set latest_pin none
-        set earliest_pin none
-        set registers 0
-        foreach pin $pins {
-            set rise [get_property $pin arrival_max_rise]
-            set fall [get_property $pin arrival_max_fall]
-            if {$rise < -1e9 || $rise > 1e9} {
-                incr unclocked
-                continue
-            }
-            set insertion [expr {$rise <= $fall ? $rise : $rise - $fall_edge}]
-            if {$insertion > $latest} {
-                set latest $insertion
-                set latest_pin [get_full_name $pin]
-            }
-            if {$insertion < $earliest} {
-                set earliest $insertion
-                set earliest_pin [get_full_name $pin]
-            }
-            if {[get_name $pin] ne "clk0"} {
-                incr registers
-            }
-        }
-        puts $result [format "clock %s pins %d registers %d macros %d latest %.6f earliest %.6f latest_pin %s earliest_pin %s" \
-            $clock [llength $pins] $registers [expr {[llength $pins] - $registers}] $latest $earliest \
-            [list $latest_pin] [list $earliest_pin]]
-    }
-    puts $result "unclocked $unclocked"
 
     # read any clock-path slew limits
     set limits {}
@@ -197,7 +273,7 @@ set jobs [session_env $check CHECK_JOBS 2]
 set status [run_sessions $check $script $sessions $jobs [session_env $check CHECK_TIMEOUT 3600]]
 
 # Read one session's result. Every line must parse.
-proc read_result {check file} {
+proc read_result {file} {
     set rows {}
     set channel [open $file]
     set lines [split [string trimright [read $channel] "\n"] "\n"]
@@ -206,29 +282,38 @@ proc read_result {check file} {
         return [list error "the result $file is incomplete"]
     }
     foreach line [lrange $lines 0 end-1] {
-        if {[regexp {^clock (\S+) pins (\d+) registers (\d+) macros (\d+) latest (\S+) earliest (\S+) latest_pin (.+) earliest_pin (.+)$} \
-                $line -> clock pins registers macros latest earliest latest_pin earliest_pin]} {
-            dict lappend rows clocks [list $clock $pins $registers $macros $latest $earliest \
-                [lindex $latest_pin 0] [lindex $earliest_pin 0]]
-        } elseif {[regexp {^slew clock (\S+) limit (\S+) worst (\S+) over (\d+) pin (.+)$} $line -> clock limit worst over pin]} {
+        if {[regexp {^slew clock (\S+) limit (\S+) worst (\S+) over (\d+) pin (.+)$} $line -> clock limit worst over pin]} {
             dict lappend rows slews [list $clock $limit $worst $over [lindex $pin 0]]
+            continue
         } elseif {[regexp {^slew clock (\S+) reached none$} $line -> clock]} {
             dict lappend rows slews [list $clock 0 0 0 none]
+            continue
         } elseif {$line eq "slew none"} {
             dict set rows slew_limits none
-        } elseif {[regexp {^excluded clk1 (\d+)$} $line -> count]} {
-            dict set rows excluded $count
-        } elseif {[regexp {^macros (\d+) clk0 (\d+) timed (\d+)$} $line -> macros clk0 timed]} {
-            dict set rows macros [list $macros $clk0 $timed]
-        } elseif {[regexp {^unclocked (\d+)$} $line -> count]} {
-            dict set rows unclocked $count
-        } elseif {[regexp {^parasitics (.+)$} $line -> kind]} {
-            dict set rows parasitics $kind
+            continue
+        }
+        if {![string is list $line]} {
+            return [list error "unparsed line in $file: $line"]
+        }
+        set words [lassign $line key]
+        set count [llength $words]
+        if {$key eq "parasitics" && $count == 1} {
+            dict set rows parasitics [lindex $words 0]
+        } elseif {$key eq "left_out" && $count == 1} {
+            dict lappend rows left_out [lindex $words 0]
+        } elseif {$key eq "macros" && $count == 3 && [lindex $words 1] eq "clocked"} {
+            dict set rows macros [list [lindex $words 0] [lindex $words 2]]
+        } elseif {$key eq "problem" && $count == 3} {
+            dict set rows problems [lindex $words 0] [lrange $words 1 2]
+        } elseif {$key eq "pins" && $count == 4} {
+            dict set rows pins [lindex $words 0] [lrange $words 1 3]
+        } elseif {$key eq "extreme" && $count == 8} {
+            dict set rows extremes [lindex $words 0] [lindex $words 1] [lrange $words 2 7]
         } else {
             return [list error "unparsed line in $file: $line"]
         }
     }
-    foreach key {clocks excluded macros unclocked parasitics} {
+    foreach key {parasitics macros problems pins} {
         if {![dict exists $rows $key]} {
             return [list error "the result $file has no $key line"]
         }
@@ -236,14 +321,27 @@ proc read_result {check file} {
     return [list ok $rows]
 }
 
+# name a pin with its edge
+proc pin_edge {pin edge} {
+    return "$pin ($edge)"
+}
+
 # judge each corner, mode and clock
 set failures {}
 set table {}
+set kind_table {}
 set slew_lines {}
 set slew_judged 0
 set worst_insertion -1e30
 set worst_skew -1e30
-set excluded_note ""
+set left_out_note "none"
+set clock_names {}
+set problem_text {
+    unclocked "register clock pins have no arrival"
+    clocks "clock pins are reached by more than one clock"
+    unknown_sense "clock pins have rise and fall arrivals more than a quarter period apart"
+    no_edges "clock pins have no launching or capturing arc"
+}
 foreach session $sessions {
     set name [dict get $session name]
     lassign [split $name .] corner mode
@@ -252,25 +350,37 @@ foreach session $sessions {
         lappend failures "$name session failed (exit [dict get $status $name], see $output/$name.log)"
         continue
     }
-    lassign [read_result $check $file] kind rows
+    lassign [read_result $file] kind rows
     if {$kind ne "ok"} {
         lappend failures $rows
         continue
     }
-    lassign [dict get $rows macros] macros clk0 timed
-    if {$macros == 0 || $timed != $macros || $clk0 != $macros} {
-        lappend failures "$name: $timed of $macros SRAM clk0 pins are clocked"
+
+    # check that every macro and register pin was measured
+    lassign [dict get $rows macros] macros clocked
+    if {$macros == 0 || $clocked != $macros} {
+        lappend failures "$name: $clocked of $macros macros have a clocked clock pin"
     }
-    if {[dict get $rows unclocked] > 0} {
-        lappend failures "$name: [dict get $rows unclocked] clock pins have no arrival"
+    dict for {problem found} [dict get $rows problems] {
+        lassign $found count first
+        if {$count > 0} {
+            lappend failures "$name: $count [dict get $problem_text $problem], first $first"
+        }
     }
-    set excluded_note "[dict get $rows excluded] SRAM clk1 pins left out"
-    foreach row [dict get $rows clocks] {
-        lassign $row clock pins registers macro_pins latest earliest latest_pin earliest_pin
-        if {$pins == 0} {
+    set left_out [expr {[dict exists $rows left_out] ? [dict get $rows left_out] : {}}]
+    set left_out_note "[llength $left_out] unclocked macro clock pins left out[expr {[llength $left_out] ? ", such as [lindex $left_out 0]" : ""}]"
+
+    # judge each clock's latest latency and its spread
+    dict for {clock counts} [dict get $rows pins] {
+        lassign $counts flops latches macro_pins
+        if {$clock ni $clock_names} {
+            lappend clock_names $clock
+        }
+        if {![dict exists $rows extremes $clock all]} {
             lappend failures "$name $clock: no clock pins"
             continue
         }
+        lassign [dict get $rows extremes $clock all] earliest earliest_pin earliest_edge latest latest_pin latest_edge
         set skew [expr {$latest - $earliest}]
         set verdict pass
         if {$latest <= 0.0} {
@@ -279,16 +389,30 @@ foreach session $sessions {
         }
         if {$latest > $insertion_limit} {
             set verdict FAIL
-            lappend failures [format "%s %s: insertion %.3f ns over %.3f ns at %s" $name $clock $latest $insertion_limit $latest_pin]
+            lappend failures [format "%s %s: insertion %.3f ns over %.3f ns at %s" $name $clock $latest $insertion_limit \
+                [pin_edge $latest_pin $latest_edge]]
         }
         if {$skew > $skew_limit} {
             set verdict FAIL
-            lappend failures [format "%s %s: skew %.3f ns over %.3f ns" $name $clock $skew $skew_limit]
+            lappend failures [format "%s %s: skew %.3f ns over %.3f ns, from %s to %s" $name $clock $skew $skew_limit \
+                [pin_edge $earliest_pin $earliest_edge] [pin_edge $latest_pin $latest_edge]]
         }
         set worst_insertion [expr {max($worst_insertion, $latest)}]
         set worst_skew [expr {max($worst_skew, $skew)}]
-        lappend table [format "%-13s %-6s %-9s %6d %6d %10.3f %10.3f %8.3f  %-5s %s" $corner $mode $clock $registers \
-            $macro_pins $earliest $latest $skew $verdict $latest_pin]
+        lappend table [format "%-13s %-6s %-9s %6d %7d %6d %9.3f %9.3f %7.3f  %s" $corner $mode $clock $flops $latches \
+            $macro_pins $earliest $latest $skew $verdict]
+        lappend table "    earliest [pin_edge $earliest_pin $earliest_edge]"
+        lappend table "    latest   [pin_edge $latest_pin $latest_edge]"
+
+        # list the extremes of each kind of pin
+        foreach kind {flop latch macro} label {flops latches macros} {
+            if {![dict exists $rows extremes $clock $kind]} {
+                continue
+            }
+            lassign [dict get $rows extremes $clock $kind] earliest earliest_pin earliest_edge latest latest_pin latest_edge
+            lappend kind_table [format "%-13s %-6s %-9s %-8s %9.3f %9.3f  %s .. %s" $corner $mode $clock $label \
+                $earliest $latest [pin_edge $earliest_pin $earliest_edge] [pin_edge $latest_pin $latest_edge]]
+        }
     }
     if {[dict exists $rows slews]} {
         foreach row [dict get $rows slews] {
@@ -308,16 +432,21 @@ foreach session $sessions {
     }
 }
 
-# write the table
+# write the tables
 set report [open $output/clock_tree.rpt w]
 set lines {}
 lappend lines "Clock tree at [file tail $database], parasitics from [expr {$spef_dir eq "" ? "the estimate" : $spef_dir}]"
-lappend lines [format "Limits: insertion %.3f ns, skew %.3f ns; insertion is the latest arrival at a pin, skew the spread of those over one clock" \
-    $insertion_limit $skew_limit]
-lappend lines "Pins: every register clock pin and every SRAM clk0; $excluded_note, since the read-only port is tied off"
+lappend lines [format "Limits: insertion %.3f ns, skew %.3f ns, for each clock at each corner and mode" $insertion_limit $skew_limit]
+lappend lines "Pins: every register clock pin (flops, scan flops, lockup latches) and every clocked macro clock pin; $left_out_note"
+lappend lines "Latency: at every edge at which a pin launches or captures data, midway between early and late arrival (derates cancel), from the clock's edge at its port"
+lappend lines "Skew: latest less earliest latency over one clock's pins and edges"
 lappend lines ""
-lappend lines [format "%-13s %-6s %-9s %6s %6s %10s %10s %8s  %-5s %s" corner mode clock flops srams earliest latest skew "" "latest pin"]
+lappend lines [format "%-13s %-6s %-9s %6s %7s %6s %9s %9s %7s" corner mode clock flops latches macros earliest latest skew]
 lappend lines {*}$table
+lappend lines ""
+lappend lines "Extremes by kind of pin:"
+lappend lines [format "%-13s %-6s %-9s %-8s %9s %9s  %s" corner mode clock kind earliest latest "earliest pin .. latest pin"]
+lappend lines {*}$kind_table
 lappend lines ""
 if {$slew_judged} {
     lappend lines "Clock-path slew, against the SDC's set_max_transition -clock_path:"
@@ -341,8 +470,8 @@ if {[llength $failures]} {
     puts "$check: FAIL [llength $failures] problems, first: [lindex $failures 0]"
     exit 1
 }
-set summary [format "insertion %.3f ns (limit %.3f), skew %.3f ns (limit %.3f) over %d corners x %d modes x 2 clocks" \
-    $worst_insertion $insertion_limit $worst_skew $skew_limit [llength $corners] [llength $modes]]
+set summary [format "insertion %.3f ns (limit %.3f), skew %.3f ns (limit %.3f) over %d corners x %d modes x %d clocks" \
+    $worst_insertion $insertion_limit $worst_skew $skew_limit [llength $corners] [llength $modes] [llength $clock_names]]
 if {!$slew_judged} {
     append summary ", clock-path slew not judged (the SDC sets no limit)"
 }
