@@ -1,6 +1,6 @@
 # Worst setup paths at ss
 
-source /work/main/scripts/corner_session.tcl
+source [file join [file dirname [info script]] corner_session.tcl]
 set check worst_paths
 set corner [expr {[info exists ::env(PATHS_CORNER)] ? $::env(PATHS_CORNER) : "ss_100C_1v60"}]
 set database [session_env $check PATHS_DB build/flow/6_route.odb]
