@@ -192,6 +192,16 @@ layout_image: $(IMAGE_DB)
 	    -rd lefs=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEFS) \
 	    -rd image=$(CURDIR)/$(IMAGE_DB:.odb=.png)
 
+# picture of the final block by unit, for the README
+UNIT_IMAGE_DB ?= $(FLOW_DIR)/final.odb
+.PHONY: unit_image
+unit_image: $(UNIT_IMAGE_DB)
+	echo 'read_db $$::env(IN_DB); write_def $$::env(OUT_DEF)' > $(FLOW_DIR)/write_def.tcl
+	IN_DB=$(CURDIR)/$(UNIT_IMAGE_DB) OUT_DEF=$(CURDIR)/$(UNIT_IMAGE_DB:.odb=.def) $(OPENROAD_RUN) $(FLOW_DIR)/write_def.tcl > $(LOGS)/write_def.log 2>&1
+	klayout -zz -r scripts/unit_image.py -rd def_file=$(CURDIR)/$(UNIT_IMAGE_DB:.odb=.def) \
+	    -rd lefs=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEFS) \
+	    -rd image=$(CURDIR)/$(UNIT_IMAGE_DB:.odb=_units.png)
+
 # feed points at the met5 strap ends, checked against the committed list
 .PHONY: power_sources power_sources_check signoff
 power_sources: $(FLOW_DIR)/final.gds
