@@ -14,6 +14,9 @@ include tb/bench.mk
 # layout flow stages
 -include flow/flow.mk
 
+# hand-off views of the final layout
+-include flow/handoff.mk
+
 # check the reference model
 check-model:
 	@echo "model: running self-checks"

@@ -60,9 +60,33 @@ signoff_status=$?
 tail -n 40 $flow/reports/signoff.log
 echo "signoff: signoff run ended $(date -u +%H:%M) with status $signoff_status"
 
-# the own checks on the sign-off SPEFs of the final layout
+# The hand-off views and their Liberty check run beside the own checks on
+# the sign-off SPEFs of the final layout, with their counts in a file of
+# their own.
+rm -f build/own_checks/handoff.result
+(
+    passed=0
+    failed=0
+    failures=()
+    check handoff make --no-print-directory -j 4 handoff HANDOFF_THREADS=2
+    check liberty make --no-print-directory check_liberty
+    check liberty_fails bash tests/check_liberty_fails.sh $flow/final.odb $signoff_out/parasitics
+    echo "$passed $failed ${failures[*]:-}" > build/own_checks/handoff.result
+) > build/own_checks/handoff.log 2>&1 &
+handoff=$!
 check clock_tree make --no-print-directory check_clock_tree CLOCK_DB=$flow/final.odb CLOCK_SPEF_DIR=$signoff_out/parasitics
 check stage_margins make --no-print-directory stage_margins FINAL_DB=$flow/final.odb FINAL_SPEF_DIR=$signoff_out/parasitics
+wait $handoff
+cat build/own_checks/handoff.log
+if [ -f build/own_checks/handoff.result ]; then
+    read -r handoff_passed handoff_failed handoff_failures < build/own_checks/handoff.result
+    passed=$((passed + handoff_passed))
+    failed=$((failed + handoff_failed))
+    [ -n "${handoff_failures:-}" ] && failures+=($handoff_failures)
+else
+    failed=$((failed + 1))
+    failures+=(handoff_run)
+fi
 
 # add the counts of the checks that ran beside the sign-off run
 wait $beside
