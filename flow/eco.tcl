@@ -3,10 +3,12 @@
 # One round, as the sign-off notes for sky130hd describe it: time the
 # routed database on sign-off's extraction of it at ss and ff, remove the
 # fill, open an incremental global route, repair slew, setup and hold,
-# legalize only the new and resized cells, drop the wires of every net
-# whose pins changed or moved, close the incremental route, route in
-# detail, repair antennas, fill and connect the supplies. The clock tree is
-# left as it is: the repairs skip clock nets, and the tree's cells are FIRM.
+# legalize only the new and resized cells, close the incremental route
+# and drop every signal and clock wire. The
+# detailed route, antennas and fill follow in flow/eco_route.tcl, in a
+# session of its own. In the clock tree, only the lockup latches' and the
+# SRAMs' clock edges are mended (flow/clock_eco.tcl); the repairs skip
+# clock nets, and the tree's other cells are FIRM.
 #
 # Environment: IN_DB, OUT_DB, ECO_SPEF_SLOW, ECO_SPEF_FAST, REPORTS_DIR and
 # those of flow/load.tcl.
@@ -87,6 +89,11 @@ foreach inst [$block getInsts] {
         lappend filler_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+set channel [open $reports/eco_fillers.txt w]
+foreach filler $filler_boxes {
+    puts $channel $filler
+}
+close $channel
 remove_fillers
 global_route -start_incremental
 
@@ -110,6 +117,15 @@ if {$ring_distance > 50.0} {
     dict set places clock_ring_pin moved
     puts [format "eco: clock_ring_pin stood %.0f um from the ring_clk pin; placed at the pin" $ring_distance]
 }
+
+# Bring the lockup latches' and the SRAMs' clock edges inside the range of
+# the flip-flops' rising edges. The tree stage sizes its leaves on rising
+# edges at placement, and on the second pass latches behind small leaf
+# inverters opened up to 0.10 ns after the latest flip-flop, while one
+# SRAM launched read data 0.055 ns before the earliest, for 0.656 ns of
+# skew at ss.
+source [file join [file dirname [info script]] clock_eco.tcl]
+mend_clock_edges clk
 
 # Repair setup at ss without new buffers first, since a new net has no
 # extracted parasitics and times as a bare pin, then with buffers for what
@@ -185,13 +201,23 @@ foreach net [$block getNets] {
     }
 }
 set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $new_count)}]
-dict for {name net} $reroute {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+puts "eco: $new_count new, $resized_count resized, $moved_count moved and $removed removed cells; [dict size $reroute] nets changed"
+
+# Drop every signal and clock wire and keep the guides, so that the router
+# routes the whole block afresh, as the sign-off notes offer. On the second
+# pass an incremental route of the changed nets alone left 17 trunk and
+# spine nets open, and still one with their double-width rule taken off.
+set dropped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr dropped
+        }
     }
 }
-puts "eco: $new_count new, $resized_count resized, $moved_count moved and $removed removed cells; [dict size $reroute] nets to route again"
+puts "eco: wires of $dropped nets dropped, guides kept"
 set channel [open $reports/eco_changed_cells.txt w]
 foreach inst $changed_insts {
     set name [$inst getName]
@@ -203,150 +229,6 @@ close $channel
 set_routing_layers -signal met1-met4 -clock met3-met4
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Report what lies around a pin that the router found no access point on:
-# its shapes and the gcell lines that cross them, the cells within 5 um
-# with their state, and the fill that stood there before the ECO.
-proc report_stopped_pin {inst_name pin_name} {
-    global block reports changed_insts filler_boxes
-    set units [$block getDbUnitsPerMicron]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "eco: the router stopped on $inst_name/$pin_name, which the database does not hold"
-    }
-    set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    set channel [open $reports/eco_stopped_pins.txt a]
-    set lines [list "pin $inst_name/$pin_name of [[$inst getMaster] getName] [$inst getOrient], net [$net getName] ([llength [$net getITerms]] pins)"]
-    set grid [$block getGCellGrid]
-    set grid_x [$grid getGridX]
-    set grid_y [$grid getGridY]
-    set origin [$inst getBBox]
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set orient [$inst getOrient]
-    foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach shape [$mpin getGeometry] {
-            set xs [list [$shape xMin] [$shape xMax]]
-            set ys [list [$shape yMin] [$shape yMax]]
-            if {$orient in {MY R180}} {
-                set xs [list [expr {$width - [$shape xMax]}] [expr {$width - [$shape xMin]}]]
-            }
-            if {$orient in {MX R180}} {
-                set ys [list [expr {$height - [$shape yMax]}] [expr {$height - [$shape yMin]}]]
-            }
-            set rect [list [expr {[$origin xMin] + [lindex $xs 0]}] [expr {[$origin yMin] + [lindex $ys 0]}] \
-                [expr {[$origin xMin] + [lindex $xs 1]}] [expr {[$origin yMin] + [lindex $ys 1]}]]
-            set crossings {}
-            set index 0
-            lassign $rect rx0 ry0 rx1 ry1
-            foreach line $grid_x {
-                if {$line > $rx0 && $line < $rx1} {
-                    lappend crossings "x [format %.3f [expr {$line / double($units)}]] (gcell line $index)"
-                }
-                incr index
-            }
-            set index 0
-            foreach line $grid_y {
-                if {$line > $ry0 && $line < $ry1} {
-                    lappend crossings "y [format %.3f [expr {$line / double($units)}]] (gcell line $index)"
-                }
-                incr index
-            }
-            lappend lines [format "  shape %-5s %.3f %.3f %.3f %.3f crossed by %s" [[$shape getTechLayer] getName] \
-                [expr {$rx0 / double($units)}] [expr {$ry0 / double($units)}] \
-                [expr {$rx1 / double($units)}] [expr {$ry1 / double($units)}] \
-                [expr {$crossings eq {} ? "no gcell line" : [join $crossings ", "]}]]
-        }
-    }
-    set box [$inst getBBox]
-    set reach [expr {5 * $units}]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-            continue
-        }
-        lappend lines [format "  cell %-48s %-30s %-7s %s %.3f %.3f" [$other getName] [[$other getMaster] getName] \
-            [$other getPlacementStatus] [expr {$other in $changed_insts ? "changed by the ECO" : "unchanged"}] \
-            [expr {[$other_box xMin] / double($units)}] [expr {[$other_box yMin] / double($units)}]]
-    }
-    foreach filler $filler_boxes {
-        lassign $filler name fx0 fy0 fx1 fy1
-        if {$fx1 >= $x0 && $fx0 <= $x1 && $fy1 >= $y0 && $fy0 <= $y1} {
-            lappend lines [format "  fill %-48s before the ECO, removed %.3f %.3f" $name [expr {$fx0 / double($units)}] [expr {$fy0 / double($units)}]]
-        }
-    }
-    foreach line $lines {
-        puts "eco: $line"
-        puts $channel $line
-    }
-    close $channel
-    return $net
-}
-
-# Route in detail. The router stopped with DRT-1231 (a pin without an
-# access point) on RESET_B of an untouched register on the second pass, in
-# every round; as the sign-off notes advise, that net's wires are dropped,
-# its guides kept, and the route run again.
-set route_arguments [list -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-file delete $reports/eco_stopped_pins.txt
-proc route_in_detail {step} {
-    global route_arguments
-    for {set attempt 1} {$attempt <= 8} {incr attempt} {
-        set start [clock seconds]
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_arguments} message]
-        set output [utl::teeStringEnd]
-        puts "eco: $step detailed route, attempt $attempt, took [expr {[clock seconds] - $start}] s"
-        if {!$failed} {
-            return
-        }
-        if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
-            error "eco: detailed route failed: $message"
-        }
-        set net [report_stopped_pin $inst_name $pin_name]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "eco: dropped the wires of [$net getName] and kept its guides"
-    }
-    error "eco: detailed route still stopped after [incr attempt -1] attempts"
-}
-route_in_detail first
-
-# repair antennas, at most three rounds
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $reports/eco_antennas_$round.txt]
-    puts "eco: round $round, $violations antenna violations"
-    if {$violations == 0} {
-        break
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
-    route_in_detail "antenna round $round"
-}
-puts "eco: [check_antennas -report_file $reports/eco_antennas.txt] antenna violations left"
-set markers 0
-if {[file exists $reports/eco_route_drc.rpt]} {
-    set channel [open $reports/eco_route_drc.rpt]
-    set markers [regexp -all -line {^violation type} [read $channel]]
-    close $channel
-}
-puts "eco: $markers router markers left"
-
-# Fill, check the placement and connect the supplies. The tie cells'
-# padding is for legalization only: fill may abut them, and the placement
-# check would read the padding as a failure.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement -verbose
-global_connect
-report_design_area
-
-# save the database and the DEF
+# save the repaired database with its guides for the route session
 write_db $::env(OUT_DB)
-write_def [file rootname $::env(OUT_DB)].def
 puts "eco: wrote $::env(OUT_DB)"

@@ -59,7 +59,7 @@ $(STAMPS)/global_route: FORCE | flow_dirs
 $(STAMPS)/detail_route: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/detail_route.tcl
 $(STAMPS)/eco: FORCE | flow_dirs
-	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco.tcl flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
 # ECO=1 takes the final database from the ECO stage, ECO=0 from detailed
 # routing.
 ECO ?= 1
@@ -148,12 +148,22 @@ $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef: $(FLOW_DIR)/6_route.odb
 	    -j $(FLOW_THREADS) > $(LOGS)/6_route_parasitics.log 2>&1; status=$$?; tail -n 3 $(LOGS)/6_route_parasitics.log; \
 	    for corner in ss_100C_1v60 ff_n40C_1v95; do test -s $(ROUTE_SIGNOFF)/parasitics/$$corner.spef || status=1; done; exit $$status
 
-# timing and slew ECO on the routed database
+# Timing and slew ECO on the routed database: repair in one session, then
+# route in fresh sessions. A route that stops on a pin without an access
+# point (exit 3) names the pin's net, whose wires the next attempt drops.
+ECO_ATTEMPTS := 1 2 3 4 5 6
 $(FLOW_DIR)/7_eco.odb: $(STAMPS)/eco $(FLOW_DIR)/6_route.odb $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef
-	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/6_route.odb OUT_DB=$(CURDIR)/$@ \
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/6_route.odb OUT_DB=$(CURDIR)/$(FLOW_DIR)/7_eco_repaired.odb \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/$(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef \
 	    $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1; grep -E '^(eco|\[ERROR)' $(LOGS)/7_eco.log
+	rm -f $(FLOW_DIR)/reports/eco_drop_nets.txt $(FLOW_DIR)/reports/eco_stopped_pins.txt
+	for attempt in $(ECO_ATTEMPTS); do \
+	    $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/7_eco_repaired.odb OUT_DB=$(CURDIR)/$@ ECO_ATTEMPT=$$attempt \
+	        $(OPENROAD_RUN) flow/eco_route.tcl > $(LOGS)/7_eco_route_$$attempt.log 2>&1; status=$$?; \
+	    grep -E '^(eco: [a-z]|\[ERROR)' $(LOGS)/7_eco_route_$$attempt.log; \
+	    if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; echo "eco: the route still stopped after $(words $(ECO_ATTEMPTS)) attempts"; exit 1
 
 # the final database, its DEF and the GDS with the cells' and SRAMs' layouts
 $(FLOW_DIR)/final.gds: $(STAMPS)/final $(FLOW_DIR)/$(FINAL_SOURCE).odb
