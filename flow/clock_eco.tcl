@@ -136,9 +136,10 @@ proc inst_centre {inst} {
 # is slow. The latch's GATE_N moves to the nearest leaf net within reach
 # whose sinks sit inside the range at both edges with room for the added
 # load, and a gate copy left without loads is removed. Any clock of the tree
-# serves a lockup latch, because every gate is open in scan shift. Only where
-# no such net lies within reach does the leaf inverter above the latch step
-# up one size, which also moves its flip-flops earlier.
+# serves a lockup latch, because every gate is open in scan shift. Where no
+# such net lies within reach, the latch is reported and left. Stepping up
+# the leaf inverter above it instead moves its flip-flops earlier, and on
+# the third pass that took 0.165 ns from a correlator path captured there.
 #
 # An early SRAM edge comes through its strong, lightly loaded feed: the
 # buffer halfway along the feed steps down one size.
@@ -220,13 +221,17 @@ proc mend_clock_edges {{clock clk} {margin 0.02} {reach 50.0} {room 0.03}} {
             }
         }
 
-        # otherwise step the cell above the sink's leaf
+        # report a late latch with no leaf net in reach
+        if {$kind eq "GATE_N" && $latency > $limit_late} {
+            puts "clock_eco: left [$sink getName], no leaf net in range within [format %.0f $reach] um, for $reason"
+            continue
+        }
+
+        # step down the buffer halfway along an early SRAM feed
         if {$above eq "NULL"} {
             continue
         }
-        if {$kind eq "GATE_N" && $latency > $limit_late} {
-            set step 1
-        } elseif {$kind eq "clk0" && $latency < $limit_early} {
+        if {$kind eq "clk0" && $latency < $limit_early} {
             set step -1
         } else {
             continue
