@@ -36,15 +36,21 @@ signoff_step() {
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
-# model and function
-step model make check-model
-step signoff_function signoff_step build/ci/signoff_function.txt run signoff/bukhara_tre.toml \
-    --only lock,design,bench,coverage,mutants --out build/signoff_ci_function -j 8
-step xcheck make xcheck
-step latency make latency
-step latency_fails bash tests/latency_fails.sh
-step formal make formal
-step fit_layer_rc_fails bash tests/fit_layer_rc_fails.sh
+# The model, function and proof steps run beside the layout flow, with
+# their counts in a file of their own, so that CI stays near 20 minutes.
+rm -f build/ci/beside.result
+(
+    step model make check-model
+    step signoff_function signoff_step build/ci/signoff_function.txt run signoff/bukhara_tre.toml \
+        --only lock,design,bench,coverage,mutants --out build/signoff_ci_function -j 6
+    step xcheck make xcheck
+    step latency make latency
+    step latency_fails bash tests/latency_fails.sh
+    step formal make formal
+    step fit_layer_rc_fails bash tests/fit_layer_rc_fails.sh
+    echo "$passed $failed ${failures[*]:-}" > build/ci/beside.result
+) > build/ci/beside.log 2>&1 &
+beside=$!
 
 # layout flow through global placement, then the early sign-off and the floorplan targets
 step flow make flow_ci
@@ -53,6 +59,19 @@ step signoff_early signoff_step build/ci/signoff_early.txt run signoff/bukhara_t
 step floorplan_check_fails bash tests/check_floorplan_fails.sh build/flow/3_stitch.odb
 step scan_shift make scan_sim SCAN_DB=build/flow/3_stitch.odb
 step scan_shift_fails bash tests/scan_sim_fails.sh
+
+# add the counts of the steps that ran beside the flow
+wait $beside
+cat build/ci/beside.log
+if [ -f build/ci/beside.result ]; then
+    read -r beside_passed beside_failed beside_failures < build/ci/beside.result
+    passed=$((passed + beside_passed))
+    failed=$((failed + beside_failed))
+    [ -n "${beside_failures:-}" ] && failures+=($beside_failures)
+else
+    failed=$((failed + 1))
+    failures+=(beside_run)
+fi
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
