@@ -137,7 +137,12 @@ repair_design -slew_margin 10 -cap_margin 10
 # A margin of 0.03 ns stands for the new wires of the changed nets: with
 # none, the second pass's repair stopped at exactly 0.000 ns.
 repair_timing -setup -setup_margin 0.03 -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 50
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 20
+# The pass with buffers stopped on the third pass with RSZ-0074 (a global
+# route that it could not build into a tree) on a derotator net, so a stop
+# there is reported and the sizing kept.
+if {[catch {repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 20} message]} {
+    puts "eco: the setup repair with buffers stopped ($message); the sizing before it is kept"
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 report_step repaired
 
