@@ -677,7 +677,12 @@ optimistic.
      - the first pass predates the fitted RC, the second sets the need
 
 The first pass's global-route gap was measured with the platform's layer
-values, before the fit, so only the second pass bears on that margin.
+values, before the fit, so only the second pass bears on that margin. On
+the third pass, with nets within two gcells estimated from placement, the
+global-route stage read 0.094 ns optimistic against the routed database
+and 0.060 ns against the final one after the ECO, so the 0.05 ns margin is
+short there and is listed as open. Placement and the clock tree read
+pessimistic on that pass, by 0.26 to 0.35 ns.
 
 RTL freeze and outline
 ----------------------

@@ -139,7 +139,8 @@ proc inst_centre {inst} {
 # serves a lockup latch, because every gate is open in scan shift. Where no
 # such net lies within reach, the latch is reported and left. Stepping up
 # the leaf inverter above it instead moves its flip-flops earlier, and on
-# the third pass that took 0.165 ns from a correlator path captured there.
+# the third pass that moved the capture clock of a correlator path 0.156 ns
+# earlier.
 #
 # An early SRAM edge comes through its strong, lightly loaded feed: the
 # buffer halfway along the feed steps down one size.
