@@ -154,3 +154,48 @@ figure.
      - 0 on met1 to met4
      - 0
      - 764,320 (cells), 50.6% of the core
+   * - Worst setup paths of the second full pass
+     - 9948c25 (layout), read at 4748ef7
+     - analysis of the routed database
+     - -0.169, extracted
+     - -0.827
+     - -
+     - -
+     - -
+     - -
+   * - RC correlation: the two causes on the second pass
+     - 1aed718
+     - analysis, correlation re-timed
+     - -0.157 at global route, -0.169 extracted
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ECO stage: the DRT-1231 stop, open tree nets and the full reroute
+     - 9180d8f to 100870c, on the second pass's routed database
+     - ECO trials with sign-off's parasitics and timing
+     - -0.243 to -0.208 (tree nets open)
+     - -
+     - -0.032 at ff to met
+     - -
+     - -
+     - -
+   * - Third full pass, without the ECO
+     - 36f5f83 (stages), 100870c (sign-off)
+     - GDS and whole sign-off run, OPEN
+     - -0.166, extracted
+     - -0.203
+     - +0.042 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 763,295 (cells), 50.5% of the core
+   * - Third full pass, with the ECO
+     - 36f5f83 (stages), 100870c (ECO and sign-off)
+     - GDS and whole sign-off run, FAIL on a stale pending row
+     - -0.132, extracted
+     - -0.132
+     - +0.041 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 763,363 (cells), 50.5% of the core
