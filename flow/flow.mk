@@ -89,7 +89,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan $(FLOW_DIR)/1_synth.v
 # power grid
 $(FLOW_DIR)/2_pdn.odb: $(STAMPS)/pdn $(FLOW_DIR)/2_floorplan.odb
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/2_floorplan.odb OUT_DB=$(CURDIR)/$@ \
-	    $(OPENROAD_RUN) flow/pdn.tcl > $(LOGS)/2_pdn.log 2>&1; grep -E '^(pdn|\[ERROR)' $(LOGS)/2_pdn.log
+	    $(OPENROAD_RUN) flow/pdn.tcl > $(LOGS)/2_pdn.log 2>&1; status=$$?; grep -E '^(pdn|\[ERROR)' $(LOGS)/2_pdn.log; exit $$status
 
 # scan flops
 $(FLOW_DIR)/2_scan.odb: $(STAMPS)/scan_replace $(FLOW_DIR)/2_pdn.odb
@@ -99,7 +99,7 @@ $(FLOW_DIR)/2_scan.odb: $(STAMPS)/scan_replace $(FLOW_DIR)/2_pdn.odb
 # global placement
 $(FLOW_DIR)/3_global.odb: $(STAMPS)/global_place $(FLOW_DIR)/2_scan.odb
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/2_scan.odb OUT_DB=$(CURDIR)/$@ \
-	    $(OPENROAD_RUN) flow/global_place.tcl > $(LOGS)/3_global.log 2>&1; tail -n 3 $(LOGS)/3_global.log
+	    $(OPENROAD_RUN) flow/global_place.tcl > $(LOGS)/3_global.log 2>&1; status=$$?; tail -n 3 $(LOGS)/3_global.log; exit $$status
 
 # scan chains by location
 $(FLOW_DIR)/3_stitch.odb: $(STAMPS)/scan_stitch $(FLOW_DIR)/3_global.odb
@@ -109,12 +109,12 @@ $(FLOW_DIR)/3_stitch.odb: $(STAMPS)/scan_stitch $(FLOW_DIR)/3_global.odb
 # detailed placement and repair
 $(FLOW_DIR)/3_place.odb: $(STAMPS)/place $(FLOW_DIR)/3_stitch.odb
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_stitch.odb OUT_DB=$(CURDIR)/$@ \
-	    $(OPENROAD_RUN) flow/place.tcl > $(LOGS)/3_place.log 2>&1; grep -E '^(place|worst|tns|Design area|\[ERROR)' $(LOGS)/3_place.log
+	    $(OPENROAD_RUN) flow/place.tcl > $(LOGS)/3_place.log 2>&1; status=$$?; grep -E '^(place|worst|tns|Design area|\[ERROR)' $(LOGS)/3_place.log; exit $$status
 
 # clock tree trial and its latency report
 $(FLOW_DIR)/4_cts_trial.odb: $(STAMPS)/cts_trial $(FLOW_DIR)/3_place.odb
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_place.odb OUT_DB=$(CURDIR)/$@ \
-	    $(OPENROAD_RUN) flow/cts_trial.tcl > $(LOGS)/4_cts_trial.log 2>&1; grep -E '^(cts|\[ERROR)' $(LOGS)/4_cts_trial.log
+	    $(OPENROAD_RUN) flow/cts_trial.tcl > $(LOGS)/4_cts_trial.log 2>&1; status=$$?; grep -E '^(cts|\[ERROR)' $(LOGS)/4_cts_trial.log; exit $$status
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$@ \
 	    $(OPENROAD_RUN) scripts/clock_latency.tcl 2>&1 | tee $(FLOW_DIR)/reports/clock_latency.txt \
 	    || echo "cts: the tree misses a limit here; the flow goes on, and the clock check judges the final layout"
@@ -122,7 +122,7 @@ $(FLOW_DIR)/4_cts_trial.odb: $(STAMPS)/cts_trial $(FLOW_DIR)/3_place.odb
 # repair after the tree, and its latency report
 $(FLOW_DIR)/4_cts_repair.odb: $(STAMPS)/cts_repair $(FLOW_DIR)/4_cts_trial.odb
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/4_cts_trial.odb OUT_DB=$(CURDIR)/$@ \
-	    $(OPENROAD_RUN) flow/cts_repair.tcl > $(LOGS)/4_cts_repair.log 2>&1; grep -E '^(repair|Design area|\[ERROR)' $(LOGS)/4_cts_repair.log
+	    $(OPENROAD_RUN) flow/cts_repair.tcl > $(LOGS)/4_cts_repair.log 2>&1; status=$$?; grep -E '^(repair|Design area|\[ERROR)' $(LOGS)/4_cts_repair.log; exit $$status
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$@ \
 	    $(OPENROAD_RUN) scripts/clock_latency.tcl 2>&1 | tee $(FLOW_DIR)/reports/clock_latency_repair.txt \
 	    || echo "repair: the tree misses a limit here; the flow goes on, and the clock check judges the final layout"
@@ -130,14 +130,14 @@ $(FLOW_DIR)/4_cts_repair.odb: $(STAMPS)/cts_repair $(FLOW_DIR)/4_cts_trial.odb
 # global route, antennas, timing and the congestion picture
 $(FLOW_DIR)/5_global_route.odb: $(STAMPS)/global_route $(FLOW_DIR)/4_cts_repair.odb
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/4_cts_repair.odb OUT_DB=$(CURDIR)/$@ \
-	    $(OPENROAD_RUN) flow/global_route.tcl > $(LOGS)/5_global_route.log 2>&1; grep -E '^(route|\[ERROR)' $(LOGS)/5_global_route.log
+	    $(OPENROAD_RUN) flow/global_route.tcl > $(LOGS)/5_global_route.log 2>&1; status=$$?; grep -E '^(route|\[ERROR)' $(LOGS)/5_global_route.log; exit $$status
 	klayout -zz -r scripts/congestion_image.py -rd report=$(CURDIR)/$(FLOW_DIR)/reports/congestion.rpt \
 	    -rd macros=$(CURDIR)/$(FLOW_DIR)/reports/macros.txt -rd image=$(CURDIR)/$(FLOW_DIR)/reports/congestion.png
 
 # detailed route, antennas and fill
 $(FLOW_DIR)/6_route.odb: $(STAMPS)/detail_route $(FLOW_DIR)/5_global_route.odb
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/5_global_route.odb OUT_DB=$(CURDIR)/$@ \
-	    $(OPENROAD_RUN) flow/detail_route.tcl > $(LOGS)/6_route.log 2>&1; grep -E '^(detail|\[ERROR)' $(LOGS)/6_route.log
+	    $(OPENROAD_RUN) flow/detail_route.tcl > $(LOGS)/6_route.log 2>&1; status=$$?; grep -E '^(detail|\[ERROR)' $(LOGS)/6_route.log; exit $$status
 
 # Parasitics of the routed database before the ECO, from sign-off's own
 # extraction (its parasitics check on -D layout=6_route), for the ECO and
@@ -156,7 +156,7 @@ $(FLOW_DIR)/7_eco.odb: $(STAMPS)/eco $(FLOW_DIR)/6_route.odb $(ROUTE_SIGNOFF)/pa
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/6_route.odb OUT_DB=$(CURDIR)/$(FLOW_DIR)/7_eco_repaired.odb \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/$(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef \
-	    $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1; grep -E '^(eco|\[ERROR)' $(LOGS)/7_eco.log
+	    $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1; status=$$?; grep -E '^(eco|\[ERROR)' $(LOGS)/7_eco.log; exit $$status
 	rm -f $(FLOW_DIR)/reports/eco_drop_nets.txt $(FLOW_DIR)/reports/eco_stopped_pins.txt
 	for attempt in $(ECO_ATTEMPTS); do \
 	    $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/7_eco_repaired.odb OUT_DB=$(CURDIR)/$@ ECO_ATTEMPT=$$attempt \
