@@ -139,8 +139,9 @@ setup miss after the route comes from the clock edge step (see "Third full
 pass: stage margins, the ring_clk buffer, local nets and the ECO"), which
 no longer enlarges leaf inverters. A trial without that step stopped in
 the setup repair with buffers (RSZ-0074), which the stage now reports
-while it keeps the sizing (-0.051 ns on the same SPEF); its route was not
-finished in this pass.
+while it keeps the sizing (-0.051 ns on the same SPEF); its route is void
+(see the third pass's record), and the flow's rules now pass on each
+stage's exit status.
 
 Not checked: whether the incremental route's open tree nets come from the
 router's handling of the double-width rule alone, and why the one open net

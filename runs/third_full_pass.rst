@@ -175,8 +175,12 @@ A further trial of the ECO at the present commit, with the enlarging step
 gone, stopped in its setup repair with buffers (RSZ-0074, a global route
 that the resizer could not build into a tree, on a derotator net). The
 stage now reports that stop and keeps the sizing before it; that repair
-read -0.051 ns on the routed database's SPEF. Its route and sign-off were
-not finished in this pass.
+read -0.051 ns on the routed database's SPEF. Its route and sign-off are
+void: the stop was hidden from make, whose stage rules passed on the exit
+status of the ``grep`` that printed the stage's lines, so that run went on
+to route a repaired database left in its build by the earlier copy, while
+a second make started for the trial routed in the same build. The rules
+now pass on each stage's own exit status.
 
 Left open
 ---------

@@ -74,8 +74,12 @@ Open:
   edge step had enlarged the capture flop's leaf inverter and moved its
   clock 0.156 ns earlier; the step no longer does that. A trial of the ECO
   at the present commit repaired only to -0.051 ns, because its setup
-  repair with buffers stopped (RSZ-0074), and its route was not finished.
-  The present commit's ECO has therefore not been through sign-off.
+  repair with buffers stopped (RSZ-0074); that trial's route is void (see
+  the run record). The present commit's ECO has not been through sign-off.
+- The flow's stage rules passed on the exit status of the `grep` that
+  printed each stage's lines, so a failed stage could go unnoticed; they
+  now pass on the stage's own status. The third pass's stages all wrote
+  their databases and logs without error.
 - Stage margins: the global-route stage reads 0.010 ns more optimistic than
   the final WNS with its 0.05 ns margin; on this pass it read 0.094 ns
   optimistic against the routed database.
