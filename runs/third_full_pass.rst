@@ -182,6 +182,15 @@ to route a repaired database left in its build by the earlier copy, while
 a second make started for the trial routed in the same build. The rules
 now pass on each stage's own exit status.
 
+The ECO at commit ``6083044`` was then run once more on its own copy of the
+routed database, with sign-off's parasitics, timing and electrical checks
+on the result (``--only``, so not a whole sign-off run). Its repair read
+-0.051 ns after the buffered pass stopped (RSZ-0074), the whole block
+routed in 3,237 s and one antenna round, and sign-off read setup at ss
+-0.026 ns on 2 of 19,737 endpoints (TNS -0.039 ns, a lane-0 correlator
+path); hold, parasitics and electrical passed. The own checks and the rest
+of sign-off were not run on it.
+
 Left open
 ---------
 
