@@ -75,7 +75,7 @@ Open:
   clock 0.156 ns earlier; the step no longer does that. A trial of the ECO
   at the present commit repaired only to -0.051 ns, because its setup
   repair with buffers stopped (RSZ-0074); that trial's route is void (see
-  the run record). Run once more on its own, the present commit's ECO gave
+  the run record). Run once more on its own, the ECO of commit `6083044` (the present flow) gave
   setup -0.026 ns at ss on 2 endpoints in sign-off's parasitics, timing
   and electrical checks; the whole sign-off run and the own checks were
   not run on that result.
