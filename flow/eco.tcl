@@ -127,21 +127,33 @@ if {$ring_distance > 50.0} {
 source [file join [file dirname [info script]] clock_eco.tcl]
 mend_clock_edges clk
 
-# Repair setup at ss without new buffers first, since a new net has no
-# extracted parasitics and times as a bare pin, then with buffers for what
-# is left, then hold at ff, after slew and capacitance with a 10% margin.
-# Without repair_design, or with no margin, repair_timing stopped on a
-# global route that it could not build into a tree (RSZ-0074) on the
-# second pass; the three buffers that it adds with the margin avoid that.
+# Repair slew and capacitance with a 10% margin, then setup at ss by
+# sizing and pin swaps alone, then hold at ff. Sizing keeps every net's
+# pins, so each net keeps its extracted parasitics and the repair times on
+# sign-off's extraction; a new buffer's net has none and would time as a
+# bare pin. Without repair_design, or with no margin, repair_timing
+# stopped on a global route that it could not build into a tree
+# (RSZ-0074) on the second pass.
 repair_design -slew_margin 10 -cap_margin 10
-# A margin of 0.03 ns stands for the new wires of the changed nets: with
-# none, the second pass's repair stopped at exactly 0.000 ns.
-repair_timing -setup -setup_margin 0.03 -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 50
-# The pass with buffers stopped on the third pass with RSZ-0074 (a global
-# route that it could not build into a tree) on a derotator net, so a stop
-# there is reported and the sizing kept.
-if {[catch {repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 20} message]} {
-    puts "eco: the setup repair with buffers stopped ($message); the sizing before it is kept"
+# The setup margin stands for the new detailed route that follows: on the
+# ECO of the third pass's routed database, the 500 worst endpoints at ss
+# moved by -0.098 to +0.197 ns (mean +0.005, standard deviation 0.033)
+# between sign-off's extraction before and after it, with the clocks
+# unchanged and the loss spread over the data path's wires (lane 0's
+# correlator and derotator). With a margin of 0.03 ns, an endpoint at
+# +0.058 ns, left alone, ended at -0.026 ns.
+set eco_setup_margin 0.10
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -repair_tns 100 -max_passes 100
+# Buffers only where sizing leaves a negative slack: the pass with buffers
+# stopped with RSZ-0074 on a derotator net on the third pass and left the
+# repair 0.077 ns worse than the sizing before it, so a stop there is
+# reported and what it did is kept.
+set sized_wns [sta::worst_slack -max -corner slow]
+puts [format "eco: setup ss %.3f ns after sizing" $sized_wns]
+if {$sized_wns < 0.0} {
+    if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 20} message]} {
+        puts "eco: the setup repair with buffers stopped ($message)"
+    }
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 report_step repaired
