@@ -72,9 +72,9 @@ $(HANDOFF_DIR)/timing/shift_%.rpt: $(HANDOFF_SPEF_DIR)/%.spef $(HANDOFF_DB) scri
 	@$(call handoff_session,HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SPEF=$(abspath $<) \
 	    HANDOFF_REPORT=$(abspath $@) $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl,timing_shift_$*,$@)
 
-# compare each boundary arc of the slow and fast models with flat timing
-check_liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/bukhara_tre_$(corner).lib)
+# compare each boundary arc of the slow, fast and typical models with flat timing
+check_liberty: $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(HANDOFF_DIR)/lib/bukhara_tre_$(corner).lib)
 	PLATFORM_DIR=$(HANDOFF_PLATFORM) LIBERTY_DB=$(abspath $(HANDOFF_DB)) LIBERTY_SPEF_DIR=$(abspath $(HANDOFF_SPEF_DIR)) \
-	    LIBERTY_MODEL_DIR=$(abspath $(HANDOFF_DIR)/lib) LIBERTY_CORNERS="$(HANDOFF_CORNERS)" \
+	    LIBERTY_MODEL_DIR=$(abspath $(HANDOFF_DIR)/lib) LIBERTY_CORNERS="$(HANDOFF_LIBERTY_CORNERS)" \
 	    LIBERTY_OUT=$(abspath $(HANDOFF_CHECK_OUT)) CHECK_JOBS=2 \
 	    openroad -no_init -no_splash -exit -threads 1 scripts/check_liberty.tcl
