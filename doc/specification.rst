@@ -626,11 +626,26 @@ at ss, because one sample SRAM launches its read data 0.055 ns before the
 earliest flip-flop is clocked.
 
 After detailed routing, an ECO stage times the routed layout on sign-off's
-own extraction at ss and ff, repairs slew, setup and hold on it, and routes
-the changed nets again. The clock tree and the registers are not touched.
-When the router stops on a pin without an access point (DRT-1231), the
-stage reports what lies around the pin, drops the wires of that pin's net,
-keeps its guides and routes again.
+own extraction at ss and ff and mends it in one session: the clock edge step
+(lockup latches whose opening edge lands after the latest flip-flop move to
+a nearby leaf, and SRAM feed buffers whose edge lands before the earliest
+flip-flop are stepped down), slew and capacitance with a 10% margin, setup
+at ss by sizing and pin swaps alone, and hold at ff. Buffers are added for
+setup only where sizing leaves a negative slack, since a new net has no
+extracted parasitics. The stage then drops every signal and clock wire,
+keeps the guides, and routes the whole block again in a fresh session. When
+the router stops on a pin without an access point (DRT-1231), the stage
+reports what lies around the pin, drops that pin's net as well and routes
+again.
+
+The ECO's setup repair closes to a margin of 0.10 ns, which stands for
+the new route. On the third full pass, with the ECO of commit 6083044, the
+500 worst endpoints at ss moved by -0.098 to +0.197 ns between sign-off's
+extraction of the routed database and of the ECO's result, with a mean of
++0.005 ns and a standard deviation of 0.033 ns
+(``scripts/slack_shift.py``). On the endpoint that failed after it, a
+lane 0 correlator carry at +0.058 ns before and -0.026 ns after, the loss
+lay in the data path's wires; its clock arrivals moved by 5 ps.
 
 The grid is met1 rails, met4 vertical straps over the logic and met5
 horizontal straps over the whole core, joined to the macros' met4 rings. The
