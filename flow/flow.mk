@@ -13,7 +13,7 @@ OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 SESSION_INPUTS := flow/load.tcl constraints/bukhara_tre.sdc
 
 .PHONY: platform synth floorplan pdn scan_replace global_place scan_stitch place cts_trial \
-    cts_repair global_route detail_route eco final check_floorplan flow_ci flow_dirs fit_layer_rc FORCE
+    cts_repair global_route detail_route eco mend final check_floorplan flow_ci flow_dirs fit_layer_rc FORCE
 
 platform: $(PLATFORM_DIR)/config.mk
 synth: $(FLOW_DIR)/1_synth.v
@@ -28,6 +28,7 @@ cts_repair: $(FLOW_DIR)/4_cts_repair.odb
 global_route: $(FLOW_DIR)/5_global_route.odb
 detail_route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/7_eco.odb
+mend: $(FLOW_DIR)/7_mend.odb
 final: $(FLOW_DIR)/final.gds
 
 flow_dirs:
@@ -60,10 +61,13 @@ $(STAMPS)/detail_route: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/detail_route.tcl
 $(STAMPS)/eco: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
-# ECO=1 takes the final database from the ECO stage, ECO=0 from detailed
-# routing.
+$(STAMPS)/mend: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco_mend.tcl flow/eco_route.tcl flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
+# ECO=1 takes the final database from the mend step after the ECO stage,
+# MEND=0 from the ECO stage itself, and ECO=0 from detailed routing.
 ECO ?= 1
-FINAL_SOURCE := $(if $(filter 0,$(ECO)),6_route,7_eco)
+MEND ?= 1
+FINAL_SOURCE := $(if $(filter 0,$(ECO)),6_route,$(if $(filter 0,$(MEND)),7_eco,7_mend))
 $(STAMPS)/final: FORCE | flow_dirs
 	@echo $(FINAL_SOURCE) > $(FLOW_DIR)/final_source.new
 	@cmp -s $(FLOW_DIR)/final_source.new $(FLOW_DIR)/final_source.txt || cp $(FLOW_DIR)/final_source.new $(FLOW_DIR)/final_source.txt
@@ -164,6 +168,33 @@ $(FLOW_DIR)/7_eco.odb: $(STAMPS)/eco $(FLOW_DIR)/6_route.odb $(ROUTE_SIGNOFF)/pa
 	    grep -E '^(eco: [a-z]|\[ERROR)' $(LOGS)/7_eco_route_$$attempt.log; \
 	    if [ $$status -ne 3 ]; then exit $$status; fi; \
 	done; echo "eco: the route still stopped after $(words $(ECO_ATTEMPTS)) attempts"; exit 1
+
+# Parasitics of the ECO's routed database, from sign-off's extraction, for
+# the mend step.
+ECO_SIGNOFF := build/signoff_eco
+$(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef: $(FLOW_DIR)/7_eco.odb
+	signoff run signoff/bukhara_tre.toml --only parasitics -D layout=7_eco --out $(ECO_SIGNOFF) \
+	    -j $(FLOW_THREADS) > $(LOGS)/7_eco_parasitics.log 2>&1; status=$$?; tail -n 3 $(LOGS)/7_eco_parasitics.log; \
+	    for corner in ss_100C_1v60 ff_n40C_1v95; do test -s $(ECO_SIGNOFF)/parasitics/$$corner.spef || status=1; done; exit $$status
+
+# Mend step: size for the last picoseconds on the ECO's routed database and
+# route only the changed nets again, with the ECO's route session and its
+# own reports.
+MEND_REPORTS := $(FLOW_DIR)/reports/mend
+$(FLOW_DIR)/7_mend.odb: $(STAMPS)/mend $(FLOW_DIR)/7_eco.odb $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef
+	mkdir -p $(MEND_REPORTS)
+	set -o pipefail; $(STAGE_ENV) REPORTS_DIR=$(CURDIR)/$(MEND_REPORTS) IN_DB=$(CURDIR)/$(FLOW_DIR)/7_eco.odb \
+	    OUT_DB=$(CURDIR)/$(FLOW_DIR)/7_mend_repaired.odb \
+	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef \
+	    ECO_SPEF_FAST=$(CURDIR)/$(ECO_SIGNOFF)/parasitics/ff_n40C_1v95.spef \
+	    $(OPENROAD_RUN) flow/eco_mend.tcl > $(LOGS)/7_mend.log 2>&1; status=$$?; grep -E '^(mend|\[ERROR)' $(LOGS)/7_mend.log; exit $$status
+	rm -f $(MEND_REPORTS)/eco_drop_nets.txt $(MEND_REPORTS)/eco_stopped_pins.txt
+	for attempt in $(ECO_ATTEMPTS); do \
+	    $(STAGE_ENV) REPORTS_DIR=$(CURDIR)/$(MEND_REPORTS) IN_DB=$(CURDIR)/$(FLOW_DIR)/7_mend_repaired.odb OUT_DB=$(CURDIR)/$@ \
+	        ECO_ATTEMPT=$$attempt $(OPENROAD_RUN) flow/eco_route.tcl > $(LOGS)/7_mend_route_$$attempt.log 2>&1; status=$$?; \
+	    grep -E '^(eco: [a-z]|\[ERROR)' $(LOGS)/7_mend_route_$$attempt.log; \
+	    if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; echo "mend: the route still stopped after $(words $(ECO_ATTEMPTS)) attempts"; exit 1
 
 # the final database, its DEF and the GDS with the cells' and SRAMs' layouts
 $(FLOW_DIR)/final.gds: $(STAMPS)/final $(FLOW_DIR)/$(FINAL_SOURCE).odb
