@@ -146,3 +146,78 @@ stage's exit status.
 Not checked: whether the incremental route's open tree nets come from the
 router's handling of the double-width rule alone, and why the one open net
 left without the rule opened.
+
+Sizing alone, its margin, and the mend step
+-------------------------------------------
+
+These trials ran on the third pass's routed database (``6_route`` of
+36f5f83) with sign-off's SPEFs of it, on copies of that build. Sign-off's
+parasitics, timing and electrical checks judged each result.
+
+The ECO of commit 6083044 ran its sizing with a 0.03 ns margin and then a
+pass with buffers, which stopped with RSZ-0074 and left the repair at
+-0.051 ns on the routed SPEF. After the whole-block route, sign-off read
+-0.026 ns. ``scripts/slack_shift.py`` compared sign-off's slack on the 500
+worst endpoints before and after the ECO: they moved by -0.098 to +0.197 ns
+(mean +0.005, standard deviation 0.033). The endpoint that failed, a lane 0
+correlator carry, had stood at +0.058 ns, above the margin, and was not
+touched; its clock arrivals moved by 5 ps and its data path's wires cost
+0.082 ns. The whole-block route, not the repair, moves single endpoints by
+about 0.1 ns.
+
+From commit 5c0816a, the ECO sizes and swaps pins alone (a new buffer's
+net has no extracted parasitics), with a margin of 0.10 ns for that route,
+and adds buffers only where sizing leaves a negative slack. On the same
+database it sized 35 cells and read +0.083 ns on the routed SPEF, with no
+buffer pass. After the whole-block route (3,340 s, one antenna round of
+859 s) sign-off read -0.004 ns: a lane 1 Farrow ``c3[9]`` at +0.112 ns
+before, above the margin, lost 0.116 ns in the new route. Over the 500
+worst endpoints the shift was -0.116 to +0.254 ns (mean +0.005, standard
+deviation 0.039).
+
+A larger margin only moves the edge: each whole-block route draws new
+wires for every net. The mend step (``flow/eco_mend.tcl``, from commit
+560dc07) therefore follows the ECO on its routed database and sign-off's
+SPEFs of it: it sizes for setup with a 0.05 ns margin, repairs hold, and
+routes only the changed nets again, with the ECO's route session. Its
+first trial on the ECO's result of 5c0816a resized 2 cells and swapped
+the inputs of 4, read +0.055 ns on the SPEF, and routed in 793 s, but the
+route left 19 trunk and spine nets under the double-width rule open
+(sign-off's parasitics check failed), as the incremental routes of the
+second pass had. The step now drops those nets' wires too (28 nets) and
+routes them afresh from their guides. That trial routed 81 nets more than
+stood without wires before (the changed nets, the rule nets and nets that
+the incremental global route reopened) in 710 s with no antenna violation
+and no marker, and sign-off read +0.030 ns at ss and +0.039 ns of hold at
+ff, with the clock skew at 0.577 ns. Its route moved the 500 worst
+endpoints by -0.016 to +0.057 ns (mean -0.000, standard deviation 0.009),
+a quarter of the whole-block route's spread.
+
+.. list-table:: ECO and mend trials on the third pass's routed database, sign-off at ss and ff
+   :header-rows: 1
+
+   * - Trial
+     - Repair on the SPEF (ns)
+     - Setup at ss, sign-off (ns)
+     - Hold at ff (ns)
+     - Parasitics check
+   * - ECO of 6083044 (sizing at 0.03 ns, buffers stopped by RSZ-0074)
+     - -0.051
+     - -0.026 (2 endpoints)
+     - +0.041
+     - pass
+   * - ECO of 5c0816a (sizing alone at 0.10 ns)
+     - +0.083
+     - -0.004 (1 endpoint)
+     - +0.040
+     - pass
+   * - Mend on that result, changed nets only
+     - +0.055
+     - not valid
+     - not valid
+     - 19 tree nets open
+   * - Mend on that result, changed nets and rule nets
+     - +0.055
+     - +0.030
+     - +0.039
+     - pass
