@@ -647,6 +647,17 @@ extraction of the routed database and of the ECO's result, with a mean of
 lane 0 correlator carry at +0.058 ns before and -0.026 ns after, the loss
 lay in the data path's wires; its clock arrivals moved by 5 ps.
 
+A larger margin only moves that edge, since each whole-block route draws
+every net anew. A mend step therefore follows the ECO on its routed
+database and sign-off's SPEFs of it: it sizes for setup at ss to a margin
+of 0.05 ns and repairs hold at ff, then routes only the changed nets and
+the tree's double-width nets again (an incremental route that kept the
+tree nets' wires left some of them open). On the ECO's result of the third
+pass's routed database, the mend step's route moved the 500 worst
+endpoints by -0.016 to +0.057 ns, with a standard deviation of 0.009 ns,
+so its 0.05 ns margin covers it. The final database comes from the mend
+step.
+
 The grid is met1 rails, met4 vertical straps over the logic and met5
 horizontal straps over the whole core, joined to the macros' met4 rings. The
 chip feeds the block at the west and east ends of the met5 straps, so those
