@@ -11,10 +11,12 @@ clock at their southwest corners, and they join one register ring on their
 south edges.
 
 Unless a table says otherwise, every figure here comes from the third full
-pass, routed database (6_route) of commit 36f5f83, timed on sign-off's own
+pass, routed database (6_route) of commit 36f5f83, timed on sign-off's
 extraction of that layout at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff
-(1.95 V, -40 C). The block is not signed off. What remains open on this
-layout is listed in `Estimates and open items`_.
+(1.95 V, -40 C). That database predates the ECO stage and the mend step,
+from which the flow now takes its final database (see `Hand-off views`_).
+The block is not signed off. What remains open on this layout is listed in
+`Estimates and open items`_.
 
 Outline and pins
 ----------------
@@ -214,9 +216,24 @@ lane flip-flop. At ss the ``clk`` skew is 15 ps over the specification's
 0.6 ns. The insertion delay stays within its 3.5 ns limit at every corner.
 
 The Liberty models carry the same trees as clock-tree-path arcs, measured
-from an ideal edge at the pin and without derate. On this pass they read
-2.460 to 3.048 ns (``clk``) and 1.578 to 1.957 ns (``ring_clk``) for a
-rising edge at ss, and 0.963 to 1.177 ns and 0.609 to 0.751 ns at ff.
+from an ideal edge at the pin and without derate.
+
+.. list-table:: Clock-tree-path arcs of the Liberty models, rising edge,
+   third full pass
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ns)
+     - ``ring_clk`` (ns)
+   * - ss
+     - 2.460 to 3.048
+     - 1.578 to 1.957
+   * - tt
+     - 1.403 to 1.720
+     - 0.904 to 1.122
+   * - ff
+     - 0.963 to 1.177
+     - 0.609 to 0.751
 
 Port budgets
 ------------
@@ -301,11 +318,11 @@ output loads 20 fF.
      - held at 0
      - held at 1
 
-The reset, scan and test budgets are 40% of the period. The block's own
-timing leaves this slack beyond each budget.
+The reset, scan and test budgets are 40% of the period. The block's timing
+leaves this slack beyond each budget.
 
 .. list-table:: Port slack beyond the budget, ``func`` mode, third full pass
-   (own timing session on sign-off's extraction)
+   (``make handoff`` timing reports on sign-off's extraction)
    :header-rows: 1
 
    * - Ports
@@ -539,9 +556,13 @@ flops are grouped by clock net, so the chain changes net as seldom as it
 can. Where it does change, a lockup latch
 (``sky130_fd_sc_hd__dlxtn_1``, open while the clock is low) holds the bit
 for half a cycle, so that the shift keeps its hold margin between branches
-of the tree.
+of the tree. The scan stitch log gives only the total of 28 lockup latches.
+Each chain's count comes from the chain list that the scan shift simulation
+traces on the final netlist (``scan/flow_final/chains.txt`` in the build
+folder).
 
-.. list-table:: Scan chains, third full pass (scan stitch log)
+.. list-table:: Scan chains, third full pass (flops from the scan stitch
+   log, lockup latches from the traced chain list)
    :header-rows: 1
 
    * - Chain
@@ -618,14 +639,14 @@ The edge then still has to reach the flops, at least 1.7 ns after it
 passes a clock pin at ss, which exceeds the setup time on ``SCE`` of the
 latest pin (0.33 ns in the same report). A change one whole shift period
 before the next edge covers both controls. ``scan_en`` reaches its latest
-flop through a chain of 34 buffers, most of them ``buf_16``, from its pin
-in the southwest pocket.
+flop from its pin in the southwest pocket through a chain of 34 buffers,
+all of them ``buf_16``.
 
 You run the script from the repository with the database and the slow
 corner's SPEF::
 
-    SETTLE_DB=build/flow/6_route.odb \
-    SETTLE_SPEF=build/signoff_route/parasitics/ss_100C_1v60.spef \
+    SETTLE_DB=build/flow/final.odb \
+    SETTLE_SPEF=build/signoff/bukhara_tre/parasitics/ss_100C_1v60.spef \
     SETTLE_OUT=build/checks/scan_settle.rpt \
     openroad -no_init -no_splash -exit -threads 1 scripts/scan_settle.tcl
 
@@ -641,6 +662,18 @@ building them. The netlists, GDS and SPEF are never committed, so you
 rebuild them from a checkout. ``HANDOFF_DB`` and ``HANDOFF_SPEF_DIR`` point
 the build at another database and its sign-off parasitics, and
 ``HANDOFF_DIR`` at another folder.
+
+The final database (``build/flow/final.odb``) is the mend step's result.
+After detailed routing, the ECO stage runs the clock edge step (lockup
+latches that open after the latest flip-flop move to a nearby leaf, and
+SRAM feed buffers that clock before the earliest flip-flop are stepped
+down), repairs slew and capacitance, setup at ss by sizing and pin swaps
+to a margin of 0.10 ns, and hold at ff, and routes the whole block again.
+The mend step then sizes for setup at ss to a margin of 0.05 ns and repairs
+hold at ff, on sign-off's extraction of that result, and routes only the
+nets that it changed and the clock tree's double-width nets.
+``make signoff MEND=0`` takes the final database from the ECO stage
+instead, and ``ECO=0`` from detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -668,7 +701,7 @@ the build at another database and its sign-off parasitics, and
      - ``scripts/handoff_netlist.tcl`` (``write_verilog``)
    * - SPEF
      - ``spef/bukhara_tre_<corner>.spef`` at ss and ff
-     - sign-off's own extraction, which its timing reads
+     - sign-off's extraction, which its timing reads
      - copy
    * - SDC
      - ``sdc/bukhara_tre_func.sdc``, ``sdc/bukhara_tre_shift.sdc``, and
@@ -689,7 +722,7 @@ the met5 straps, and every layer below met5 is an obstruction over the
 whole die.
 
 The netlists leave out the tap and fill cells, which hold no transistor,
-and equal the netlists that sign-off writes for its own checks.
+and equal the netlists that sign-off writes for its checks.
 
 The SPEF header names ``|`` as the hierarchy divider, because the flat
 instance names hold ``/``. In OpenSTA, call ``sta::set_path_divider |``
@@ -701,7 +734,7 @@ propagated and every port budget counts from the mean clock arrival at the
 block's registers. The common file sources ``/opt/signoff/sdc.tcl``, which
 comes with the sign-off tool, for ``at_mean_arrival``. Where you do not have
 that file, set the delays on the clock alone and move them by the mean
-insertion delay of the corner from `Clocks`_: add it to every input delay
+insertion delay of the corner from `Clocks`_. Add it to every input delay
 and take it off every output delay.
 
 The Liberty models are of the ``func`` mode. ``test_mode`` and ``scan_en``
@@ -711,7 +744,7 @@ top can time scan shift from the same model, but the reset paths that
 built. ``VDD`` and ``VSS`` are power pins. Each model was written in a
 session with its one corner loaded, from the constraints without
 ``set_driving_cell``, so no port driver is counted into its arcs and you
-add your own. A model holds no derate, so apply your own on-chip variation
+add yours. A model holds no derate, so apply your own on-chip variation
 at the top. It holds only the latest clock-to-output time of each output.
 Time the models with propagated clocks. With ideal clocks OpenSTA takes the
 model's clock insertion delay (its clock-tree-path arcs) out of every
@@ -721,23 +754,23 @@ clock-to-output time. On the second full pass that made ``est_valid`` leave
 Liberty check
 ~~~~~~~~~~~~~
 
-``make check_liberty`` times the block's ports at ss and ff twice, flat from
-the final database with sign-off's SPEF, and from the Liberty model as the
-only instance of a top. Both get the same boundary: the ``func`` clocks
+``make check_liberty`` times the block's ports at ss, tt and ff twice, flat
+from the final database with sign-off's SPEF, and from the Liberty model as
+the only instance of a top. Both get the same boundary: the ``func`` clocks
 propagated from their ports, 0 ns input and output delays, 20 fF on every
 output, and no uncertainty or derate. It compares every setup, hold and
 clock-to-output arc of every port, rise and fall, and fails on any arc that
 differs by more than 10 ps or that is timed on one side only.
 
 The arcs are judged with an ideal edge at each input. The model is the
-timer's own result on the same parasitics, so the only differences left are
+timer's result on the same parasitics, so the only differences left are
 the rounding of the Liberty file and the interpolation of the output load
 tables. The tolerance of 10 ps keeps 40 ps of the 50 ps hold uncertainty for
 your own timing. It lies far below the error of a model whose constraints
 kept the port driver, which ``tests/check_liberty_fails.sh`` writes. On the
-second full pass that model counted the driver's delay into every arc, 0.145
-ns at ss on each output on ``clk`` and up to 1.43 ns on ``ring_clk``, and the
-check failed on all 484 arcs.
+third full pass that model counted the driver's delay into every arc, 0.144
+to 0.145 ns at ss on each output on ``clk`` and up to 0.283 ns on the ports
+on ``ring_clk``, and the check failed on all 484 arcs.
 
 The check also times both sides with a ``sky130_fd_sc_hd__buf_2`` driving
 every input, as the interface assumes, and reports that without judging it.
@@ -761,6 +794,11 @@ the figures below.
      - +0.001 ns
      - +0.055 ns (``est_data[44]``, clock-to-output)
      - +0.100 ns (``ring_in_data[2]``, setup)
+   * - tt
+     - not compared on this pass
+     -
+     -
+     -
    * - ff
      - 484
      - +0.001 ns
@@ -771,7 +809,8 @@ A positive figure is a model slack larger than the flat one. With a
 ``buf_2`` driving your side of the ports, keep that much margin on them. A
 stronger driver brings both sides closer. The flat earliest clock-to-output
 times lie within 1 ps of the model's latest ones, so its single table also
-serves hold at the outputs. The tt model is built and not checked.
+serves hold at the outputs. On the third full pass the check covered ss and
+ff alone, and the tt model was built but not compared.
 
 Estimates and open items
 ------------------------
@@ -793,9 +832,10 @@ These were not checked or remain open on the third full pass:
   reach 0.773 ns of slew at ss against 0.75 ns. Both misses are on the
   pending list, and neither touches a port.
 - The ``clk`` skew at ss is 0.615 ns against the specification's 0.6 ns
-  (``make check_clock_tree``). The clock edge step of commit 100870c, which
-  brought the second pass's skew from 0.656 to 0.501 ns before routing, is
-  not in this layout.
+  (``make check_clock_tree``). This layout is the routed database, before
+  the ECO stage. The final database that the flow now builds comes from the
+  mend step after the ECO stage and carries its clock edge step, which
+  brought the second pass's skew from 0.656 to 0.501 ns before routing.
 - Nothing was checked with a chip wire over the block on met5.
 - The static drop counts two feed points on each net at the ends of the
   short straps, which the chip cannot reach. Dropping them was not tried.
@@ -806,5 +846,5 @@ These were not checked or remain open on the third full pass:
 - The scan settle time was measured at ss alone. Scan capture has no
   constraints of its own, and ``test_mode`` and ``scan_en`` are timed in
   neither sign-off mode.
-- The tt Liberty model is not compared with flat timing, and no model of
-  the ``shift`` mode is built.
+- The tt Liberty model was not compared with flat timing on this pass, and
+  no model of the ``shift`` mode is built.
