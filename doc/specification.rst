@@ -706,9 +706,39 @@ The first pass's global-route gap was measured with the platform's layer
 values, before the fit, so only the second pass bears on that margin. On
 the third pass, with nets within two gcells estimated from placement, the
 global-route stage read 0.094 ns optimistic against the routed database
-and 0.060 ns against the final one after the ECO, so the 0.05 ns margin is
-short there and is listed as open. Placement and the clock tree read
-pessimistic on that pass, by 0.26 to 0.35 ns.
+and 0.010 ns against the final one after that pass's ECO (-0.132 ns). On
+the fourth full pass, whose final WNS is +0.009 ns after the ECO and the
+mend step, every stage reads below the final and within 0.5 ns of it:
+
+.. list-table:: Stage margins on the fourth full pass (``make stage_margins``)
+   :header-rows: 1
+
+   * - Stage
+     - Timed WNS (ns)
+     - Margin (ns)
+     - WNS with margin (ns)
+     - Against the final +0.009 ns
+   * - Placement
+     - -0.426
+     - 0.00
+     - -0.426
+     - -0.435
+   * - Clock tree
+     - -0.386
+     - 0.10
+     - -0.486
+     - -0.495
+   * - Global route
+     - -0.072
+     - 0.05
+     - -0.122
+     - -0.131
+
+The clock tree holds its 0.5 ns bound by 5 ps. Its last setup repair
+pass lost 0.2 ns of WNS on both the third and the fourth pass (run record
+"Repair pass trials: the clock-tree and global-route setup repairs"), so
+any gain in the final WNS without a gain at the clock tree breaks the
+bound.
 
 RTL freeze and outline
 ----------------------

@@ -199,3 +199,30 @@ figure.
      - 0 on met1 to met4
      - 0
      - 763,363 (cells), 50.5% of the core
+   * - ECO stage: sizing alone at a 0.10 ns margin, and the mend step (in "ECO stage: the DRT-1231 stop, open tree nets and the full reroute")
+     - 6083044, 5c0816a, 560dc07, on the third pass's routed database
+     - ECO and mend trials with sign-off's parasitics, timing and electrical checks
+     - -0.026, -0.004, then +0.030 after the mend step
+     - -
+     - +0.039 at ff
+     - -
+     - -
+     - -
+   * - Repair pass trials: the clock-tree and global-route setup repairs
+     - 6b0b6ef and 9497ac0 with the trial changes, from the third pass's clock-tree trial
+     - global route, 4 threads
+     - clock tree -0.222 to -0.228, global route -0.210 to -0.351 (margins applied)
+     - -
+     - +0.052 at ff
+     - 0 on met1 to met4
+     - -
+     - -
+   * - Fourth full pass: the ECO's sizing repair and the mend step
+     - 8ffcd1b (stages from an empty build), 560dc07 (ECO, mend), fd25750 (sign-off)
+     - GDS, whole sign-off run, PASS; own checks 16 of 16
+     - +0.009, extracted
+     - 0
+     - +0.039 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 763,396 (cells), 50.5% of the core

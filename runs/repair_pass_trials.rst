@@ -9,7 +9,16 @@ cause and judged a fix at global route. None of them is in the flow.
 
 Each trial started from the third pass's clock-tree trial database
 (``4_cts_trial`` of commit 36f5f83, which the fourth pass rebuilt
-unchanged) and ran the clock-tree repair and global route at 4 threads.
+unchanged) and ran the clock-tree repair and global route at 4 threads,
+on checkouts of 6b0b6ef (trials a and b) and 9497ac0 (trial c) with the
+trial's change to ``flow/cts_repair.tcl`` and ``flow/global_route.tcl``
+left uncommitted. The changes were::
+
+    a  flow/cts_repair.tcl: the repair_timing line after "report_stage chains" removed
+    b  flow/cts_repair.tcl: that line with -sequence "sizeup,swap" -repair_tns 0
+    c  as b, and flow/global_route.tcl: its setup repair_timing with
+       -sequence "sizeup,swap" -repair_tns 0
+
 At 4 threads, the clock-tree repair's steps read the same figures as the
 third pass at 8 threads. Figures are the stages' own lines, at ss with the
 stage margin applied (0.10 ns at the clock tree, 0.05 ns at global route).
@@ -74,7 +83,9 @@ What was decided
 
 * The flow keeps the third pass's repairs, so that the fourth full pass
   reproduces the third pass's stages and only the ECO and the mend step
-  differ.
+  differ. On that pass the clock-tree stage held its 0.5 ns bound by 5 ps
+  (run record "Fourth full pass: the ECO's sizing repair and the mend
+  step").
 * Open: a setup repair pass must not end worse than it began. Both repair
   stages need that guard (keep the pass's result only if the worst slack
   did not fall), and the global-route repair's diverging estimate needs a
