@@ -10,20 +10,23 @@ east edge. Both copies take the chip's 85 MHz core clock and 20 MHz ring
 clock at their southwest corners, and they join one register ring on their
 south edges.
 
-Unless a table says otherwise, every figure here comes from the third full
-pass, routed database (6_route) of commit 36f5f83, timed on sign-off's
-extraction of that layout at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff
-(1.95 V, -40 C). That database predates the ECO stage and the mend step,
-from which the flow now takes its final database (see `Hand-off views`_).
-The block is not signed off. What remains open on this layout is listed in
-`Estimates and open items`_.
+Unless a table says otherwise, every figure here comes from the run
+"Fourth full pass: the ECO's sizing repair and the mend step". Its flow
+stages ran from an empty build at commit 8ffcd1b through detailed routing,
+and its ECO stage, mend step and sign-off in a second make on the same
+build, started at commit 560dc07. The figures are
+of its final database, the mend step's result (see `Hand-off views`_),
+timed on sign-off's extraction of that layout at ss (1.60 V, 100 C), tt
+(1.80 V, 25 C) and ff (1.95 V, -40 C). Sign-off gave SIGNOFF PASS on this
+layout, and all 16 of the project's own checks passed. What was not
+checked is listed in `Estimates and open items`_.
 
 Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower left corner.
 
-.. list-table:: Outline, third full pass
+.. list-table:: Outline, fourth full pass
    :header-rows: 1
 
    * - Item
@@ -49,7 +52,7 @@ so take each bit's place from the LEF. Pins on the west and east edges are
 x 0.48 um at a pitch of 0.92 um, except ``clk`` and ``rst_n``, which are
 0.28 x 2.00 um.
 
-.. list-table:: Signal pins, third full pass (40 south, 36 west, 97 east)
+.. list-table:: Signal pins, fourth full pass (40 south, 36 west, 97 east)
    :header-rows: 1
 
    * - Pins
@@ -159,7 +162,7 @@ registers, from which the port budgets count, and the latest, which is the
 insertion delay that the specification limits. Both modes give the same
 figures.
 
-.. list-table:: Clock insertion delay, third full pass (earliest, latest and
+.. list-table:: Clock insertion delay, fourth full pass (earliest, latest and
    skew from ``make check_clock_tree``, mean from the sign-off run's clock
    arrival figures)
    :header-rows: 1
@@ -172,68 +175,68 @@ figures.
      - Skew (ns)
    * - ss
      - ``clk``
-     - 2.578
-     - 2.947
-     - 3.193
-     - **0.615**
+     - 2.617
+     - 2.954
+     - 3.194
+     - 0.577
    * - ss
      - ``ring_clk``
      - 1.707
      - 1.887
-     - 2.086
-     - 0.379
+     - 2.090
+     - 0.383
    * - tt
      - ``clk``
-     - 1.475
-     - 1.671
-     - 1.800
-     - 0.325
+     - 1.492
+     - 1.676
+     - 1.806
+     - 0.314
    * - tt
      - ``ring_clk``
      - 0.975
      - 1.078
-     - 1.193
-     - 0.218
+     - 1.195
+     - 0.221
    * - ff
      - ``clk``
-     - 1.014
-     - 1.142
-     - 1.231
-     - 0.217
+     - 1.022
+     - 1.145
+     - 1.232
+     - 0.211
    * - ff
      - ``ring_clk``
      - 0.656
      - 0.723
-     - 0.798
-     - 0.142
+     - 0.799
+     - 0.143
 
 Balance the chip's tree to each slice's clock pin with the mean insertion
 delay of the corner, so that your registers on a link see the edge together
 with the block's registers. Both slices are the same layout, so they need
-the same delay at their pins. The earliest ``clk`` sink is a sample SRAM's
-``clk0`` at the falling edge, where it launches read data, and the latest a
-lane flip-flop. At ss the ``clk`` skew is 15 ps over the specification's
-0.6 ns. The insertion delay stays within its 3.5 ns limit at every corner.
+the same delay at their pins. The earliest ``clk`` sink at ss is a
+flip-flop of the sample writer, and the latest a lane flip-flop. The ``clk``
+skew at ss is 0.577 ns, 23 ps inside the specification's 0.6 ns, and the
+insertion delay stays within its 3.5 ns limit at every corner.
 
 The Liberty models carry the same trees as clock-tree-path arcs, measured
 from an ideal edge at the pin and without derate.
 
 .. list-table:: Clock-tree-path arcs of the Liberty models, rising edge,
-   third full pass
+   fourth full pass
    :header-rows: 1
 
    * - Corner
      - ``clk`` (ns)
      - ``ring_clk`` (ns)
    * - ss
-     - 2.460 to 3.048
-     - 1.578 to 1.957
+     - 2.472 to 3.049
+     - 1.578 to 1.961
    * - tt
-     - 1.403 to 1.720
-     - 0.904 to 1.122
+     - 1.411 to 1.724
+     - 0.903 to 1.124
    * - ff
-     - 0.963 to 1.177
-     - 0.609 to 0.751
+     - 0.968 to 1.179
+     - 0.609 to 0.752
 
 Port budgets
 ------------
@@ -321,7 +324,7 @@ output loads 20 fF.
 The reset, scan and test budgets are 40% of the period. The block's timing
 leaves this slack beyond each budget.
 
-.. list-table:: Port slack beyond the budget, ``func`` mode, third full pass
+.. list-table:: Port slack beyond the budget, ``func`` mode, fourth full pass
    (``make handoff`` timing reports on sign-off's extraction)
    :header-rows: 1
 
@@ -331,48 +334,48 @@ leaves this slack beyond each budget.
      - Setup, ff (ns)
      - Hold, ff (ns)
    * - Sample inputs
-     - 2.272
-     - 0.533
-     - 4.431
+     - 2.277
+     - 0.531
+     - 4.433
      - 0.094
    * - ``smp_ready``
-     - 4.201
-     - 1.069
-     - 5.109
-     - 0.306
+     - 4.199
+     - 1.072
+     - 5.108
+     - 0.307
    * - Posterior inputs and ``sym_ready``
-     - 1.083
-     - 0.398
-     - 4.938
-     - 0.042
+     - 1.106
+     - 0.391
+     - 4.943
+     - 0.039
    * - ``llr_ready`` and soft-symbol outputs
-     - 4.881
-     - 1.104
-     - 6.116
-     - 0.329
+     - 4.872
+     - 1.107
+     - 6.113
+     - 0.331
    * - ``est_ready``
-     - 4.490
-     - 0.472
-     - 5.601
-     - 0.099
+     - 4.509
+     - 0.451
+     - 5.608
+     - 0.091
    * - Estimate outputs
-     - 3.898
-     - 0.816
-     - 5.379
-     - 0.226
+     - 3.901
+     - 0.825
+     - 5.377
+     - 0.229
    * - Ring inputs
-     - 27.272
-     - 0.294
-     - 28.863
+     - 27.275
+     - 0.296
+     - 28.864
      - 0.042
    * - Ring outputs
-     - 27.987
-     - 0.882
-     - 29.099
-     - 0.263
+     - 27.990
+     - 0.885
+     - 29.101
+     - 0.264
    * - ``rst_n`` (recovery and removal)
      - 5.086
-     - 0.585
+     - 0.584
      - 6.089
      - 0.209
 
@@ -384,7 +387,7 @@ east edge, and the chip feeds them at both ends. Join your met5 straps to
 every strap end on both edges. The abstract gives each net one pin on the
 full strap and one 1.6 um square at each end.
 
-.. list-table:: met5 straps, third full pass
+.. list-table:: met5 straps, fourth full pass
    :header-rows: 1
 
    * - Net
@@ -410,7 +413,7 @@ gives the block's power at tt, and each rail carries the whole current, in
 through ``VDD`` and out through ``VSS``. Of the 122.6 mW, the SRAMs take
 47.9 mW and the clock tree 19.5 mW. Two slices draw twice the current.
 
-.. list-table:: Supply current and static drop at tt (1.80 V), third full
+.. list-table:: Supply current and static drop at tt (1.80 V), fourth full
    pass (sign-off run on that layout, power and ir checks)
    :header-rows: 1
 
@@ -513,7 +516,7 @@ The hop between the slices is timed by two budgets of 20 ns in a period of
 50 ns. With ``ring_clk`` balanced at both slices, the hop's setup margin is
 the sum of the ring output and ring input slacks less 9.65 ns, which is
 45.6 ns at ss before your wire. Its hold margin is the sum of the two hold
-slacks and the 0.05 ns uncertainty counted once, which is 0.35 ns at ff.
+slacks and the 0.05 ns uncertainty counted once, which is 0.36 ns at ff.
 ``ring_clk`` must therefore reach slice 1 no more than about 0.3 ns later
 than slice 0, unless the wire between them adds that much delay. Time the
 hop with both Liberty models at your top.
@@ -561,7 +564,7 @@ Each chain's count comes from the chain list that the scan shift simulation
 traces on the final netlist (``scan/flow_final/chains.txt`` in the build
 folder).
 
-.. list-table:: Scan chains, third full pass (flops from the scan stitch
+.. list-table:: Scan chains, fourth full pass (flops from the scan stitch
    log, lockup latches from the traced chain list)
    :header-rows: 1
 
@@ -612,7 +615,8 @@ combinational cells to the flops, clock gates and latches that it ends at,
 and reports the latest arrival after the change at the block's pin, with the
 5% late derate.
 
-.. list-table:: Settle time at ss, third full pass (``scripts/scan_settle.tcl``)
+.. list-table:: Settle time at ss, fourth full pass
+   (``scripts/scan_settle.tcl``)
    :header-rows: 1
 
    * - Control
@@ -622,15 +626,15 @@ and reports the latest arrival after the change at the block's pin, with the
    * - ``scan_en``
      - flops, scan enable ``SCE``
      - 7,946
-     - 18.514
+     - 18.503
    * - ``scan_en``
      - clock gates, test enable ``SCE``
      - 988
-     - 7.613
+     - 7.639
    * - ``test_mode``
      - flops, reset pins through the reset multiplexers
      - 1,192
-     - 5.570
+     - 5.561
 
 Leave at least 18.5 ns between a change of ``scan_en`` at the block's pin
 and the next clock edge at the block's clock pins, and at least 5.6 ns
@@ -768,9 +772,9 @@ the rounding of the Liberty file and the interpolation of the output load
 tables. The tolerance of 10 ps keeps 40 ps of the 50 ps hold uncertainty for
 your own timing. It lies far below the error of a model whose constraints
 kept the port driver, which ``tests/check_liberty_fails.sh`` writes. On the
-third full pass that model counted the driver's delay into every arc, 0.144
-to 0.145 ns at ss on each output on ``clk`` and up to 0.283 ns on the ports
-on ``ring_clk``, and the check failed on all 484 arcs.
+fourth full pass that model counted the driver's delay into every arc,
+0.144 to 0.145 ns at ss on each output on ``clk`` and up to 0.279 ns on the
+ports on ``ring_clk``, and the check failed on all 484 arcs.
 
 The check also times both sides with a ``sky130_fd_sc_hd__buf_2`` driving
 every input, as the interface assumes, and reports that without judging it.
@@ -780,8 +784,8 @@ slow edge along the port nets. Its clock-to-output times come out
 optimistic, and its input setup and hold times differ either way, by up to
 the figures below.
 
-.. list-table:: Liberty against flat timing, third full pass (models written
-   from 6_route, ``make check_liberty``)
+.. list-table:: Liberty against flat timing, fourth full pass (models written
+   from the final database, ``make check_liberty``)
    :header-rows: 1
 
    * - Corner
@@ -792,25 +796,27 @@ the figures below.
    * - ss
      - 484
      - +0.001 ns
-     - +0.055 ns (``est_data[44]``, clock-to-output)
-     - +0.100 ns (``ring_in_data[2]``, setup)
+     - +0.055 ns (``est_data[40]``, clock-to-output)
+     - -0.098 ns (``ring_in_data[2]``, hold)
    * - tt
-     - not compared on this pass
-     -
-     -
-     -
+     - 484
+     - +0.001 ns
+     - +0.027 ns (``est_data[44]``, clock-to-output)
+     - -0.038 ns (``ring_in_data[2]``, hold)
    * - ff
      - 484
      - +0.001 ns
-     - +0.017 ns (``sym_data[13]``, clock-to-output)
-     - +0.016 ns (``ring_in_data[2]``, setup)
+     - +0.017 ns (``est_data[40]``, clock-to-output)
+     - -0.015 ns (``ring_in_data[2]``, hold)
 
-A positive figure is a model slack larger than the flat one. With a
-``buf_2`` driving your side of the ports, keep that much margin on them. A
-stronger driver brings both sides closer. The flat earliest clock-to-output
-times lie within 1 ps of the model's latest ones, so its single table also
-serves hold at the outputs. On the third full pass the check covered ss and
-ff alone, and the tt model was built but not compared.
+A positive figure is a model slack larger than the flat one, and a
+negative figure a smaller one. On every input the setup and hold arcs
+differ by the same amount with opposite signs, so the hold of
+``ring_in_data[2]`` at -0.098 ns at ss goes with its setup at +0.098 ns.
+With a ``buf_2`` driving your side of the ports, keep the size of these
+figures as margin on them. A stronger driver brings both sides closer. The
+flat earliest clock-to-output times lie within 1 ps of the model's latest
+ones, so its single table also serves hold at the outputs.
 
 Estimates and open items
 ------------------------
@@ -824,18 +830,16 @@ that view. The SRAMs' clock pin loads in the insertion delays, their share
 of the power, and the 4 mW for each SRAM that the specification assumes
 for the IR drop are estimates too.
 
-These were not checked or remain open on the third full pass:
+These were not checked, or hold with little margin, on the fourth full
+pass:
 
-- The sign-off run on this layout ends in SIGNOFF OPEN. Setup at ss misses
-  by 0.166 ns at 3 of 19,737 endpoints, inside lane 0 between its Farrow
-  output and its derotator, and two pins inside the sine table of lane 3
-  reach 0.773 ns of slew at ss against 0.75 ns. Both misses are on the
-  pending list, and neither touches a port.
-- The ``clk`` skew at ss is 0.615 ns against the specification's 0.6 ns
-  (``make check_clock_tree``). This layout is the routed database, before
-  the ECO stage. The final database that the flow now builds comes from the
-  mend step after the ECO stage and carries its clock edge step, which
-  brought the second pass's skew from 0.656 to 0.501 ns before routing.
+- The flow stages up to detailed routing ran at commit 8ffcd1b, and the ECO
+  stage, the mend step and sign-off at commit 560dc07, in the same build
+  folder. The layout therefore does not come from one ``make signoff`` at
+  560dc07 from an empty build.
+- Setup at ss passes by 0.009 ns in sign-off's timing, and the ``clk``
+  skew at ss is 0.577 ns, 23 ps inside the specification's 0.6 ns
+  (``make check_clock_tree``).
 - Nothing was checked with a chip wire over the block on met5.
 - The static drop counts two feed points on each net at the ends of the
   short straps, which the chip cannot reach. Dropping them was not tried.
@@ -846,5 +850,4 @@ These were not checked or remain open on the third full pass:
 - The scan settle time was measured at ss alone. Scan capture has no
   constraints of its own, and ``test_mode`` and ``scan_en`` are timed in
   neither sign-off mode.
-- The tt Liberty model was not compared with flat timing on this pass, and
-  no model of the ``shift`` mode is built.
+- No Liberty model of the ``shift`` mode is built.

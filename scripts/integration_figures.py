@@ -1201,7 +1201,7 @@ def liberty_check(build, report):
         fail(f"{relative}: no clk outputs or no ring_clk arcs")
     report.figure(f"failure test in this build (model with the port driver, ss): {len(over)} of {len(arcs)} arcs over"
                   f" the tolerance, clk outputs {signed(min(outputs), 3)} to {signed(max(outputs), 3)} ns, ring_clk ports up"
-                  f" to {signed(largest(ring)['difference'], 3)} ns (the notes quote the second full pass)",
+                  f" to {signed(largest(ring)['difference'], 3)} ns",
                   [relative, slow["source"]])
 
 
