@@ -143,8 +143,10 @@ ss), the clock-tree stage's margin (5 ps inside 0.5 ns) and the RC
 correlation's largest error (10 ps inside 0.3 ns). The clock skew holds
 23 ps inside 0.6 ns.
 
-The release run, ``signoff run --release`` on this build at commit
-e806b6d, is recorded in the README.
+Release 1.0: ``signoff run --release`` on this build at commit e806b6d
+(``--out build/signoff_release``, 8 cores) gave SIGNOFF PASS with 30 checks
+passed, the record check against ``runs/signoff.csv`` among them; frozen,
+rebuilt, levels and faults were not applicable.
 
 What stays open
 ---------------
