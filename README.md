@@ -12,8 +12,9 @@ clock.
 The block is **signed off**: the run "Fourth full pass: the ECO's sizing
 repair and the mend step" gave **SIGNOFF PASS** (29 checks passed, none
 failed), and all 16 own checks passed on it. Release 1.0 is commit
-`e806b6d`; its `signoff run --release` on that run's build gave **SIGNOFF PASS** (30 checks passed, the record check among them). That run was
-made as two `make signoff` on one `build/` (see the table's note), not as
+`e806b6d`: its `signoff run --release` on that run's build gave **SIGNOFF
+PASS** (30 checks passed, the record check among them). The run was made as
+two `make signoff` on one `build/` (see the note under the table), not as
 one make at one commit. The RTL is frozen, and the outline is fixed with it
 (see "RTL freeze and outline" in the specification).
 
