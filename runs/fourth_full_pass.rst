@@ -161,3 +161,40 @@ What stays open
 * The mend step and the ECO stage share about 70 lines of code (the
   violator counts, the changed-cell search and the legalization of changed
   cells), left as they are because this run's ECO ran on that exact file.
+
+Report excerpts
+---------------
+
+Sign-off (``build/flow/reports/signoff.log``)::
+
+    PASS  antenna      1 of 1 items passed, 443 s
+    PASS  parasitics   3 of 3 items passed, 488 s
+    PASS  electrical   19 of 19 items passed, 488 s
+    PASS  slack        48 of 48 items passed, 491 s
+    PASS  clocks       16 of 16 items passed, 786 s
+    PASS  routing      6 of 6 items passed, 994 s
+    PASS  ir           2 of 2 items passed, 1320 s
+    PASS  lvs          11 of 11 items passed, 1821 s
+    PASS  drc          3 of 3 items passed, 3341 s
+    SIGNOFF PASS bukhara_tre: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Release run (``signoff run --release``, commit e806b6d)::
+
+    SIGNOFF PASS bukhara_tre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Own checks (``build/own_checks``, ``runs/rc_correlation.txt``)::
+
+    check_clock_tree: PASS insertion 3.194 ns (limit 3.500), skew 0.577 ns (limit 0.600) over 3 corners x 2 modes x 2 clocks, clock-path slew not judged (the SDC sets no limit)
+    stage_margins: placement     placement                 -0.426     0.000    -0.426      -1.070      -0.435  pass
+    stage_margins: clock_tree    placement                 -0.386     0.100    -0.486      -0.633      -0.495  pass
+    stage_margins: global_route  global_routing            -0.072     0.050    -0.122      -0.079      -0.131  pass
+    stage_margins: final         ss_100C_1v60.spef          0.009               0.009       0.000              reference
+    stage_margins: PASS final WNS 0.009 ns, every stage with its margin within 0 to 0.500 ns below it
+    Largest error: 0.290 ns at g_lane[0].u_lane/u_farrow_q/product_first[9]$_DFF_P_/D (limit 0.300 ns), 0 endpoints over
+    Mean absolute error: 0.057 ns (limit 0.100 ns)
+    check_liberty: PASS every arc within 0.010 ns of flat timing at ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80, with an ideal edge at each input
+
+Mend step (``build/flow/logs/7_mend.log``)::
+
+    mend: routed   setup ss  -0.023 ns, tns ss   -0.023 ns, hold ff   0.056 ns, slew violators 0, cap violators 0
+    mend: repaired setup ss   0.053 ns, tns ss    0.000 ns, hold ff   0.056 ns, slew violators 0, cap violators 0
