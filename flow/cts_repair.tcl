@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] margins.tcl]
+source [file join [file dirname [info script]] repair_guard.tcl]
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 
@@ -182,6 +183,14 @@ if {$removed} {
     report_stage chains
     repair_timing -setup -setup_margin $setup_margin_clock_tree -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 20
     report_stage resize
+    # With -repair_tns 100 the resizer works through every violating
+    # endpoint, and moves that help lesser endpoints can slow the worst one
+    # (the lane 2 correlator sum on the third and fourth full passes).
+    # Repair the worst endpoint alone after it, and keep that only if the
+    # worst slack gains.
+    guarded_repair_setup worst {estimate_parasitics -placement} \
+        -setup_margin $setup_margin_clock_tree -sequence "unbuffer,sizeup,swap" -repair_tns 0 -max_passes 20
+    report_stage worst
 }
 
 # Repair hold, which the fast corner binds, and keep the setup that is won.

@@ -62,6 +62,27 @@ report_step routed
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $reports/mend_endpoints_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/mend_electrical_before.txt
 
+# A later round (MEND_ONLY_BELOW, in ns) mends only a database that still
+# misses: setup at ss under that slack, a hold miss at ff, or a slew or
+# capacitance violator. Otherwise it changes nothing and ends with exit
+# status 4, which the flow reads as "pass the database on unchanged".
+if {[info exists ::env(MEND_ONLY_BELOW)] && $::env(MEND_ONLY_BELOW) ne ""} {
+    set below $::env(MEND_ONLY_BELOW)
+    if {![string is double -strict $below]} {
+        error "mend: MEND_ONLY_BELOW is not a number: $below"
+    }
+    set setup_now [sta::worst_slack -max -corner slow]
+    set hold_now [sta::worst_slack -min -corner fast]
+    set electrical [expr {[violator_count max_slew] + [violator_count max_capacitance]}]
+    if {$setup_now >= $below && $hold_now >= 0 && $electrical == 0} {
+        puts [format "mend: nothing to mend, setup ss %.3f ns (round runs below %.3f ns), hold ff %.3f ns, no slew or capacitance violator" \
+            $setup_now $below $hold_now]
+        exit 4
+    }
+    puts [format "mend: mending, setup ss %.3f ns (round runs below %.3f ns), hold ff %.3f ns, %d slew or capacitance violators" \
+        $setup_now $below $hold_now $electrical]
+}
+
 # Record every instance's master and place, and every signal net's pins,
 # so that the nets to route again can be found after the repairs.
 proc net_pins {net} {

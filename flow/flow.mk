@@ -28,7 +28,7 @@ cts_repair: $(FLOW_DIR)/4_cts_repair.odb
 global_route: $(FLOW_DIR)/5_global_route.odb
 detail_route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/7_eco.odb
-mend: $(FLOW_DIR)/7_mend.odb
+mend: $(FLOW_DIR)/7_mend2.odb
 final: $(FLOW_DIR)/final.gds
 
 flow_dirs:
@@ -54,7 +54,7 @@ $(STAMPS)/place: FORCE | flow_dirs
 $(STAMPS)/cts_trial: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/cts_trial.tcl scripts/clock_latency.tcl
 $(STAMPS)/cts_repair: FORCE | flow_dirs
-	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/cts_repair.tcl flow/margins.tcl scripts/clock_latency.tcl
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/cts_repair.tcl flow/margins.tcl flow/repair_guard.tcl scripts/clock_latency.tcl
 $(STAMPS)/global_route: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/global_route.tcl flow/margins.tcl scripts/congestion_image.py flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
 $(STAMPS)/detail_route: FORCE | flow_dirs
@@ -63,11 +63,13 @@ $(STAMPS)/eco: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
 $(STAMPS)/mend: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco_mend.tcl flow/eco_route.tcl flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
-# ECO=1 takes the final database from the mend step after the ECO stage,
+$(STAMPS)/mend2: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco_mend.tcl flow/eco_route.tcl flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
+# ECO=1 takes the final database from the mend step's last round after the ECO stage,
 # MEND=0 from the ECO stage itself, and ECO=0 from detailed routing.
 ECO ?= 1
 MEND ?= 1
-FINAL_SOURCE := $(if $(filter 0,$(ECO)),6_route,$(if $(filter 0,$(MEND)),7_eco,7_mend))
+FINAL_SOURCE := $(if $(filter 0,$(ECO)),6_route,$(if $(filter 0,$(MEND)),7_eco,7_mend2))
 $(STAMPS)/final: FORCE | flow_dirs
 	@echo $(FINAL_SOURCE) > $(FLOW_DIR)/final_source.new
 	@cmp -s $(FLOW_DIR)/final_source.new $(FLOW_DIR)/final_source.txt || cp $(FLOW_DIR)/final_source.new $(FLOW_DIR)/final_source.txt
@@ -177,24 +179,49 @@ $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef: $(FLOW_DIR)/7_eco.odb
 	    -j $(FLOW_THREADS) > $(LOGS)/7_eco_parasitics.log 2>&1; status=$$?; tail -n 3 $(LOGS)/7_eco_parasitics.log; \
 	    for corner in ss_100C_1v60 ff_n40C_1v95; do test -s $(ECO_SIGNOFF)/parasitics/$$corner.spef || status=1; done; exit $$status
 
-# Mend step: size for the last picoseconds on the ECO's routed database and
-# route only the changed nets again, with the ECO's route session and its
-# own reports.
-MEND_REPORTS := $(FLOW_DIR)/reports/mend
-$(FLOW_DIR)/7_mend.odb: $(STAMPS)/mend $(FLOW_DIR)/7_eco.odb $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef
-	mkdir -p $(MEND_REPORTS)
-	set -o pipefail; $(STAGE_ENV) REPORTS_DIR=$(CURDIR)/$(MEND_REPORTS) IN_DB=$(CURDIR)/$(FLOW_DIR)/7_eco.odb \
-	    OUT_DB=$(CURDIR)/$(FLOW_DIR)/7_mend_repaired.odb \
-	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef \
-	    ECO_SPEF_FAST=$(CURDIR)/$(ECO_SIGNOFF)/parasitics/ff_n40C_1v95.spef \
-	    $(OPENROAD_RUN) flow/eco_mend.tcl > $(LOGS)/7_mend.log 2>&1; status=$$?; grep -E '^(mend|\[ERROR)' $(LOGS)/7_mend.log; exit $$status
-	rm -f $(MEND_REPORTS)/eco_drop_nets.txt $(MEND_REPORTS)/eco_stopped_pins.txt
+# Mend step: size for the last picoseconds on a routed database and route
+# only the changed nets again, with the ECO's route session and the step's
+# own reports. $(1) is the database to mend, $(2) the sign-off folder of
+# its extraction, $(3) the reports folder and $(4) extra environment.
+define mend_recipe
+	mkdir -p $(3)
+	set -o pipefail; $(STAGE_ENV) REPORTS_DIR=$(CURDIR)/$(3) IN_DB=$(CURDIR)/$(FLOW_DIR)/$(1).odb \
+	    OUT_DB=$(CURDIR)/$(basename $@)_repaired.odb $(4) \
+	    ECO_SPEF_SLOW=$(CURDIR)/$(2)/parasitics/ss_100C_1v60.spef \
+	    ECO_SPEF_FAST=$(CURDIR)/$(2)/parasitics/ff_n40C_1v95.spef \
+	    $(OPENROAD_RUN) flow/eco_mend.tcl > $(LOGS)/$(notdir $(basename $@)).log 2>&1; status=$$?; \
+	    grep -E '^(mend|\[ERROR)' $(LOGS)/$(notdir $(basename $@)).log; \
+	    if [ $$status -eq 4 ]; then cp $(FLOW_DIR)/$(1).odb $@; cp $(FLOW_DIR)/$(1).def $(basename $@).def; exit 0; fi; \
+	    if [ $$status -ne 0 ]; then exit $$status; fi; \
+	rm -f $(3)/eco_drop_nets.txt $(3)/eco_stopped_pins.txt; \
 	for attempt in $(ECO_ATTEMPTS); do \
-	    $(STAGE_ENV) REPORTS_DIR=$(CURDIR)/$(MEND_REPORTS) IN_DB=$(CURDIR)/$(FLOW_DIR)/7_mend_repaired.odb OUT_DB=$(CURDIR)/$@ \
-	        ECO_ATTEMPT=$$attempt $(OPENROAD_RUN) flow/eco_route.tcl > $(LOGS)/7_mend_route_$$attempt.log 2>&1; status=$$?; \
-	    grep -E '^(eco: [a-z]|\[ERROR)' $(LOGS)/7_mend_route_$$attempt.log; \
+	    $(STAGE_ENV) REPORTS_DIR=$(CURDIR)/$(3) IN_DB=$(CURDIR)/$(basename $@)_repaired.odb OUT_DB=$(CURDIR)/$@ \
+	        ECO_ATTEMPT=$$attempt $(OPENROAD_RUN) flow/eco_route.tcl > $(LOGS)/$(notdir $(basename $@))_route_$$attempt.log 2>&1; \
+	        status=$$?; \
+	    grep -E '^(eco: [a-z]|\[ERROR)' $(LOGS)/$(notdir $(basename $@))_route_$$attempt.log; \
 	    if [ $$status -ne 3 ]; then exit $$status; fi; \
 	done; echo "mend: the route still stopped after $(words $(ECO_ATTEMPTS)) attempts"; exit 1
+endef
+
+MEND_REPORTS := $(FLOW_DIR)/reports/mend
+$(FLOW_DIR)/7_mend.odb: $(STAMPS)/mend $(FLOW_DIR)/7_eco.odb $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef
+	$(call mend_recipe,7_eco,$(ECO_SIGNOFF),$(MEND_REPORTS),)
+
+# A second mend round, only where sign-off's extraction of the first
+# round's result still shows a setup miss at ss, a hold miss at ff or an
+# electrical violator: the first round's route moves endpoints by up to
+# 0.06 ns. With nothing to mend, the first round's database passes on
+# unchanged. MEND_AGAIN_BELOW is the setup slack at ss, in ns, under which
+# the round runs (0: only on a miss).
+MEND_AGAIN_BELOW ?= 0
+MEND_SIGNOFF := build/signoff_mend
+MEND2_REPORTS := $(FLOW_DIR)/reports/mend2
+$(MEND_SIGNOFF)/parasitics/ss_100C_1v60.spef: $(FLOW_DIR)/7_mend.odb
+	signoff run signoff/bukhara_tre.toml --only parasitics -D layout=7_mend --out $(MEND_SIGNOFF) \
+	    -j $(FLOW_THREADS) > $(LOGS)/7_mend_parasitics.log 2>&1; status=$$?; tail -n 3 $(LOGS)/7_mend_parasitics.log; \
+	    for corner in ss_100C_1v60 ff_n40C_1v95; do test -s $(MEND_SIGNOFF)/parasitics/$$corner.spef || status=1; done; exit $$status
+$(FLOW_DIR)/7_mend2.odb: $(STAMPS)/mend2 $(FLOW_DIR)/7_mend.odb $(MEND_SIGNOFF)/parasitics/ss_100C_1v60.spef
+	$(call mend_recipe,7_mend,$(MEND_SIGNOFF),$(MEND2_REPORTS),MEND_ONLY_BELOW=$(MEND_AGAIN_BELOW))
 
 # the final database, its DEF and the GDS with the cells' and SRAMs' layouts
 $(FLOW_DIR)/final.gds: $(STAMPS)/final $(FLOW_DIR)/$(FINAL_SOURCE).odb

@@ -161,6 +161,16 @@ report_step design
 # Repair setup without new buffers, since buffers that repair strings on
 # global-route parasitics came as chains at the tree stage, then hold.
 repair_timing -setup -setup_margin $setup_margin_global_route -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 20
+# With -repair_tns 100 the resizer works through every violating endpoint,
+# and moves that help lesser endpoints can slow the worst one, as at the
+# clock-tree stage. Repair the worst endpoint alone after it. The clock-tree
+# stage's guard (flow/repair_guard.tcl) is not used here: in a trial, an
+# undo inside the incremental global route was followed by GRT-0116 at the
+# next incremental route, so this pass is kept as it ends and the stage's
+# lines below report its result.
+estimate_parasitics -global_routing
+estimate_local_nets
+repair_timing -setup -setup_margin $setup_margin_global_route -sequence "unbuffer,sizeup,swap" -repair_tns 0 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 legalize_and_reroute
 report_step timing
