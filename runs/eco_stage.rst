@@ -221,3 +221,28 @@ a quarter of the whole-block route's spread.
      - +0.030
      - +0.039
      - pass
+
+A second mend round
+-------------------
+
+Commit 59b60fb adds a second mend round (``7_mend2``) after sign-off's
+extraction of the first round's result (``-D layout=7_mend``, in
+``build/signoff_mend``). It runs ``flow/eco_mend.tcl`` again with
+``MEND_ONLY_BELOW`` set from ``MEND_AGAIN_BELOW`` (0 by default): when
+setup at ss is at or above that slack, hold at ff is met and no slew or
+capacitance limit is broken, the script ends with exit status 4 and the
+flow passes the first round's database on unchanged. Both rules share one
+make recipe.
+
+Both paths were run on a copy of the fourth full pass's build at 3 threads,
+with the first round run again because its script changed:
+
+* The first round repeated the fourth pass: the same pin swaps on 4 nets,
+  the same 28 rule nets routed again, and sign-off's extraction of its
+  result read +0.009 ns at ss, as on the fourth pass.
+* With ``MEND_AGAIN_BELOW=0.05`` the second round ran
+  (``mend: mending, setup ss 0.009 ns (round runs below 0.050 ns)``),
+  estimated +0.052 ns after its swaps, and its route ended cleanly. Its
+  result was not extracted.
+* With ``MEND_AGAIN_BELOW=-1`` it ended with ``mend: nothing to mend``, and
+  ``7_mend2.odb`` was byte for byte the first round's database.
