@@ -655,8 +655,11 @@ the tree's double-width nets again (an incremental route that kept the
 tree nets' wires left some of them open). On the ECO's result of the third
 pass's routed database, the mend step's route moved the 500 worst
 endpoints by -0.016 to +0.057 ns, with a standard deviation of 0.009 ns,
-so its 0.05 ns margin covers it. The final database comes from the mend
-step.
+so its 0.05 ns margin covers it. A second mend round follows on sign-off's
+extraction of the first round's result, but changes the database only
+where setup at ss, hold at ff or a slew or capacitance limit still misses
+there; otherwise the first round's database passes on unchanged. The final
+database comes from that second round.
 
 The grid is met1 rails, met4 vertical straps over the logic and met5
 horizontal straps over the whole core, joined to the macros' met4 rings. The
@@ -734,11 +737,20 @@ mend step, every stage reads below the final and within 0.5 ns of it:
      - -0.122
      - -0.131
 
-The clock tree holds its 0.5 ns bound by 5 ps. Its last setup repair
-pass lost 0.2 ns of WNS on both the third and the fourth pass (run record
-"Repair pass trials: the clock-tree and global-route setup repairs"), so
-any gain in the final WNS without a gain at the clock tree breaks the
-bound.
+The clock tree held its 0.5 ns bound by 5 ps there. Its last setup repair
+pass, over every violating endpoint, lost 0.2 ns of WNS on both the third
+and the fourth pass (run record "Repair pass trials: the clock-tree and
+global-route setup repairs"), so any gain in the final WNS without a gain
+at the clock tree would have broken the bound.
+
+From commit 59b60fb, the clock-tree stage and global route each follow
+their pass over every violating endpoint (``-repair_tns 100``) with a pass
+on the worst endpoint alone (``-repair_tns 0``). At the clock tree that
+pass runs inside an odb journal and is undone if the worst slack at ss
+falls (``flow/repair_guard.tcl``); global route runs it without the undo,
+which a trial found to upset its incremental route. In the trials on the
+fourth pass's placement, the clock-tree stage then read -0.190 ns with its
+margin, against -0.486 ns, and global route -0.118 ns, against -0.122 ns.
 
 RTL freeze and outline
 ----------------------
