@@ -92,10 +92,15 @@ Open, and thin:
 - Several figures pass by little: setup at ss by 9 ps, the clock-tree
   stage's margin by 5 ps, the RC correlation's largest error by 10 ps and
   the clock skew by 23 ps.
-- The clock-tree repair's last setup pass loses 0.2 ns, and the
-  global-route repair can lose WNS as well; the run record "Repair pass
-  trials: the clock-tree and global-route setup repairs" gives the trials.
-  A fix there moves every later figure.
+- The clock-tree repair's last setup pass lost 0.2 ns on the fourth pass.
+  Commit `59b60fb` follows that pass, and global route's, with a pass on
+  the worst endpoint alone (guarded at the clock tree), and adds a second
+  mend round that runs only on a miss. In the trials (run record "Repair
+  pass trials: the clock-tree and global-route setup repairs", trials d to
+  f) the clock-tree stage read -0.190 ns against -0.486 ns, and global
+  route -0.118 ns against -0.122 ns. The table's figures come from the
+  flow before that commit; a run of the new flow to sign-off is the fifth
+  full pass.
 - The detailed router does not repeat exactly at a fixed thread count: the
   fourth pass's routed database read -0.168 ns where the third pass's read
   -0.166 ns from the same global route.
