@@ -123,7 +123,7 @@ KLayout, and the sky130A kit with its SRAM macros (`PDK_ROOT`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks with the latency failure test, crossing proof, the layer-RC fit's failure test, flow through global placement, early sign-off, floorplan targets, scan shift simulation |
+| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks with the latency failure test, crossing proof, the layer-RC fit's failure test, flow through global placement, early sign-off, floorplan targets, the repair guard's undo check with its failure case, scan shift simulation |
 | `make runs` | every testbench run, timed |
 | `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 30 minutes on 8 threads) |
 | `make final` | everything to GDS: clock tree, repair, global and detailed routing, antennas, the ECO stage, the mend step, fill and the GDS merge (about four hours on 8 threads); `MEND=0` takes the ECO stage's database as final, `ECO=0` the routed one |
