@@ -226,3 +226,21 @@ figure.
      - 0 on met1 to met4
      - 0
      - 763,396 (cells), 50.5% of the core
+   * - Rerun of the fourth pass's flow: one make from an empty build at 49356b1
+     - 49356b1
+     - GDS, whole sign-off run, PASS; own checks 15 of 16 (stage margins: clock tree 15 ps past 0.5 ns)
+     - +0.030, extracted
+     - 0
+     - +0.039 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 763,462 (cells)
+   * - Repair pass trials d to f (in "Repair pass trials: the clock-tree and global-route setup repairs")
+     - 49356b1 with the trial changes, from the fourth pass's clock-tree trial
+     - global route, 4 threads
+     - clock tree -0.190 to -0.228, global route -0.118 (margins applied)
+     - -0.104
+     - +0.052 at ff
+     - 0 on met1 to met4
+     - -
+     - -
