@@ -87,8 +87,13 @@ and tt; the integration notes (`doc/integration.rst`).
 
 Open, and thin:
 
-- One `make signoff` from an empty `build/` at one commit has not been run
-  for this result (see the note under the table).
+- One `make signoff` from an empty `build/` at one commit: the rerun of
+  this flow at `49356b1` gave SIGNOFF PASS (setup +0.030 ns at ss), but
+  the stage-margin check failed there, the clock-tree stage 0.515 ns below
+  the final against a bound of 0.5 ns, and 15 of 16 own checks passed (run
+  record "Rerun of the fourth pass's flow: one make from an empty build at
+  49356b1"). The table's run was two makes on one `build/` (see the note
+  under the table).
 - Several figures pass by little: setup at ss by 9 ps, the clock-tree
   stage's margin by 5 ps, the RC correlation's largest error by 10 ps and
   the clock skew by 23 ps.
