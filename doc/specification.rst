@@ -751,6 +751,32 @@ falls (``flow/repair_guard.tcl``); global route runs it without the undo,
 which a trial found to upset its incremental route. In the trials on the
 fourth pass's placement, the clock-tree stage then read -0.190 ns with its
 margin, against -0.486 ns, and global route -0.118 ns, against -0.122 ns.
+The fifth full pass, one ``make signoff`` at that commit, repeated those
+figures and ended at +0.019 ns:
+
+.. list-table:: Stage margins on the fifth full pass (``make stage_margins``)
+   :header-rows: 1
+
+   * - Stage
+     - Timed WNS (ns)
+     - Margin (ns)
+     - WNS with margin (ns)
+     - Against the final +0.019 ns
+   * - Placement
+     - -0.426
+     - 0.00
+     - -0.426
+     - -0.445
+   * - Clock tree
+     - -0.090
+     - 0.10
+     - -0.190
+     - -0.209
+   * - Global route
+     - -0.068
+     - 0.05
+     - -0.118
+     - -0.137
 
 RTL freeze and outline
 ----------------------

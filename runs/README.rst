@@ -244,3 +244,12 @@ figure.
      - 0 on met1 to met4
      - -
      - -
+   * - Fifth full pass: worst-endpoint repair passes, one make at 59b60fb
+     - 59b60fb (one make from an empty build)
+     - GDS, whole sign-off run, PASS; own checks 16 of 16
+     - +0.019, extracted
+     - 0
+     - +0.034 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 763,519 (cells), 50.6% of the core

@@ -9,27 +9,25 @@ burst into soft symbols for the next decoder iteration. It is one flat block,
 `bukhara_tre`, in sky130hd at 85 MHz, with a register ring on its own 20 MHz
 clock.
 
-The block is **signed off**: the run "Fourth full pass: the ECO's sizing
-repair and the mend step" gave **SIGNOFF PASS** (29 checks passed, none
-failed), and all 16 own checks passed on it. Release 1.0 is commit
-`e806b6d`: its `signoff run --release` on that run's build gave **SIGNOFF
-PASS** (30 checks passed, the record check among them). The run was made as
-two `make signoff` on one `build/` (see the note under the table), not as
-one make at one commit. The RTL is frozen, and the outline is fixed with it
-(see "RTL freeze and outline" in the specification).
+The block is **signed off**: the run "Fifth full pass: worst-endpoint
+repair passes, one make at 59b60fb", a single `make signoff` from an empty
+`build/` at commit `59b60fb`, gave **SIGNOFF PASS** (29 checks passed, none
+failed), all 16 own checks passed on it, and the make ended with status 0.
+Release 1.0 is commit `e806b6d`: its `signoff run --release` on the fourth
+full pass's build gave **SIGNOFF PASS** (30 checks passed, the record check
+among them); no release run has been made on the fifth pass's build. The
+RTL is frozen, and the outline is fixed with it (see "RTL freeze and
+outline" in the specification).
 
-![Fourth full pass by unit: SRAMs grey, lanes and other units in colour, clock tree black, pins on the edges](runs/fourth_pass_units.png)
+![Fifth full pass by unit: SRAMs grey, lanes and other units in colour, clock tree black, pins on the edges](runs/fifth_pass_units.png)
 
 ## Targets and results
 
-Every row comes from the run "Fourth full pass: the ECO's sizing repair
-and the mend step": `make signoff` from an empty `build/` at commit
-`8ffcd1b` through detailed routing, then a second `make signoff` on the
-same `build/`, started at commit `560dc07`, for the ECO stage, the mend
-step, the GDS, the whole sign-off run, the own checks and the hand-off
-views (the checkout stood at `fd25750` when the sign-off run began; the
-commits between change only records, the specification and the pending
-list). Function figures come from that sign-off run (RTL of `b740d03`,
+Every row comes from the run "Fifth full pass: worst-endpoint repair
+passes, one make at 59b60fb": one `make signoff` from an empty `build/` in
+a fresh clone at commit `59b60fb`, 8 threads, through the GDS, the whole
+sign-off run, the own checks and the hand-off views (320 minutes, exit
+status 0). Function figures come from that sign-off run (RTL of `b740d03`,
 unchanged since). Paths through the SRAMs rest on their typical view and
 are estimates. Earlier passes' figures are in their run records.
 
@@ -43,34 +41,31 @@ are estimates. Earlier passes' figures are in their run records.
 | Latency from sample read to soft symbol | at most 12 edges | 12 edges for every symbol | `make latency` |
 | No control output unknown after reset | none | none | `make xcheck` (CI) |
 | Scan chains | 8; chains 1 to 7 within 10% | 302 flops on `ring_clk`, 7 x 1,092 on `clk`, 28 lockup latches; every chain shifts a pattern through on the final netlist | `make scan_sim` |
-| Cell count | about 38,000 planned, ceiling 76,000 | 65,589 after synthesis, 79,301 placed | `signoff run`: size |
-| Outline | 1.5:1, die 5,609,500 to 5,610,600 um2 | die 2,900.88 x 1,933.92 um (5,610,070 um2); 50.5% after routing, fill aside | `make check_floorplan`, `signoff run`: goals, placement |
+| Cell count | about 38,000 planned, ceiling 76,000 | 65,589 after synthesis, 79,341 placed | `signoff run`: size |
+| Outline | 1.5:1, die 5,609,500 to 5,610,600 um2 | die 2,900.88 x 1,933.92 um (5,610,070 um2); 50.6% after routing, fill aside | `make check_floorplan`, `signoff run`: goals, placement |
 | `ring_clk` pin buffer | within 50 um of its pin, locked | 23.1 um, locked | `make check_floorplan` |
-| Setup WNS at ss, extracted | 0 ns | **+0.009 ns** (lane 1 Farrow `c3[3]`) | `signoff run`: slack |
-| Hold at ff, extracted | 0 ns | +0.039 ns at ff, +0.107 ns at tt, both modes | `signoff run`: slack |
+| Setup WNS at ss, extracted | 0 ns | **+0.019 ns** (lane 0 correlator `pair_i[19]`) | `signoff run`: slack |
+| Hold at ff, extracted | 0 ns | +0.034 ns at ff, +0.106 ns at tt, both modes | `signoff run`: slack |
 | Slew, capacitance, fanout | within the limits | within them | `signoff run`: electrical |
 | Global-route overflow | none | none (met1 to met4 at 23.7, 21.2, 14.0, 6.3%) | `make global_route` |
 | Router markers, DRC, LVS, antenna | none, clean | 0 markers, 0 DRC markers (density not checked), LVS clean, 0 antenna violations | `signoff run`: routing, drc, lvs, antenna |
 | Static IR drop, feeds at the met5 strap ends | at most 3% | 0.341% (6.13 mV) | `signoff run`: ir |
 | Power, workload run | recorded | 122.6 mW (SRAMs 47.9 mW, clock 19.5 mW) | `signoff run`: power |
-| Clock insertion delay, every corner and mode | at most 3.5 ns | 3.194 ns worst (`clk` at ss); `ring_clk` 2.090 ns | `make check_clock_tree` |
-| Clock skew, every corner and mode, flip-flops, lockup latches and SRAMs | at most 0.6 ns | 0.577 ns worst (`clk` at ss); tt 0.314, ff 0.211 ns | `make check_clock_tree` |
+| Clock insertion delay, every corner and mode | at most 3.5 ns | 3.184 ns worst (`clk` at ss); `ring_clk` 2.102 ns | `make check_clock_tree` |
+| Clock skew, every corner and mode, flip-flops, lockup latches and SRAMs | at most 0.6 ns | 0.574 ns worst (`clk` at ss); tt 0.312, ff 0.210 ns | `make check_clock_tree` |
 | Clock-pin slew at tt | at most 150 ps | 138.7 ps | `signoff run`: clocks |
-| RC correlation, 500 worst endpoints | within 0.3 ns, mean under 0.1 ns | 0.290 ns worst, 0.057 ns mean, none over | `make rc_correlation`, `runs/rc_correlation.csv` |
-| Stage margins against the final WNS | never more optimistic, at most 0.5 ns more pessimistic | placement -0.435, clock tree -0.495, global route -0.131 ns | `make stage_margins`, `runs/stage_margins.csv` |
-| Liberty model against flat timing | within 0.010 ns | passed at ss, ff and tt (worst 0.001 ns) | `make check_liberty` |
+| RC correlation, 500 worst endpoints | within 0.3 ns, mean under 0.1 ns | 0.236 ns worst, 0.056 ns mean, none over | `make rc_correlation`, `runs/rc_correlation.csv` |
+| Stage margins against the final WNS | never more optimistic, at most 0.5 ns more pessimistic | placement -0.445, clock tree -0.209, global route -0.137 ns | `make stage_margins`, `runs/stage_margins.csv` |
+| Liberty model against flat timing | within 0.010 ns | passed at ss, ff and tt | `make check_liberty` |
 
-How the run was made: `make signoff` from an empty `build/` at `8ffcd1b`
-built every stage through detailed routing and was then stopped by the
-run's own monitoring script, whose pattern matched a sign-off step by
-mistake. A second `make signoff` on the same `build/`, started at
-`560dc07`, ran the ECO stage, the mend step, the GDS, the whole sign-off
-run, the own checks and the hand-off views; the checkout stood at
-`fd25750` when its sign-off run began. No input of a stage up to the ECO
-differs between those commits, and the commits in between change only
-records, the specification and the pending list. The figures are in
-`runs/signoff.csv`, `runs/stage_margins.csv` and `runs/rc_correlation.csv`
-(commit `e806b6d`).
+How the run was made: a fresh clone at `59b60fb`, `build/` linked to an
+empty folder, and `make signoff` (`FLOW_THREADS=8` by default). The make
+ran beside another flow run for its first three and a half hours. The
+figures are in `runs/signoff.csv`, `runs/stage_margins.csv` and
+`runs/rc_correlation.csv`, copied from that run's clone. The integration
+notes (`doc/integration.rst`) still quote the fourth full pass's layout;
+the fifth pass has the same floorplan, pins, grid and tree structure, and
+its clock and timing figures are in this table and its run record.
 
 ## What is closed and what is open
 
@@ -83,32 +78,29 @@ LVS, antennas, routing, grid, IR drop and power; the clock tree's
 insertion delay, skew and pin slew; the `ring_clk` pin buffer; RC
 correlation; the stage margins; the hand-off views (`make handoff`, none
 committed: `make handoff` builds them) and their Liberty check at ss, ff
-and tt; the integration notes (`doc/integration.rst`).
+and tt; the integration notes (`doc/integration.rst`, from the fourth pass);
+one `make signoff` from an empty `build/` at one commit that passes sign-off
+and every own check (the fifth full pass).
 
 Open, and thin:
 
-- One `make signoff` from an empty `build/` at one commit: the rerun of
-  this flow at `49356b1` gave SIGNOFF PASS (setup +0.030 ns at ss), but
-  the stage-margin check failed there, the clock-tree stage 0.515 ns below
-  the final against a bound of 0.5 ns, and 15 of 16 own checks passed (run
-  record "Rerun of the fourth pass's flow: one make from an empty build at
-  49356b1"). The table's run was two makes on one `build/` (see the note
-  under the table).
-- Several figures pass by little: setup at ss by 9 ps, the clock-tree
-  stage's margin by 5 ps, the RC correlation's largest error by 10 ps and
-  the clock skew by 23 ps.
-- The clock-tree repair's last setup pass lost 0.2 ns on the fourth pass.
-  Commit `59b60fb` follows that pass, and global route's, with a pass on
-  the worst endpoint alone (guarded at the clock tree), and adds a second
-  mend round that runs only on a miss. In the trials (run record "Repair
-  pass trials: the clock-tree and global-route setup repairs", trials d to
-  f) the clock-tree stage read -0.190 ns against -0.486 ns, and global
-  route -0.118 ns against -0.122 ns. The table's figures come from the
-  flow before that commit; a run of the new flow to sign-off is the fifth
-  full pass.
-- The detailed router does not repeat exactly at a fixed thread count: the
-  fourth pass's routed database read -0.168 ns where the third pass's read
-  -0.166 ns from the same global route.
+- Setup at ss passes by 19 ps and the clock skew by 26 ps. The detailed
+  router does not repeat exactly at a fixed thread count (the rerun at
+  `49356b1` read its routed database at -0.166 ns where the fourth pass
+  read -0.168 ns from the same global route), so a rerun of `59b60fb`
+  reads each figure after global route only to within that spread; the
+  second mend round covers a setup miss after the first.
+- The same flow before `59b60fb`, run as one make at `49356b1`, gave
+  SIGNOFF PASS at +0.030 ns but missed the stage-margin bound at the clock
+  tree by 15 ps (run record "Rerun of the fourth pass's flow: one make from
+  an empty build at 49356b1"). `59b60fb` follows the clock-tree and
+  global-route setup passes over every endpoint with a pass on the worst
+  endpoint alone (guarded by an odb journal at the clock tree); the clock
+  tree then sits 0.209 ns below the final (run record "Repair pass trials:
+  the clock-tree and global-route setup repairs", trials d to f).
+- The ECO's sizing reached +0.023 ns of its 0.10 ns margin on the fifth
+  pass; the mend step closed the rest.
+- No `signoff run --release` has been made on the fifth pass's build.
 - The lanes spread across the band, so their registers hang from several
   clock taps; lane regions were not tried.
 - Five mutants survive the check, which still passes; each is listed with
