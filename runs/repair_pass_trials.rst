@@ -212,5 +212,7 @@ edge; global route ends where it did on the fourth pass. The guard's undo
 check is seen to fail on an undo that its journal cannot complete
 (``tests/repair_guard_fails.sh``, in CI). The same commit adds a second
 mend round that runs only when sign-off's extraction of the first round
-still shows a miss. Whether the routed result closes as well as the fourth
-pass's did is the fifth-pass question (run records).
+still shows a miss. The fifth full pass ran that flow as one make from an
+empty build: SIGNOFF PASS at +0.019 ns, with the clock-tree stage 0.209 ns
+below the final (run record "Fifth full pass: worst-endpoint repair
+passes, one make at 59b60fb").
