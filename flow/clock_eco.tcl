@@ -148,7 +148,7 @@ proc inst_centre {inst} {
 # Changed cells are placed again so that legalization may move them. A moved
 # pin has no extracted wire until the net is routed and extracted again.
 # Return the changes, one list for each.
-proc mend_clock_edges {{clock clk} {margin 0.02} {reach 50.0} {room 0.03}} {
+proc align_clock_edges {{clock clk} {margin 0.02} {reach 50.0} {room 0.03}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     lassign [[get_clocks $clock] waveform] rise_time fall_time

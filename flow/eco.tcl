@@ -1,21 +1,22 @@
-# Bukhara-TRE timing and slew ECO on the routed database
+# Bukhara-TRE post-route ECO round
 #
-# One round, as the sign-off notes for sky130hd describe it: time the
-# routed database on sign-off's extraction of it at ss and ff, remove the
-# fill, open an incremental global route, repair slew, setup and hold,
-# legalize only the new and resized cells, close the incremental route
-# and drop every signal and clock wire. The
-# detailed route, antennas and fill follow in flow/eco_route.tcl, in a
-# session of its own. In the clock tree, only the lockup latches' and the
-# SRAMs' clock edges are mended (flow/clock_eco.tcl); the repairs skip
-# clock nets, and the tree's other cells are FIRM.
+# Time the routed database on sign-off's extraction of it at ss and ff,
+# remove the fill, open an incremental global route, repair slew, setup and
+# hold, legalize only the new and changed cells, drop the wires of the
+# changed nets and of the tree's double-width nets, and close the
+# incremental route. The detailed route, antennas and fill follow in
+# flow/eco_route.tcl, in a session of its own. In the clock tree, only the
+# lockup latches' and the SRAMs' clock edges are changed (flow/clock_eco.tcl);
+# the repairs skip clock nets, and the tree's other cells are FIRM.
 #
-# Environment: IN_DB, OUT_DB, ECO_SPEF_SLOW, ECO_SPEF_FAST, REPORTS_DIR and
-# those of flow/load.tcl.
+# Environment: IN_DB, OUT_DB, ECO_SPEF_SLOW, ECO_SPEF_FAST, ECO_FIGURES,
+# REPORTS_DIR and those of flow/load.tcl; ECO_PREVIOUS_FIGURES and
+# ECO_MEASURE_ONLY as below.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] fitted_rc.tcl]
 set reports $::env(REPORTS_DIR)
+file mkdir $reports
 set block [ord::get_db_block]
 
 # time the built tree, port budgets from its mean arrival, on the extraction
@@ -29,28 +30,82 @@ sta::set_path_divider /
 
 # Count the pins or nets that break one electrical limit.
 proc violator_count {check} {
-    set file [file join $::env(REPORTS_DIR) eco_violators_$check.txt]
+    set file [file join $::env(REPORTS_DIR) violators_$check.txt]
     report_check_types -$check -violators > $file
     set count [regexp -all {\(VIOLATED\)} [read [set channel [open $file]]]]
     close $channel
     return $count
 }
 
-# Write the worst slacks and the electrical violators under a step name.
-proc report_step {step} {
-    global reports
-    set line [format "eco: %-8s setup ss %7.3f ns, tns ss %8.3f ns, hold ff %7.3f ns, slew violators %d, cap violators %d" \
-        $step [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+# Return the worst slacks and the electrical violator counts.
+proc measure {} {
+    return [list [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
         [sta::worst_slack -min -corner fast] [violator_count max_slew] [violator_count max_capacitance]]
+}
+
+# Write figures under a step name, to the log and the round's summary.
+proc report_step {step figures} {
+    lassign $figures setup tns hold slew cap
+    set line [format "eco: %-8s setup ss %7.3f ns, tns ss %8.3f ns, hold ff %7.3f ns, slew violators %d, cap violators %d" \
+        $step $setup $tns $hold $slew $cap]
     puts $line
-    set channel [open $reports/eco_summary.txt a]
+    set channel [open $::env(REPORTS_DIR)/summary.txt a]
     puts $channel $line
     close $channel
 }
-file delete $reports/eco_summary.txt
-report_step routed
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $reports/eco_endpoints_before.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/eco_electrical_before.txt
+
+# Return the cost of a set of figures: electrical violators first, then
+# the setup miss at ss and the hold miss at ff, then the setup slack.
+proc cost {figures} {
+    lassign $figures setup tns hold slew cap
+    return [list [expr {$slew + $cap}] [expr {-min($setup, 0.0) - min($hold, 0.0)}] [expr {-$setup}]]
+}
+
+# Return 1 if the first figures are better than the second by more than a
+# picosecond or a violator.
+proc better {figures other} {
+    foreach a [cost $figures] b [cost $other] tolerance {0.5 0.001 0.001} {
+        if {$a < $b - $tolerance} {
+            return 1
+        }
+        if {$a > $b + $tolerance} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# measure the routed database and keep its figures for the stage
+file delete $reports/summary.txt
+set routed [measure]
+report_step routed $routed
+set channel [open $::env(ECO_FIGURES) w]
+puts $channel $routed
+close $channel
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $reports/endpoints_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/electrical_before.txt
+
+# End with exit status 4 on a database that meets setup at ss, hold at ff
+# and the electrical limits, and with 5 on one that is no better than the
+# previous round's input: the stage then takes the better of the two.
+lassign $routed setup tns hold slew cap
+if {$setup >= 0.0 && $hold >= 0.0 && $slew + $cap == 0} {
+    puts "eco: nothing to repair"
+    exit 4
+}
+if {[info exists ::env(ECO_PREVIOUS_FIGURES)] && $::env(ECO_PREVIOUS_FIGURES) ne ""} {
+    set channel [open $::env(ECO_PREVIOUS_FIGURES)]
+    set previous [string trim [read $channel]]
+    close $channel
+    if {![better $routed $previous]} {
+        puts "eco: the last round gained nothing on its input ($previous)"
+        exit 5
+    }
+}
+if {[info exists ::env(ECO_MEASURE_ONLY)] && $::env(ECO_MEASURE_ONLY) eq "1"} {
+    puts "eco: measured only, the rounds are used up"
+    exit 0
+}
 
 # Record every instance's master and place, and every signal net's pins,
 # so that the nets to route again can be found after the repairs.
@@ -77,6 +132,18 @@ foreach net [$block getNets] {
     }
 }
 
+# Count the signal and clock nets without wires.
+proc unwired_count {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+set unwired_before [unwired_count]
+
 # keep a site clear beside each tie cell before every legalization
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -89,7 +156,7 @@ foreach inst [$block getInsts] {
         lappend filler_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-set channel [open $reports/eco_fillers.txt w]
+set channel [open $reports/fillers.txt w]
 foreach filler $filler_boxes {
     puts $channel $filler
 }
@@ -125,7 +192,7 @@ if {$ring_distance > 50.0} {
 # SRAM launched read data 0.055 ns before the earliest, for 0.656 ns of
 # skew at ss.
 source [file join [file dirname [info script]] clock_eco.tcl]
-mend_clock_edges clk
+align_clock_edges clk
 
 # Repair slew and capacitance with a 10% margin, then setup at ss by
 # sizing and pin swaps alone, then hold at ff. Sizing keeps every net's
@@ -135,14 +202,15 @@ mend_clock_edges clk
 # stopped on a global route that it could not build into a tree
 # (RSZ-0074) on the second pass.
 repair_design -slew_margin 10 -cap_margin 10
-# The setup margin stands for the new detailed route that follows: on the
-# ECO of the third pass's routed database, the 500 worst endpoints at ss
-# moved by -0.098 to +0.197 ns (mean +0.005, standard deviation 0.033)
-# between sign-off's extraction before and after it, with the clocks
-# unchanged and the loss spread over the data path's wires (lane 0's
-# correlator and derotator). With a margin of 0.03 ns, an endpoint at
-# +0.058 ns, left alone, ended at -0.026 ns.
-set eco_setup_margin 0.10
+# The setup margin stands for what the incremental route of the changed
+# nets and the tree's double-width nets moves. On the fifth full pass's
+# routed database, sign-off's extraction before and after ECO round 1 put
+# the 500 worst endpoints at ss -0.047 to +0.105 ns apart (mean +0.001,
+# standard deviation 0.012; scripts/slack_shift.py), and before and after
+# round 2 -0.005 to +0.114 ns. The largest loss, 0.047 ns on lane 3's
+# correlator, sets the margin. The earlier whole-block route moved them by
+# -0.116 to +0.254 ns and took 0.10 ns.
+set eco_setup_margin 0.05
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -repair_tns 100 -max_passes 100
 # Buffers only where sizing leaves a negative slack: the pass with buffers
 # stopped with RSZ-0074 on a derotator net on the third pass and left the
@@ -156,7 +224,7 @@ if {$sized_wns < 0.0} {
     }
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
-report_step repaired
+report_step repaired [measure]
 
 # Legalize only new and resized cells: lock the others in place for the
 # legalizer, then free them again.
@@ -180,8 +248,8 @@ if {$ring_distance > 50.0} {
     error "eco: legalization left clock_ring_pin [format %.0f $ring_distance] um from the ring_clk pin"
 }
 
-# Route again every net whose pins changed, or whose cells are new,
-# resized or moved.
+# Find every net whose pins changed, or whose cells are new, resized or
+# moved.
 set changed_insts {}
 set new_count 0
 set resized_count 0
@@ -219,32 +287,49 @@ foreach net [$block getNets] {
 }
 set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $new_count)}]
 puts "eco: $new_count new, $resized_count resized, $moved_count moved and $removed removed cells; [dict size $reroute] nets changed"
-
-# Drop every signal and clock wire and keep the guides, so that the router
-# routes the whole block afresh, as the sign-off notes offer. On the second
-# pass an incremental route of the changed nets alone left 17 trunk and
-# spine nets open, and still one with their double-width rule taken off.
-set dropped 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr dropped
-        }
-    }
-}
-puts "eco: wires of $dropped nets dropped, guides kept"
-set channel [open $reports/eco_changed_cells.txt w]
+set channel [open $reports/changed_cells.txt w]
 foreach inst $changed_insts {
     set name [$inst getName]
     puts $channel "$name [expr {[dict exists $masters $name] ? [dict get $masters $name] : "new"}] [[$inst getMaster] getName]"
 }
 close $channel
 
+# Drop the wires of the changed nets and keep every guide. The incremental
+# global route has already dropped the wires of some of them.
+set dropped 0
+dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr dropped
+    }
+}
+puts "eco: wires of $dropped changed nets dropped here, guides kept"
+
+# Drop the wires of the clock nets under the double-width rule as well.
+# An incremental route of the changed nets alone left 19 of these trunk and
+# spine nets open on the third pass (17 on the second), although no pin of
+# theirs changed; routed afresh from their guides, they close.
+set rule_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rule_nets
+        }
+    }
+}
+puts "eco: wires of $rule_nets nets under a non-default rule dropped, guides kept"
+
 # close the incremental route, on the same layers as the first
 set_routing_layers -signal met1-met4 -clock met3-met4
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set reroute_count [expr {[unwired_count] - $unwired_before}]
+puts "eco: $reroute_count nets without wires go to the router"
+set channel [open $reports/changes.txt w]
+puts $channel "[expr {[llength $changed_insts] + $removed}] $reroute_count"
+close $channel
 
 # save the repaired database with its guides for the route session
 write_db $::env(OUT_DB)

@@ -1,7 +1,7 @@
 # Bukhara-TRE ECO detailed route
 #
-# The second session of the ECO stage: route in detail the block whose
-# wires flow/eco.tcl dropped, repair antennas, fill and connect the
+# The second session of a post-route ECO round: route in detail the nets
+# whose wires flow/eco.tcl dropped, repair antennas, fill and connect the
 # supplies.
 #
 # Environment: IN_DB, OUT_DB, ECO_ATTEMPT, REPORTS_DIR and those of
@@ -19,13 +19,13 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # read the changed cells and the fill that stood before the ECO
 set changed_names {}
-set channel [open $reports/eco_changed_cells.txt]
+set channel [open $reports/changed_cells.txt]
 foreach line [split [string trim [read $channel]] "\n"] {
     dict set changed_names [lindex [split $line] 0] 1
 }
 close $channel
 set filler_boxes {}
-set channel [open $reports/eco_fillers.txt]
+set channel [open $reports/fillers.txt]
 foreach line [split [string trim [read $channel]] "\n"] {
     lappend filler_boxes $line
 }
@@ -117,11 +117,10 @@ proc report_stopped_pin {inst_name pin_name} {
 
 # Route in detail. On the second pass the router stopped with DRT-1231 (a
 # pin without an access point) on RESET_B of a register whose net the ECO
-# had not touched. As the sign-off notes advise, that net's wires are then
-# dropped, its guides kept, and the route run again, in a new session from
-# the repaired database: a second route in the session that stopped left
-# 17 tree nets open. The stop is reported here and the make rule starts the
-# next attempt.
+# had not touched. The stop is reported here, and the next attempt, in a
+# new session from the repaired database, draws the whole block afresh
+# from its guides: a second route in the session that stopped left 17 tree
+# nets open.
 set route_arguments [list -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 proc route_in_detail {step} {
     global route_arguments block reports
@@ -140,28 +139,25 @@ proc route_in_detail {step} {
     set channel [open $reports/eco_drop_nets.txt a]
     puts $channel [$net getName]
     close $channel
-    puts "eco: the next attempt drops the wires of [$net getName] and keeps its guides"
+    puts "eco: the next attempt draws the whole block afresh from its guides"
     exit 3
 }
 
-# drop the wires of the nets that earlier attempts stopped on
+# After a stop, drop every signal and clock wire and keep the guides, so
+# that the router draws the whole block afresh, as the sign-off notes offer.
 set dropped 0
 if {[file exists $reports/eco_drop_nets.txt]} {
-    set channel [open $reports/eco_drop_nets.txt]
-    foreach name [split [string trim [read $channel]] "\n"] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: net $name of an earlier stop is missing"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr dropped
+            }
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr dropped
     }
-    close $channel
 }
-puts "eco: attempt $::env(ECO_ATTEMPT), $dropped nets of earlier stops routed again"
+puts "eco: attempt $::env(ECO_ATTEMPT), wires of $dropped more nets dropped after earlier stops"
 route_in_detail first
 
 # repair antennas, at most three rounds

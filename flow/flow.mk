@@ -13,7 +13,7 @@ OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 SESSION_INPUTS := flow/load.tcl constraints/bukhara_tre.sdc
 
 .PHONY: platform synth floorplan pdn scan_replace global_place scan_stitch place cts_trial \
-    cts_repair global_route detail_route eco mend final check_floorplan flow_ci flow_dirs fit_layer_rc FORCE
+    cts_repair global_route detail_route eco final check_floorplan flow_ci flow_dirs fit_layer_rc FORCE
 
 platform: $(PLATFORM_DIR)/config.mk
 synth: $(FLOW_DIR)/1_synth.v
@@ -28,7 +28,6 @@ cts_repair: $(FLOW_DIR)/4_cts_repair.odb
 global_route: $(FLOW_DIR)/5_global_route.odb
 detail_route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/7_eco.odb
-mend: $(FLOW_DIR)/7_mend2.odb
 final: $(FLOW_DIR)/final.gds
 
 flow_dirs:
@@ -60,16 +59,12 @@ $(STAMPS)/global_route: FORCE | flow_dirs
 $(STAMPS)/detail_route: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/detail_route.tcl
 $(STAMPS)/eco: FORCE | flow_dirs
-	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
-$(STAMPS)/mend: FORCE | flow_dirs
-	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco_mend.tcl flow/eco_route.tcl flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
-$(STAMPS)/mend2: FORCE | flow_dirs
-	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/eco_mend.tcl flow/eco_route.tcl flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
-# ECO=1 takes the final database from the mend step's last round after the ECO stage,
-# MEND=0 from the ECO stage itself, and ECO=0 from detailed routing.
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) scripts/eco_stage.sh flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl \
+	    flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl scripts/slack_shift.py
+# ECO=1 takes the final database from the post-route ECO stage, and ECO=0
+# from detailed routing.
 ECO ?= 1
-MEND ?= 1
-FINAL_SOURCE := $(if $(filter 0,$(ECO)),6_route,$(if $(filter 0,$(MEND)),7_eco,7_mend2))
+FINAL_SOURCE := $(if $(filter 0,$(ECO)),6_route,7_eco)
 $(STAMPS)/final: FORCE | flow_dirs
 	@echo $(FINAL_SOURCE) > $(FLOW_DIR)/final_source.new
 	@cmp -s $(FLOW_DIR)/final_source.new $(FLOW_DIR)/final_source.txt || cp $(FLOW_DIR)/final_source.new $(FLOW_DIR)/final_source.txt
@@ -154,74 +149,12 @@ $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef: $(FLOW_DIR)/6_route.odb
 	    -j $(FLOW_THREADS) > $(LOGS)/6_route_parasitics.log 2>&1; status=$$?; tail -n 3 $(LOGS)/6_route_parasitics.log; \
 	    for corner in ss_100C_1v60 ff_n40C_1v95; do test -s $(ROUTE_SIGNOFF)/parasitics/$$corner.spef || status=1; done; exit $$status
 
-# Timing and slew ECO on the routed database: repair in one session, then
-# route in fresh sessions. A route that stops on a pin without an access
-# point (exit 3) names the pin's net, whose wires the next attempt drops.
-ECO_ATTEMPTS := 1 2 3 4 5 6
+# Post-route ECO: rounds of repair on sign-off's extraction and an
+# incremental route of the changed nets (scripts/eco_stage.sh), each with
+# its table in reports/eco_round_N.
+ECO_ROUNDS ?= 3
 $(FLOW_DIR)/7_eco.odb: $(STAMPS)/eco $(FLOW_DIR)/6_route.odb $(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef
-	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/6_route.odb OUT_DB=$(CURDIR)/$(FLOW_DIR)/7_eco_repaired.odb \
-	    ECO_SPEF_SLOW=$(CURDIR)/$(ROUTE_SIGNOFF)/parasitics/ss_100C_1v60.spef \
-	    ECO_SPEF_FAST=$(CURDIR)/$(ROUTE_SIGNOFF)/parasitics/ff_n40C_1v95.spef \
-	    $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1; status=$$?; grep -E '^(eco|\[ERROR)' $(LOGS)/7_eco.log; exit $$status
-	rm -f $(FLOW_DIR)/reports/eco_drop_nets.txt $(FLOW_DIR)/reports/eco_stopped_pins.txt
-	for attempt in $(ECO_ATTEMPTS); do \
-	    $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/7_eco_repaired.odb OUT_DB=$(CURDIR)/$@ ECO_ATTEMPT=$$attempt \
-	        $(OPENROAD_RUN) flow/eco_route.tcl > $(LOGS)/7_eco_route_$$attempt.log 2>&1; status=$$?; \
-	    grep -E '^(eco: [a-z]|\[ERROR)' $(LOGS)/7_eco_route_$$attempt.log; \
-	    if [ $$status -ne 3 ]; then exit $$status; fi; \
-	done; echo "eco: the route still stopped after $(words $(ECO_ATTEMPTS)) attempts"; exit 1
-
-# Parasitics of the ECO's routed database, from sign-off's extraction, for
-# the mend step.
-ECO_SIGNOFF := build/signoff_eco
-$(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef: $(FLOW_DIR)/7_eco.odb
-	signoff run signoff/bukhara_tre.toml --only parasitics -D layout=7_eco --out $(ECO_SIGNOFF) \
-	    -j $(FLOW_THREADS) > $(LOGS)/7_eco_parasitics.log 2>&1; status=$$?; tail -n 3 $(LOGS)/7_eco_parasitics.log; \
-	    for corner in ss_100C_1v60 ff_n40C_1v95; do test -s $(ECO_SIGNOFF)/parasitics/$$corner.spef || status=1; done; exit $$status
-
-# Mend step: size for the last picoseconds on a routed database and route
-# only the changed nets again, with the ECO's route session and the step's
-# own reports. $(1) is the database to mend, $(2) the sign-off folder of
-# its extraction, $(3) the reports folder and $(4) extra environment.
-define mend_recipe
-	mkdir -p $(3)
-	set -o pipefail; $(STAGE_ENV) REPORTS_DIR=$(CURDIR)/$(3) IN_DB=$(CURDIR)/$(FLOW_DIR)/$(1).odb \
-	    OUT_DB=$(CURDIR)/$(basename $@)_repaired.odb $(4) \
-	    ECO_SPEF_SLOW=$(CURDIR)/$(2)/parasitics/ss_100C_1v60.spef \
-	    ECO_SPEF_FAST=$(CURDIR)/$(2)/parasitics/ff_n40C_1v95.spef \
-	    $(OPENROAD_RUN) flow/eco_mend.tcl > $(LOGS)/$(notdir $(basename $@)).log 2>&1; status=$$?; \
-	    grep -E '^(mend|\[ERROR)' $(LOGS)/$(notdir $(basename $@)).log; \
-	    if [ $$status -eq 4 ]; then cp $(FLOW_DIR)/$(1).odb $@; cp $(FLOW_DIR)/$(1).def $(basename $@).def; exit 0; fi; \
-	    if [ $$status -ne 0 ]; then exit $$status; fi; \
-	rm -f $(3)/eco_drop_nets.txt $(3)/eco_stopped_pins.txt; \
-	for attempt in $(ECO_ATTEMPTS); do \
-	    $(STAGE_ENV) REPORTS_DIR=$(CURDIR)/$(3) IN_DB=$(CURDIR)/$(basename $@)_repaired.odb OUT_DB=$(CURDIR)/$@ \
-	        ECO_ATTEMPT=$$attempt $(OPENROAD_RUN) flow/eco_route.tcl > $(LOGS)/$(notdir $(basename $@))_route_$$attempt.log 2>&1; \
-	        status=$$?; \
-	    grep -E '^(eco: [a-z]|\[ERROR)' $(LOGS)/$(notdir $(basename $@))_route_$$attempt.log; \
-	    if [ $$status -ne 3 ]; then exit $$status; fi; \
-	done; echo "mend: the route still stopped after $(words $(ECO_ATTEMPTS)) attempts"; exit 1
-endef
-
-MEND_REPORTS := $(FLOW_DIR)/reports/mend
-$(FLOW_DIR)/7_mend.odb: $(STAMPS)/mend $(FLOW_DIR)/7_eco.odb $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef
-	$(call mend_recipe,7_eco,$(ECO_SIGNOFF),$(MEND_REPORTS),)
-
-# A second mend round, only where sign-off's extraction of the first
-# round's result still shows a setup miss at ss, a hold miss at ff or an
-# electrical violator: the first round's route moves endpoints by up to
-# 0.06 ns. With nothing to mend, the first round's database passes on
-# unchanged. MEND_AGAIN_BELOW is the setup slack at ss, in ns, under which
-# the round runs (0: only on a miss).
-MEND_AGAIN_BELOW ?= 0
-MEND_SIGNOFF := build/signoff_mend
-MEND2_REPORTS := $(FLOW_DIR)/reports/mend2
-$(MEND_SIGNOFF)/parasitics/ss_100C_1v60.spef: $(FLOW_DIR)/7_mend.odb
-	signoff run signoff/bukhara_tre.toml --only parasitics -D layout=7_mend --out $(MEND_SIGNOFF) \
-	    -j $(FLOW_THREADS) > $(LOGS)/7_mend_parasitics.log 2>&1; status=$$?; tail -n 3 $(LOGS)/7_mend_parasitics.log; \
-	    for corner in ss_100C_1v60 ff_n40C_1v95; do test -s $(MEND_SIGNOFF)/parasitics/$$corner.spef || status=1; done; exit $$status
-$(FLOW_DIR)/7_mend2.odb: $(STAMPS)/mend2 $(FLOW_DIR)/7_mend.odb $(MEND_SIGNOFF)/parasitics/ss_100C_1v60.spef
-	$(call mend_recipe,7_mend,$(MEND_SIGNOFF),$(MEND2_REPORTS),MEND_ONLY_BELOW=$(MEND_AGAIN_BELOW))
+	set -o pipefail; $(STAGE_ENV) ECO_ROUNDS=$(ECO_ROUNDS) scripts/eco_stage.sh 2>&1 | tee $(LOGS)/7_eco.log
 
 # the final database, its DEF and the GDS with the cells' and SRAMs' layouts
 $(FLOW_DIR)/final.gds: $(STAMPS)/final $(FLOW_DIR)/$(FINAL_SOURCE).odb

@@ -123,9 +123,8 @@ KLayout, and the sky130A kit with its SRAM macros (`PDK_ROOT`).
 | `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks with the latency failure test, crossing proof, the layer-RC fit's failure test, flow through global placement, early sign-off, floorplan targets, the repair guard's undo check with its failure case, scan shift simulation |
 | `make runs` | every testbench run, timed |
 | `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 30 minutes on 8 threads) |
-| `make final` | everything to GDS: clock tree, repair, global and detailed routing, antennas, the ECO stage, the mend step, fill and the GDS merge (about four hours on 8 threads); `MEND=0` takes the ECO stage's database as final, `ECO=0` the routed one |
-| `make eco` | the ECO stage alone: sign-off's parasitics check on the routed database (`-D layout=6_route`), the clock edge step, slew repair, setup repair by sizing at a 0.10 ns margin and hold repair, then a fresh route of the whole block from the kept guides (about 80 minutes) |
-| `make mend` | the mend step alone: sign-off's parasitics check on the ECO's database (`-D layout=7_eco`), setup repair by sizing at a 0.05 ns margin and hold repair, then a route of the changed nets and the tree's double-width nets (about 25 minutes); then sign-off's parasitics check on that result (`-D layout=7_mend`) and a second round that changes the database only if setup at ss, hold at ff or a slew or capacitance limit still misses there (`MEND_AGAIN_BELOW`, in ns, sets the setup slack under which it runs; 0 by default) |
+| `make final` | everything to GDS: clock tree, repair, global and detailed routing, antennas, the post-route ECO, fill and the GDS merge (about four hours on 8 threads); `ECO=0` takes the routed database as final |
+| `make eco` | the post-route ECO alone, in rounds of at most `ECO_ROUNDS` (3): sign-off's parasitics check on the round's input (`-D layout=6_route`, then `7_eco_round_N`), the clock edge step, slew repair, setup repair by sizing at a 0.05 ns margin (buffers only where sizing leaves a miss) and hold repair, then a route of the changed nets and the tree's double-width nets; the rounds end when setup at ss, hold at ff, slew and capacitance are met or a round gains nothing, and each writes its table to `build/flow/reports/eco_round_N` (two rounds in about 50 minutes on 6 threads) |
 | `make fit_layer_rc` | fit the global-route estimate's layer RC to a routed layout's extraction (`FIT_GRT_DB`, `FIT_SPEF_DIR`) and write `flow/layer_rc.tcl` |
 | `make signoff` | `make final`, then the whole `signoff run` with `--record` (`runs/signoff.csv`), the own checks (floorplan, clock tree at every corner and mode, RC correlation, stage margins, latency, scan shift, each with its failure test) and the hand-off views with their Liberty check at ss, tt and ff (about two hours after `make final`) |
 | `make handoff`, `make check_liberty` | the hand-off views of the final layout in `build/handoff` (GDS, LEF, Liberty at ss, tt and ff, netlists, SPEFs, SDC per mode, timing reports); none is committed |
