@@ -207,9 +207,11 @@ repair_design -slew_margin 10 -cap_margin 10
 # routed database, sign-off's extraction before and after ECO round 1 put
 # the 500 worst endpoints at ss -0.047 to +0.105 ns apart (mean +0.001,
 # standard deviation 0.012; scripts/slack_shift.py), and before and after
-# round 2 -0.005 to +0.114 ns. The largest loss, 0.047 ns on lane 3's
-# correlator, sets the margin. The earlier whole-block route moved them by
-# -0.116 to +0.254 ns and took 0.10 ns.
+# round 2 -0.005 to +0.114 ns. The largest loss, 0.047 ns, sets the
+# margin. It fell on lane 3's correlator, behind a flip-flop that round 1
+# had sized up and timed on its old nets' parasitics. The earlier
+# whole-block route moved the endpoints by -0.116 to +0.254 ns and took
+# 0.10 ns.
 set eco_setup_margin 0.05
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -repair_tns 100 -max_passes 100
 # Buffers only where sizing leaves a negative slack: the pass with buffers
