@@ -1,10 +1,9 @@
 Bukhara-TRE design review
 =========================
 
-The plan was reviewed before design work by engineers who had no part in
-it, working concrete cases through it step by step. A second reading of the
-plan against the requirements added the cases D1 to D6, and the work on the
-specification added E1 to E3. Every fault below holds for the plan as first
+Before design work, concrete cases were worked through the plan step by
+step. A second reading of the plan against the requirements added the cases
+D1 to D6, and the work on the specification added E1 to E3. Every fault below holds for the plan as first
 written. The specification carries each fix, and the last column names the
 test or run that covers it.
 

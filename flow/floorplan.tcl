@@ -77,11 +77,16 @@ proc place_sram {name x y orientation} {
     puts "floorplan: $name $orientation at ([format %.2f $x], [format %.2f $y])"
 }
 
-# macro sizes and spacing
-set sample_width 683.1
-set sample_height 416.54
-set posterior_width 455.3
-set posterior_height 446.46
+# read the macro sizes from their masters
+foreach {kind macros} [list sample $sample_macros posterior $posterior_macros] {
+    set master [[$block findInst [lindex $macros 0]] getMaster]
+    set ${kind}_width [expr {[$master getWidth] / double($dbu)}]
+    set ${kind}_height [expr {[$master getHeight] / double($dbu)}]
+    puts [format "floorplan: %s macro %s is %.2f x %.2f um" $kind [$master getName] \
+        [set ${kind}_width] [set ${kind}_height]]
+}
+
+# macro spacing
 set channel 60.0
 set edge_strip 21.76
 set pocket 250.0

@@ -1,15 +1,5 @@
 #!/usr/bin/env bash
 # Post-route ECO rounds
-#
-# Round N times its input on sign-off's extraction, repairs it
-# (flow/eco.tcl) and routes the changed nets (flow/eco_route.tcl). Sign-off
-# then extracts the result, which is the next round's input. The rounds end
-# when a database meets setup at ss, hold at ff and the electrical limits,
-# when a round gains nothing (its input is then taken), or after
-# ECO_ROUNDS rounds. The chosen database becomes build/flow/7_eco.odb.
-#
-# Environment: FLOW_THREADS, ECO_ROUNDS and the stage environment of
-# flow/flow.mk (PLATFORM_DIR, SDC_FILE, REPORTS_DIR).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
@@ -87,7 +77,9 @@ round_table() {
         "$slew_before" "$cap_before" "$slew_after" "$cap_after" "$cells" "$nets" "$seconds" "$shift"
 }
 
-# run the rounds, measuring each round's result in the next session
+# Run the rounds. A round's result is measured in the next round's
+# session, which ends the stage when the result is clean (exit 4), when the
+# round gained nothing (exit 5, its input is taken) or after ECO_ROUNDS.
 rm -rf "$REPORTS_DIR"/eco_round_*
 input=6_route
 input_signoff=build/signoff_route

@@ -459,7 +459,7 @@ def header(build, report):
     if not re.fullmatch(r"\w+", final):
         fail(f"{relative}: line does not parse: {final[:80]}")
     report.figure(f"build folder {os.path.abspath(build.root)}", ["."])
-    report.figure(f"final database: {final} (6_route is the routed database, 7_eco the ECO stage's result, 7_mend the mend step's first round, 7_mend2 its second round or the first passed on unchanged)", [relative])
+    report.figure(f"final database: {final} (6_route is the routed database, 7_eco the post-route ECO's result)", [relative])
     report.missing("pass name and commit of the flow stages", "the run record in runs/ and the commit of the make run")
 
     # name the corners and clocks
@@ -1243,7 +1243,7 @@ def estimates(build, report, modes, tree):
     report.figure(f"clk skew at ss: {slow_clk['skew']:.3f} ns against {tree['skew_limit']:.1f} ns", [tree["source"]])
     relative = "flow/final_source.txt"
     final = build.text(relative).strip()
-    report.figure(f"clock edge step of the ECO stage in this layout: {'yes' if final in ('7_eco', '7_mend', '7_mend2') else 'no'}"
+    report.figure(f"clock edge step of the post-route ECO in this layout: {'yes' if final == '7_eco' else 'no'}"
                   f" (final database {final})", [relative])
     report.missing("second pass's skew before and after the clock edge step", "the ECO stage's run record")
 

@@ -11,7 +11,7 @@ set period 11.764
 
 # load the routed design on sign-off's extraction
 set_thread_count [session_env $check PATHS_THREADS 2]
-corner_session $check $corner $database func $spef 1
+corner_session $check $corner $database func $spef [session_env $check PATHS_TREE 1]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # At the fast corner, read the hold slack around the slow corner's paths
