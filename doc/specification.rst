@@ -554,11 +554,17 @@ from the placement after the RTL timing fixes.
      - 48 mV on each rail
      - 3% of 1.60 V at the slow corner
 
-In the band, data flows west to east: the sample writer and the window's read
-registers beside the sample macros, the lanes as a 2 x 2 group in the middle,
-and the pass sequencer, the mapper, the posterior read registers and the
-output stage to the east. The west and east pins stay within the middle half
-of the band's height. Signals use met1 to met4, so nothing crosses a macro.
+In the band, data flows west to east. The sample writer sits at the west
+pins and the window's registers between the sample macros and the lanes.
+The four lanes fill the middle of the band, and the pass sequencer, the
+mapper, the posterior read registers and the output stage lie to the east.
+The placer is not fenced, so the lanes interleave, and a lane can reach
+from the window to the sequencer (lane 0 spans about 1.7 mm on the fifth
+pass). Unit fences that hold the lanes as a 2 x 2 group cost 1.2 ns of
+setup at placement, because the placer cannot keep its buffers inside
+them (run record "Placement by unit"). The west and east pins stay within
+the middle half of the band's height. Signals use met1 to met4, so nothing
+crosses a macro.
 
 Clock tree and power
 --------------------
@@ -625,41 +631,35 @@ that falling edge. Measured as defined here, the same layout reads 0.656 ns
 at ss, because one sample SRAM launches its read data 0.055 ns before the
 earliest flip-flop is clocked.
 
-After detailed routing, an ECO stage times the routed layout on sign-off's
-own extraction at ss and ff and mends it in one session: the clock edge step
-(lockup latches whose opening edge lands after the latest flip-flop move to
-a nearby leaf, and SRAM feed buffers whose edge lands before the earliest
-flip-flop are stepped down), slew and capacitance with a 10% margin, setup
-at ss by sizing and pin swaps alone, and hold at ff. Buffers are added for
-setup only where sizing leaves a negative slack, since a new net has no
-extracted parasitics. The stage then drops every signal and clock wire,
-keeps the guides, and routes the whole block again in a fresh session. When
-the router stops on a pin without an access point (DRT-1231), the stage
-reports what lies around the pin, drops that pin's net as well and routes
-again.
+After detailed routing, a post-route ECO closes the last picoseconds in
+rounds. Each round times its input on sign-off's own extraction at ss and
+ff and repairs it in one session: the clock edge step (lockup latches
+whose opening edge lands after the latest flip-flop move to a nearby leaf,
+and SRAM feed buffers whose edge lands before the earliest flip-flop are
+stepped down), slew and capacitance with a 10% margin, setup at ss by
+sizing and pin swaps, and hold at ff. Buffers are added for setup only
+where sizing leaves a negative slack, since a new net has no extracted
+parasitics. The round then drops the wires of the changed nets and of the
+tree's double-width nets and routes them again incrementally (an
+incremental route that kept the tree nets' wires left some of them open).
+Sign-off extracts the result, which is the next round's input. The rounds
+end when a result meets setup at ss, hold at ff and the electrical limits,
+when a round gains nothing (its input is then taken), or after three
+rounds. Each round writes its before-and-after table to
+``build/flow/reports/eco_round_N``. When the router stops on a pin
+without an access point (DRT-1231), the round reports what lies around the
+pin and routes the whole block again from the kept guides.
 
-The ECO's setup repair closes to a margin of 0.10 ns, which stands for
-the new route. On the third full pass, with the ECO of commit 6083044, the
-500 worst endpoints at ss moved by -0.098 to +0.197 ns between sign-off's
-extraction of the routed database and of the ECO's result, with a mean of
-+0.005 ns and a standard deviation of 0.033 ns
-(``scripts/slack_shift.py``). On the endpoint that failed after it, a
-lane 0 correlator carry at +0.058 ns before and -0.026 ns after, the loss
-lay in the data path's wires; its clock arrivals moved by 5 ps.
-
-A larger margin only moves that edge, since each whole-block route draws
-every net anew. A mend step therefore follows the ECO on its routed
-database and sign-off's SPEFs of it: it sizes for setup at ss to a margin
-of 0.05 ns and repairs hold at ff, then routes only the changed nets and
-the tree's double-width nets again (an incremental route that kept the
-tree nets' wires left some of them open). On the ECO's result of the third
-pass's routed database, the mend step's route moved the 500 worst
-endpoints by -0.016 to +0.057 ns, with a standard deviation of 0.009 ns,
-so its 0.05 ns margin covers it. A second mend round follows on sign-off's
-extraction of the first round's result, but changes the database only
-where setup at ss, hold at ff or a slew or capacitance limit still misses
-there; otherwise the first round's database passes on unchanged. The final
-database comes from that second round.
+The setup repair closes to a margin of 0.05 ns, which stands for what a
+round's route moves. On the fifth full pass's routed database, the 500
+worst endpoints at ss moved by -0.047 to +0.105 ns in the first round
+(standard deviation 0.012 ns) and by -0.005 to +0.114 ns in the second
+(``scripts/slack_shift.py``, run record "Post-route ECO: incremental
+rounds on the fifth pass's routed database"). The largest loss fell behind
+a flip-flop that the round had sized up while timing it on its old
+parasitics. The whole-block route that the ECO stage used before moved the
+same endpoints by -0.086 to +0.155 ns, and needed a further round after
+it.
 
 The grid is met1 rails, met4 vertical straps over the logic and met5
 horizontal straps over the whole core, joined to the macros' met4 rings. The
@@ -710,8 +710,8 @@ values, before the fit, so only the second pass bears on that margin. On
 the third pass, with nets within two gcells estimated from placement, the
 global-route stage read 0.094 ns optimistic against the routed database
 and 0.010 ns against the final one after that pass's ECO (-0.132 ns). On
-the fourth full pass, whose final WNS is +0.009 ns after the ECO and the
-mend step, every stage reads below the final and within 0.5 ns of it:
+the fourth full pass, whose final WNS is +0.009 ns after the ECO stage and
+its incremental follow-up round, every stage reads below the final and within 0.5 ns of it:
 
 .. list-table:: Stage margins on the fourth full pass (``make stage_margins``)
    :header-rows: 1

@@ -44,8 +44,12 @@ $(STAMPS)/pdn: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/pdn.tcl
 $(STAMPS)/scan_replace: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/scan_replace.tcl
+# UNIT_FENCES=1 places the lanes and the east units in fences first (run
+# record "Placement by unit"); the flow's placement is without them.
+UNIT_FENCES ?= 0
+GLOBAL_PLACE_INPUTS := $(if $(filter 1,$(UNIT_FENCES)),flow/global_place_fenced.tcl flow/unit_regions.tcl,flow/global_place.tcl)
 $(STAMPS)/global_place: FORCE | flow_dirs
-	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/global_place.tcl
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) $(GLOBAL_PLACE_INPUTS)
 $(STAMPS)/scan_stitch: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/scan_stitch.tcl
 $(STAMPS)/place: FORCE | flow_dirs
@@ -100,7 +104,7 @@ $(FLOW_DIR)/2_scan.odb: $(STAMPS)/scan_replace $(FLOW_DIR)/2_pdn.odb
 # global placement
 $(FLOW_DIR)/3_global.odb: $(STAMPS)/global_place $(FLOW_DIR)/2_scan.odb
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/2_scan.odb OUT_DB=$(CURDIR)/$@ \
-	    $(OPENROAD_RUN) flow/global_place.tcl > $(LOGS)/3_global.log 2>&1; status=$$?; tail -n 3 $(LOGS)/3_global.log; exit $$status
+	    $(OPENROAD_RUN) $(firstword $(GLOBAL_PLACE_INPUTS)) > $(LOGS)/3_global.log 2>&1; status=$$?; tail -n 3 $(LOGS)/3_global.log; exit $$status
 
 # scan chains by location
 $(FLOW_DIR)/3_stitch.odb: $(STAMPS)/scan_stitch $(FLOW_DIR)/3_global.odb
