@@ -11,22 +11,22 @@ clock at their southwest corners, and they join one register ring on their
 south edges.
 
 Unless a table says otherwise, every figure here comes from the run
-"Fourth full pass: the ECO's sizing repair and the mend step". Its flow
-stages ran from an empty build at commit 8ffcd1b through detailed routing,
-and its ECO stage, mend step and sign-off in a second make on the same
-build, started at commit 560dc07. The figures are
-of its final database, the mend step's result (see `Hand-off views`_),
-timed on sign-off's extraction of that layout at ss (1.60 V, 100 C), tt
-(1.80 V, 25 C) and ff (1.95 V, -40 C). Sign-off gave SIGNOFF PASS on this
-layout, and all 16 of the project's own checks passed. What was not
-checked is listed in `Estimates and open items`_.
+"Sixth full pass: release 1.1, one make at 2d5bcb5". It ran one ``make
+signoff`` from an empty build in a fresh clone at commit 2d5bcb5, with the
+sign-off run inside that make. The figures are of its final database, the
+post-route ECO's result (see `Hand-off views`_), timed on sign-off's
+extraction of that layout at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff
+(1.95 V, -40 C). Sign-off gave SIGNOFF PASS on this layout, and the make
+ended with status 0, which it gives only when the project's own checks
+pass as well. What was not checked is listed in
+`Estimates and open items`_.
 
 Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the lower left corner.
 
-.. list-table:: Outline, fourth full pass
+.. list-table:: Outline, sixth full pass
    :header-rows: 1
 
    * - Item
@@ -49,10 +49,10 @@ by its first and last position. Where the table names no bit, the bus's bits
 are not in order and lie among those of the neighbouring buses and controls,
 so take each bit's place from the LEF. Pins on the west and east edges are
 0.80 um deep and 0.30 um wide at a pitch of 1.36 um. The south pins are 0.14
-x 0.48 um at a pitch of 0.92 um, except ``clk`` and ``rst_n``, which are
+x 0.485 um at a pitch of 0.92 um, except ``clk`` and ``rst_n``, which are
 0.28 x 2.00 um.
 
-.. list-table:: Signal pins, fourth full pass (40 south, 36 west, 97 east)
+.. list-table:: Signal pins, sixth full pass (40 south, 36 west, 97 east)
    :header-rows: 1
 
    * - Pins
@@ -151,7 +151,7 @@ southwest corner. A placed trunk of large clock inverters runs from the pin
 through the southwest pocket to the middle of the band, and a balanced
 spine spreads it from there. ``ring_clk`` enters at x = 236.21 um and drives
 a clock buffer that is locked within 50 um of the pin. The pins load your
-tree with 14.2 fF (``clk``) and 12.2 fF (``ring_clk``), from the ss model.
+tree with 14.2 fF (``clk``) and 12.1 fF (``ring_clk``), from the ss model.
 
 A sink's latency runs from the clock's edge at the block's pin to a
 flip-flop, lockup latch or SRAM clock pin, at each edge at which the sink
@@ -162,7 +162,7 @@ registers, from which the port budgets count, and the latest, which is the
 insertion delay that the specification limits. Both modes give the same
 figures.
 
-.. list-table:: Clock insertion delay, fourth full pass (earliest, latest and
+.. list-table:: Clock insertion delay, sixth full pass (earliest, latest and
    skew from ``make check_clock_tree``, mean from the sign-off run's clock
    arrival figures)
    :header-rows: 1
@@ -175,68 +175,68 @@ figures.
      - Skew (ns)
    * - ss
      - ``clk``
-     - 2.617
-     - 2.954
-     - 3.194
-     - 0.577
+     - 2.610
+     - 2.947
+     - 3.192
+     - 0.583
    * - ss
      - ``ring_clk``
-     - 1.707
-     - 1.887
-     - 2.090
-     - 0.383
+     - 1.704
+     - 1.890
+     - 2.110
+     - 0.405
    * - tt
      - ``clk``
-     - 1.492
-     - 1.676
-     - 1.806
+     - 1.486
+     - 1.671
+     - 1.801
      - 0.314
    * - tt
      - ``ring_clk``
-     - 0.975
-     - 1.078
-     - 1.195
-     - 0.221
+     - 0.973
+     - 1.079
+     - 1.206
+     - 0.233
    * - ff
      - ``clk``
-     - 1.022
-     - 1.145
-     - 1.232
-     - 0.211
+     - 1.019
+     - 1.142
+     - 1.231
+     - 0.212
    * - ff
      - ``ring_clk``
-     - 0.656
+     - 0.655
      - 0.723
-     - 0.799
-     - 0.143
+     - 0.803
+     - 0.149
 
 Balance the chip's tree to each slice's clock pin with the mean insertion
 delay of the corner, so that your registers on a link see the edge together
 with the block's registers. Both slices are the same layout, so they need
 the same delay at their pins. The earliest ``clk`` sink at ss is a
 flip-flop of the sample writer, and the latest a lane flip-flop. The ``clk``
-skew at ss is 0.577 ns, 23 ps inside the specification's 0.6 ns, and the
+skew at ss is 0.583 ns, 17 ps inside the specification's 0.6 ns, and the
 insertion delay stays within its 3.5 ns limit at every corner.
 
 The Liberty models carry the same trees as clock-tree-path arcs, measured
 from an ideal edge at the pin and without derate.
 
 .. list-table:: Clock-tree-path arcs of the Liberty models, rising edge,
-   fourth full pass
+   sixth full pass
    :header-rows: 1
 
    * - Corner
      - ``clk`` (ns)
      - ``ring_clk`` (ns)
    * - ss
-     - 2.472 to 3.049
-     - 1.578 to 1.961
+     - 2.465 to 3.047
+     - 1.576 to 1.981
    * - tt
-     - 1.411 to 1.724
-     - 0.903 to 1.124
+     - 1.406 to 1.720
+     - 0.902 to 1.135
    * - ff
-     - 0.968 to 1.179
-     - 0.609 to 0.752
+     - 0.965 to 1.177
+     - 0.608 to 0.757
 
 Port budgets
 ------------
@@ -297,7 +297,7 @@ output loads 20 fF.
      -
      - south
      - ``clk``
-     - 4.7 ns
+     - 4.706 ns
      - 16 ns
    * - Scan chain 0
      - ``scan_in[0]``
@@ -311,7 +311,7 @@ output loads 20 fF.
      - ``scan_out[7:1]``
      - south
      - ``clk``
-     - 4.7 ns
+     - 4.706 ns
      - 16 ns
    * - Test controls
      - ``test_mode``, ``scan_en``
@@ -324,7 +324,7 @@ output loads 20 fF.
 The reset, scan and test budgets are 40% of the period. The block's timing
 leaves this slack beyond each budget.
 
-.. list-table:: Port slack beyond the budget, ``func`` mode, fourth full pass
+.. list-table:: Port slack beyond the budget, ``func`` mode, sixth full pass
    (``make handoff`` timing reports on sign-off's extraction)
    :header-rows: 1
 
@@ -334,50 +334,50 @@ leaves this slack beyond each budget.
      - Setup, ff (ns)
      - Hold, ff (ns)
    * - Sample inputs
-     - 2.277
-     - 0.531
-     - 4.433
-     - 0.094
+     - 2.300
+     - 0.530
+     - 4.439
+     - 0.093
    * - ``smp_ready``
-     - 4.199
-     - 1.072
-     - 5.108
-     - 0.307
+     - 4.215
+     - 1.050
+     - 5.114
+     - 0.299
    * - Posterior inputs and ``sym_ready``
-     - 1.106
-     - 0.391
-     - 4.943
-     - 0.039
+     - 1.070
+     - 0.383
+     - 4.942
+     - 0.036
    * - ``llr_ready`` and soft-symbol outputs
-     - 4.872
-     - 1.107
-     - 6.113
-     - 0.331
+     - 4.858
+     - 1.118
+     - 6.109
+     - 0.335
    * - ``est_ready``
-     - 4.509
-     - 0.451
-     - 5.608
-     - 0.091
+     - 4.516
+     - 0.444
+     - 5.610
+     - 0.089
    * - Estimate outputs
-     - 3.901
-     - 0.825
+     - 3.895
+     - 0.834
      - 5.377
-     - 0.229
+     - 0.232
    * - Ring inputs
-     - 27.275
-     - 0.296
-     - 28.864
-     - 0.042
+     - 27.278
+     - 0.297
+     - 28.865
+     - 0.044
    * - Ring outputs
-     - 27.990
-     - 0.885
-     - 29.101
-     - 0.264
+     - 27.955
+     - 0.882
+     - 29.089
+     - 0.262
    * - ``rst_n`` (recovery and removal)
-     - 5.086
-     - 0.584
-     - 6.089
-     - 0.209
+     - 5.089
+     - 0.581
+     - 6.091
+     - 0.208
 
 Power feed
 ----------
@@ -387,7 +387,7 @@ east edge, and the chip feeds them at both ends. Join your met5 straps to
 every strap end on both edges. The abstract gives each net one pin on the
 full strap and one 1.6 um square at each end.
 
-.. list-table:: met5 straps, fourth full pass
+.. list-table:: met5 straps, sixth full pass
    :header-rows: 1
 
    * - Net
@@ -413,7 +413,7 @@ gives the block's power at tt, and each rail carries the whole current, in
 through ``VDD`` and out through ``VSS``. Of the 122.6 mW, the SRAMs take
 47.9 mW and the clock tree 19.5 mW. Two slices draw twice the current.
 
-.. list-table:: Supply current and static drop at tt (1.80 V), fourth full
+.. list-table:: Supply current and static drop at tt (1.80 V), sixth full
    pass (sign-off run on that layout, power and ir checks)
    :header-rows: 1
 
@@ -423,8 +423,8 @@ through ``VDD`` and out through ``VSS``. Of the 122.6 mW, the SRAMs take
      - Share of the 3% limit (54 mV)
    * - ``VDD``
      - 68.1 mA (122.6 mW)
-     - 6.13 mV (0.341%)
-     - 11.4%
+     - 6.13 mV (0.340%)
+     - 11.3%
    * - ``VSS``
      - 68.1 mA (122.6 mW)
      - 6.12 mV (0.340%)
@@ -432,13 +432,13 @@ through ``VDD`` and out through ``VSS``. Of the 122.6 mW, the SRAMs take
 
 The drop is largest at the clock spine in the middle of the block, at
 x = 1,465.56 um and y = 965.60 um for ``VDD``, the point furthest from both
-edges.
-On average each strap end carries about 0.5 mA. The split between the
-west and east ends was not reported.
+edges. The analysis feeds each net at 142 points, 140 of them at the strap
+ends on the die edges, and on average each point carries 0.48 mA. The split
+between the west and east ends was not reported.
 
 The drops of the chip's grid and the block's grid add, and the
 specification's limit of 3% of the supply holds for their sum on each rail.
-The block takes about 11.4% of it, so about 47.9 mV at tt is left for the
+The block takes about 11.3% of it, so about 47.9 mV at tt is left for the
 chip's grid between the pads and the strap ends.
 
 Resets and bring-up
@@ -564,7 +564,7 @@ Each chain's count comes from the chain list that the scan shift simulation
 traces on the final netlist (``scan/flow_final/chains.txt`` in the build
 folder).
 
-.. list-table:: Scan chains, fourth full pass (flops from the scan stitch
+.. list-table:: Scan chains, sixth full pass (flops from the scan stitch
    log, lockup latches from the traced chain list)
    :header-rows: 1
 
@@ -615,7 +615,7 @@ combinational cells to the flops, clock gates and latches that it ends at,
 and reports the latest arrival after the change at the block's pin, with the
 5% late derate.
 
-.. list-table:: Settle time at ss, fourth full pass
+.. list-table:: Settle time at ss, sixth full pass
    (``scripts/scan_settle.tcl``)
    :header-rows: 1
 
@@ -626,15 +626,15 @@ and reports the latest arrival after the change at the block's pin, with the
    * - ``scan_en``
      - flops, scan enable ``SCE``
      - 7,946
-     - 18.503
+     - 18.497
    * - ``scan_en``
      - clock gates, test enable ``SCE``
      - 988
-     - 7.639
+     - 7.624
    * - ``test_mode``
      - flops, reset pins through the reset multiplexers
      - 1,192
-     - 5.561
+     - 5.556
 
 Leave at least 18.5 ns between a change of ``scan_en`` at the block's pin
 and the next clock edge at the block's clock pins, and at least 5.6 ns
@@ -667,17 +667,18 @@ rebuild them from a checkout. ``HANDOFF_DB`` and ``HANDOFF_SPEF_DIR`` point
 the build at another database and its sign-off parasitics, and
 ``HANDOFF_DIR`` at another folder.
 
-The final database (``build/flow/final.odb``) is the mend step's result.
-After detailed routing, the ECO stage runs the clock edge step (lockup
-latches that open after the latest flip-flop move to a nearby leaf, and
-SRAM feed buffers that clock before the earliest flip-flop are stepped
-down), repairs slew and capacitance, setup at ss by sizing and pin swaps
-to a margin of 0.10 ns, and hold at ff, and routes the whole block again.
-The mend step then sizes for setup at ss to a margin of 0.05 ns and repairs
-hold at ff, on sign-off's extraction of that result, and routes only the
-nets that it changed and the clock tree's double-width nets.
-``make signoff MEND=0`` takes the final database from the ECO stage
-instead, and ``ECO=0`` from detailed routing.
+The final database (``build/flow/final.odb``) is the result of the
+post-route ECO (``7_eco``), which repairs the routed database in rounds.
+Each round times its input on sign-off's extraction at ss and ff, and in
+one session runs the clock edge step (lockup latches that open after the
+latest flip-flop move to a nearby leaf, and SRAM feed buffers that clock
+before the earliest flip-flop are stepped down), repairs slew and
+capacitance, setup at ss by sizing and pin swaps to a margin of 0.05 ns,
+and hold at ff. It then routes again only the nets that it changed and the
+clock tree's double-width nets, and sign-off extracts the result for the
+next round. The rounds end when a result meets setup at ss, hold at ff and
+the electrical limits, when a round gains nothing, or after three rounds.
+``make signoff ECO=0`` takes the routed database as final instead.
 
 .. list-table::
    :header-rows: 1
@@ -772,8 +773,8 @@ the rounding of the Liberty file and the interpolation of the output load
 tables. The tolerance of 10 ps keeps 40 ps of the 50 ps hold uncertainty for
 your own timing. It lies far below the error of a model whose constraints
 kept the port driver, which ``tests/check_liberty_fails.sh`` writes. On the
-fourth full pass that model counted the driver's delay into every arc,
-0.144 to 0.145 ns at ss on each output on ``clk`` and up to 0.279 ns on the
+sixth full pass that model counted the driver's delay into every arc,
+0.144 to 0.145 ns at ss on each output on ``clk`` and up to 0.281 ns on the
 ports on ``ring_clk``, and the check failed on all 484 arcs.
 
 The check also times both sides with a ``sky130_fd_sc_hd__buf_2`` driving
@@ -784,7 +785,7 @@ slow edge along the port nets. Its clock-to-output times come out
 optimistic, and its input setup and hold times differ either way, by up to
 the figures below.
 
-.. list-table:: Liberty against flat timing, fourth full pass (models written
+.. list-table:: Liberty against flat timing, sixth full pass (models written
    from the final database, ``make check_liberty``)
    :header-rows: 1
 
@@ -797,22 +798,22 @@ the figures below.
      - 484
      - +0.001 ns
      - +0.055 ns (``est_data[40]``, clock-to-output)
-     - -0.098 ns (``ring_in_data[2]``, hold)
+     - -0.099 ns (``ring_in_data[2]``, hold)
    * - tt
      - 484
      - +0.001 ns
      - +0.027 ns (``est_data[44]``, clock-to-output)
-     - -0.038 ns (``ring_in_data[2]``, hold)
+     - +0.039 ns (``ring_in_data[2]``, setup)
    * - ff
      - 484
      - +0.001 ns
-     - +0.017 ns (``est_data[40]``, clock-to-output)
+     - +0.017 ns (``sym_data[13]``, clock-to-output)
      - -0.015 ns (``ring_in_data[2]``, hold)
 
 A positive figure is a model slack larger than the flat one, and a
 negative figure a smaller one. On every input the setup and hold arcs
 differ by the same amount with opposite signs, so the hold of
-``ring_in_data[2]`` at -0.098 ns at ss goes with its setup at +0.098 ns.
+``ring_in_data[2]`` at -0.099 ns at ss goes with its setup at +0.099 ns.
 With a ``buf_2`` driving your side of the ports, keep the size of these
 figures as margin on them. A stronger driver brings both sides closer. The
 flat earliest clock-to-output times lie within 1 ps of the model's latest
@@ -830,16 +831,15 @@ that view. The SRAMs' clock pin loads in the insertion delays, their share
 of the power, and the 4 mW for each SRAM that the specification assumes
 for the IR drop are estimates too.
 
-These were not checked, or hold with little margin, on the fourth full
+These were not checked, or hold with little margin, on the sixth full
 pass:
 
-- The flow stages up to detailed routing ran at commit 8ffcd1b, and the ECO
-  stage, the mend step and sign-off at commit 560dc07, in the same build
-  folder. The layout therefore does not come from one ``make signoff`` at
-  560dc07 from an empty build.
-- Setup at ss passes by 0.009 ns in sign-off's timing, and the ``clk``
-  skew at ss is 0.577 ns, 23 ps inside the specification's 0.6 ns
+- Setup at ss passes by 0.052 ns in sign-off's timing, and the ``clk``
+  skew at ss is 0.583 ns, 17 ps inside the specification's 0.6 ns
   (``make check_clock_tree``).
+- ``make signoff`` does not run ``scripts/scan_settle.tcl``. The settle
+  times in `Scan`_ come from that script on this pass's final database and
+  sign-off's SPEF at ss, run after the make.
 - Nothing was checked with a chip wire over the block on met5.
 - The static drop counts two feed points on each net at the ends of the
   short straps, which the chip cannot reach. Dropping them was not tried.
