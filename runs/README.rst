@@ -253,3 +253,30 @@ figure.
      - 0 on met1 to met4
      - 0
      - 763,519 (cells), 50.6% of the core
+   * - Placement by unit: the lanes as a 2 x 2 group in fences (trial c)
+     - c5f9129 (``UNIT_FENCES=1``), from the fifth pass's scan-inserted floorplan
+     - placement, 6 threads
+     - -1.636 (fifth pass -0.426)
+     - -18.076
+     - -0.390, ideal clocks
+     - -
+     - -
+     - 2,748,237, 50% of the core
+   * - Post-route ECO: incremental rounds on the fifth pass's routed database
+     - 8f7e921, on the routed database of the release check of 764f31a
+     - post-route ECO, two rounds, 6 threads
+     - +0.026, extracted (routed -0.104)
+     - 0
+     - +0.060 at ff (sign-off +0.039)
+     - -
+     - 0 router markers
+     - -
+   * - Sixth full pass: release 1.1, one make at 2d5bcb5
+     - 2d5bcb5 (one make from an empty build)
+     - GDS, whole sign-off run, PASS; own checks 16 of 16; release run stopped before its end, with the build
+     - +0.052, extracted (routed -0.097)
+     - 0
+     - +0.036 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 763,348 (cells), 50.5% of the core

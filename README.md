@@ -9,26 +9,40 @@ burst into soft symbols for the next decoder iteration. It is one flat block,
 `bukhara_tre`, in sky130hd at 85 MHz, with a register ring on its own 20 MHz
 clock.
 
-The block is **signed off**: the run "Fifth full pass: worst-endpoint
-repair passes, one make at 59b60fb", a single `make signoff` from an empty
-`build/` at commit `59b60fb`, gave **SIGNOFF PASS** (29 checks passed, none
-failed), all 16 own checks passed on it, and the make ended with status 0.
-Release 1.0 is commit `e806b6d`: its `signoff run --release` on the fourth
-full pass's build gave **SIGNOFF PASS** (30 checks passed, the record check
-among them); no release run has been made on the fifth pass's build. The
-RTL is frozen, and the outline is fixed with it (see "RTL freeze and
+The block is **signed off** at release 1.0, commit `e806b6d`. Release 1.1
+is being made. Its sixth full pass, one `make signoff` from an empty
+`build/` in a fresh clone at `2d5bcb5` (run record "Sixth full pass:
+release 1.1, one make at 2d5bcb5"), gave **SIGNOFF PASS** (29 checks
+passed, none failed), all 16 own checks passed on it, and the make ended
+with status 0. `signoff run --release` on that build was stopped before it
+ended, with the build, so no release verdict stands for it. The release
+build is being made again at `c5f9129`, which holds the same design and
+flow defaults and adds the unit-fence trial behind a switch that is off.
+The RTL is frozen, and the outline is fixed with it (see "RTL freeze and
 outline" in the specification).
 
-![Fifth full pass by unit: SRAMs grey, lanes and other units in colour, clock tree black, pins on the edges](runs/fifth_pass_units.png)
+| Release | Commit | Verdict | Build |
+|---|---|---|---|
+| 1.1 | `c5f9129` (pending) | not yet made: one `make signoff` from an empty `build/`, then `signoff run --release` on it | - |
+| 1.0 | `e806b6d` | `signoff run --release`: SIGNOFF PASS, 30 checks | the fourth full pass, whose flow ran as two makes in one build |
+
+To rebuild a release, check out its commit in a fresh clone, link or make
+an empty `build/`, and run `make signoff` and then `signoff run
+signoff/bukhara_tre.toml --release`. Release 1.0's flow was also run as
+one make at `49356b1` (same flow files): SIGNOFF PASS at +0.030 ns, with
+the clock-tree stage margin 15 ps past its bound (run record "Rerun of
+the fourth pass's flow: one make from an empty build at 49356b1").
+
+![Sixth full pass by unit: SRAMs grey, lanes and other units in colour, clock tree black, pins on the edges](runs/sixth_pass_units.png)
 
 ## Targets and results
 
-Every row comes from the run "Fifth full pass: worst-endpoint repair
-passes, one make at 59b60fb": one `make signoff` from an empty `build/` in
-a fresh clone at commit `59b60fb`, 8 threads, through the GDS, the whole
-sign-off run, the own checks and the hand-off views (320 minutes, exit
-status 0). Function figures come from that sign-off run (RTL of `b740d03`,
-unchanged since). Paths through the SRAMs rest on their typical view and
+Every row comes from the run "Sixth full pass: release 1.1, one make at
+2d5bcb5": one `make signoff` from an empty `build/` in a fresh clone at
+commit `2d5bcb5`, 8 threads, through the GDS, the whole sign-off run, the
+own checks and the hand-off views (246 minutes, exit status 0).
+Function figures come from that sign-off run (RTL of `b740d03`, unchanged
+since). Paths through the SRAMs rest on their typical view and
 are estimates. Earlier passes' figures are in their run records.
 
 | Target | Specification | Measured | Run |
@@ -41,68 +55,85 @@ are estimates. Earlier passes' figures are in their run records.
 | Latency from sample read to soft symbol | at most 12 edges | 12 edges for every symbol | `make latency` |
 | No control output unknown after reset | none | none | `make xcheck` (CI) |
 | Scan chains | 8; chains 1 to 7 within 10% | 302 flops on `ring_clk`, 7 x 1,092 on `clk`, 28 lockup latches; every chain shifts a pattern through on the final netlist | `make scan_sim` |
-| Cell count | about 38,000 planned, ceiling 76,000 | 65,589 after synthesis, 79,341 placed | `signoff run`: size |
-| Outline | 1.5:1, die 5,609,500 to 5,610,600 um2 | die 2,900.88 x 1,933.92 um (5,610,070 um2); 50.6% after routing, fill aside | `make check_floorplan`, `signoff run`: goals, placement |
+| Cell count | about 38,000 planned, ceiling 76,000 | 65,589 after synthesis, 79,296 placed | `signoff run`: size |
+| Outline | 1.5:1, die 5,609,500 to 5,610,600 um2 | die 2,900.88 x 1,933.92 um (5,610,070 um2); 50.5% after routing, fill aside | `make check_floorplan`, `signoff run`: goals, placement |
 | `ring_clk` pin buffer | within 50 um of its pin, locked | 23.1 um, locked | `make check_floorplan` |
-| Setup WNS at ss, extracted | 0 ns | **+0.019 ns** (lane 0 correlator `pair_i[19]`) | `signoff run`: slack |
-| Hold at ff, extracted | 0 ns | +0.034 ns at ff, +0.106 ns at tt, both modes | `signoff run`: slack |
+| Setup WNS at ss, extracted | 0 ns | **+0.052 ns** (lane 1 Farrow `c3[3]`) | `signoff run`: slack |
+| Hold at ff, extracted | 0 ns | +0.036 ns at ff, +0.109 ns at tt, both modes | `signoff run`: slack |
 | Slew, capacitance, fanout | within the limits | within them | `signoff run`: electrical |
 | Global-route overflow | none | none (met1 to met4 at 23.7, 21.2, 14.0, 6.3%) | `make global_route` |
 | Router markers, DRC, LVS, antenna | none, clean | 0 markers, 0 DRC markers (density not checked), LVS clean, 0 antenna violations | `signoff run`: routing, drc, lvs, antenna |
-| Static IR drop, feeds at the met5 strap ends | at most 3% | 0.341% (6.13 mV) | `signoff run`: ir |
+| Static IR drop, feeds at the met5 strap ends | at most 3% | 0.340% (6.13 mV) | `signoff run`: ir |
 | Power, workload run | recorded | 122.6 mW (SRAMs 47.9 mW, clock 19.5 mW) | `signoff run`: power |
-| Clock insertion delay, every corner and mode | at most 3.5 ns | 3.184 ns worst (`clk` at ss); `ring_clk` 2.102 ns | `make check_clock_tree` |
-| Clock skew, every corner and mode, flip-flops, lockup latches and SRAMs | at most 0.6 ns | 0.574 ns worst (`clk` at ss); tt 0.312, ff 0.210 ns | `make check_clock_tree` |
+| Clock insertion delay, every corner and mode | at most 3.5 ns | 3.192 ns worst (`clk` at ss); `ring_clk` 2.110 ns | `make check_clock_tree` |
+| Clock skew, every corner and mode, flip-flops, lockup latches and SRAMs | at most 0.6 ns | 0.583 ns worst (`clk` at ss); tt 0.314, ff 0.212 ns | `make check_clock_tree` |
 | Clock-pin slew at tt | at most 150 ps | 138.7 ps | `signoff run`: clocks |
-| RC correlation, 500 worst endpoints | within 0.3 ns, mean under 0.1 ns | 0.236 ns worst, 0.056 ns mean, none over | `make rc_correlation`, `runs/rc_correlation.csv` |
-| Stage margins against the final WNS | never more optimistic, at most 0.5 ns more pessimistic | placement -0.445, clock tree -0.209, global route -0.137 ns | `make stage_margins`, `runs/stage_margins.csv` |
+| RC correlation, 500 worst endpoints | within 0.3 ns, mean under 0.1 ns | 0.228 ns worst, 0.053 ns mean, none over | `make rc_correlation`, `runs/rc_correlation.csv` |
+| Stage margins against the final WNS | never more optimistic, at most 0.5 ns more pessimistic | placement -0.478, clock tree -0.242, global route -0.170 ns | `make stage_margins`, `runs/stage_margins.csv` |
 | Liberty model against flat timing | within 0.010 ns | passed at ss, ff and tt | `make check_liberty` |
 
-How the run was made: a fresh clone at `59b60fb`, `build/` linked to an
-empty folder, and `make signoff` (`FLOW_THREADS=8` by default). The make
-ran beside another flow run for its first three and a half hours. The
-figures are in `runs/signoff.csv`, `runs/stage_margins.csv` and
-`runs/rc_correlation.csv`, copied from that run's clone. The integration
-notes (`doc/integration.rst`) still quote the fourth full pass's layout;
-the fifth pass has the same floorplan, pins, grid and tree structure, and
-its clock and timing figures are in this table and its run record.
+How the run was made: a fresh clone at `2d5bcb5`, `build/` linked to an
+empty folder, and `make signoff` (`FLOW_THREADS=8` by default). A
+placement trial ran beside it for its first hour, and a CI rehearsal for
+23 minutes at low priority. `signoff run --release` then started on the same
+build and was stopped, with the build, before it ended. The figures are in `runs/signoff.csv`, `runs/stage_margins.csv`
+and `runs/rc_correlation.csv`, copied from that run's clone, and the
+integration notes (`doc/integration.rst`) quote the same build.
 
 ## What is closed and what is open
 
 Closed: the specification, interface, unit contracts and review table; the
 reference model and its cases; the frozen RTL; the testbench on RTL and
 both netlists; coverage, mutants, equivalence, crossings and structure;
-the flow from an empty `build/` to GDS with the ECO stage and the mend
-step; setup and hold at every corner; slew, capacitance and fanout; DRC,
-LVS, antennas, routing, grid, IR drop and power; the clock tree's
-insertion delay, skew and pin slew; the `ring_clk` pin buffer; RC
-correlation; the stage margins; the hand-off views (`make handoff`, none
-committed: `make handoff` builds them) and their Liberty check at ss, ff
-and tt; the integration notes (`doc/integration.rst`, from the fourth pass);
-one `make signoff` from an empty `build/` at one commit that passes sign-off
-and every own check (the fifth full pass).
+the flow from an empty `build/` to GDS with the post-route ECO; setup and
+hold at every corner; slew, capacitance and fanout; DRC, LVS, antennas,
+routing, grid, IR drop and power; the clock tree's insertion delay, skew
+and pin slew; the `ring_clk` pin buffer; RC correlation; the stage
+margins; the hand-off views (`make handoff`, none committed) and their
+Liberty check at ss, ff and tt; the integration notes
+(`doc/integration.rst`, from the sixth full pass); one `make signoff` from an
+empty `build/` at one commit that passes sign-off and every own check.
+Open: `signoff run --release` on such a build (release 1.1).
+
+Release 1.1 aimed at four margins beyond the limits: setup at ss of
+-0.05 ns or better on the routed database before the ECO and +0.05 ns or
+better at the end, a clock skew at ss of 0.55 ns or less, and every stage
+margin inside its bound. Against the fifth pass, it gains 0.033 ns of
+final setup at ss (+0.052 ns against +0.019 ns), and every stage margin
+stays inside its 0.5 ns bound (the placement's, the widest, at
+-0.478 ns), so two aims are met. Its post-route ECO routes only the nets that it
+changes (121 and 42 in two rounds) and took 41 minutes, where the fifth
+pass spent about two hours on a whole-block ECO route and the step after
+it. The make took 246 minutes beside other runs, against 320 for the fifth
+pass beside another flow run and 185 for the release check of `764f31a`
+on a quiet machine.
 
 Open, and thin:
 
-- Setup at ss passes by 19 ps and the clock skew by 26 ps. The detailed
-  router does not repeat exactly at a fixed thread count (the rerun at
-  `49356b1` read its routed database at -0.166 ns where the fourth pass
-  read -0.168 ns from the same global route), so a rerun of `59b60fb`
-  reads each figure after global route only to within that spread; the
-  second mend round covers a setup miss after the first.
-- The same flow before `59b60fb`, run as one make at `49356b1`, gave
-  SIGNOFF PASS at +0.030 ns but missed the stage-margin bound at the clock
-  tree by 15 ps (run record "Rerun of the fourth pass's flow: one make from
-  an empty build at 49356b1"). `59b60fb` follows the clock-tree and
-  global-route setup passes over every endpoint with a pass on the worst
-  endpoint alone (guarded by an odb journal at the clock tree); the clock
-  tree then sits 0.209 ns below the final (run record "Repair pass trials:
-  the clock-tree and global-route setup repairs", trials d to f).
-- The ECO's sizing reached +0.023 ns of its 0.10 ns margin on the fifth
-  pass; the mend step closed the rest.
-- No `signoff run --release` has been made on the fifth pass's build.
-- The lanes spread across the band, so their registers hang from several
-  clock taps; lane regions were not tried.
+- The other two aims: setup at ss on the routed
+  database before the ECO reads -0.097 ns against an aim of -0.05 ns, and
+  the clock skew at ss 0.583 ns against 0.55 ns. Both are held by the
+  lanes' spread over the band: a lane hangs from several clock taps, and
+  the worst paths inside one lane carry -0.18 to -0.59 ns of skew at
+  global route. Unit fences that gather each lane lost 1.2 ns of setup at
+  placement, because the placer cannot keep its buffers inside fences (run
+  record "Placement by unit"); they stay behind `UNIT_FENCES=1` and out of
+  the flow.
+- Two makes of one flow at 8 threads do not repeat exactly. The release
+  check of `764f31a` (185 minutes on a quiet machine) repeated every
+  figure of the fifth pass (320 minutes beside another run), routed
+  database included. This pass agrees with both to the picosecond through
+  global route, but its global route stage's antenna repair placed one
+  diode fewer and 828 elsewhere, and from there the detailed route read
+  -0.097 ns where they read -0.104 ns. The ECO's rounds absorb that spread.
+- The placement stage now reads 0.478 ns below the final WNS, 22 ps
+  inside its 0.5 ns bound, so a final WNS that gains more than that
+  without a better placement breaks the stage-margin check.
+- The first ECO round's route lost 0.059 ns on one endpoint on this pass,
+  9 ps more than its 0.05 ns setup margin; the second round closed it.
+- The ECO's whole-block route after a router stop (DRT-1231), its exit on
+  a round that gains nothing, and its cap of three rounds have not been
+  reached in any run.
 - Five mutants survive the check, which still passes; each is listed with
   the reason that no port shows it in "Surviving mutants".
 - Paths through the SRAMs rest on their typical view, derated, and are
@@ -122,11 +153,11 @@ KLayout, and the sky130A kit with its SRAM macros (`PDK_ROOT`).
 |---|---|
 | `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks with the latency failure test, crossing proof, the layer-RC fit's failure test, flow through global placement, early sign-off, floorplan targets, the repair guard's undo check with its failure case, scan shift simulation |
 | `make runs` | every testbench run, timed |
-| `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 30 minutes on 8 threads) |
-| `make final` | everything to GDS: clock tree, repair, global and detailed routing, antennas, the post-route ECO, fill and the GDS merge (about four hours on 8 threads); `ECO=0` takes the routed database as final |
-| `make eco` | the post-route ECO alone, in rounds of at most `ECO_ROUNDS` (3): sign-off's parasitics check on the round's input (`-D layout=6_route`, then `7_eco_round_N`), the clock edge step, slew repair, setup repair by sizing at a 0.05 ns margin (buffers only where sizing leaves a miss) and hold repair, then a route of the changed nets and the tree's double-width nets; the rounds end when setup at ss, hold at ff, slew and capacitance are met or a round gains nothing, and each writes its table to `build/flow/reports/eco_round_N` (two rounds in about 50 minutes on 6 threads) |
+| `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 20 minutes on 8 threads); `UNIT_FENCES=1` places the lanes and the east units in fences first, a trial that is not in the flow |
+| `make final` | everything to GDS: clock tree, repair, global and detailed routing, antennas, the post-route ECO, fill and the GDS merge (about three hours on 8 threads); `ECO=0` takes the routed database as final |
+| `make eco` | the post-route ECO alone, in rounds of at most `ECO_ROUNDS` (3): sign-off's parasitics check on the round's input (`-D layout=6_route`, then `7_eco_round_N`), the clock edge step, slew repair, setup repair by sizing at a 0.05 ns margin (buffers only where sizing leaves a miss) and hold repair, then a route of the changed nets and the tree's double-width nets; the rounds end when setup at ss, hold at ff, slew and capacitance are met or a round gains nothing, and each writes its table to `build/flow/reports/eco_round_N` (two rounds in about 45 minutes on 6 or 8 threads) |
 | `make fit_layer_rc` | fit the global-route estimate's layer RC to a routed layout's extraction (`FIT_GRT_DB`, `FIT_SPEF_DIR`) and write `flow/layer_rc.tcl` |
-| `make signoff` | `make final`, then the whole `signoff run` with `--record` (`runs/signoff.csv`), the own checks (floorplan, clock tree at every corner and mode, RC correlation, stage margins, latency, scan shift, each with its failure test) and the hand-off views with their Liberty check at ss, tt and ff (about two hours after `make final`) |
+| `make signoff` | `make final`, then the whole `signoff run` with `--record` (`runs/signoff.csv`), the own checks (floorplan, clock tree at every corner and mode, RC correlation, stage margins, latency, scan shift, each with its failure test) and the hand-off views with their Liberty check at ss, tt and ff (about 80 minutes after `make final`) |
 | `make handoff`, `make check_liberty` | the hand-off views of the final layout in `build/handoff` (GDS, LEF, Liberty at ss, tt and ff, netlists, SPEFs, SDC per mode, timing reports); none is committed |
 | `make unit_image` | the layout picture by unit (`build/flow/final_units.png`) |
 | `make check_clock_tree`, `make rc_correlation`, `make stage_margins` | one own check on the final layout |
