@@ -11,14 +11,17 @@ clock at their southwest corners, and they join one register ring on their
 south edges.
 
 Unless a table says otherwise, every figure here comes from the run
-"Sixth full pass: release 1.1, one make at 2d5bcb5". It ran one ``make
-signoff`` from an empty build in a fresh clone at commit 2d5bcb5, with the
-sign-off run inside that make. The figures are of its final database, the
+"Release 1.1: one make at c5f9129 and the release run". It ran one ``make
+signoff`` from an empty build in a fresh clone at commit c5f9129, with the
+sign-off run inside that make, and ``signoff run --release`` on that build
+after it. The figures are of its final database, the
 post-route ECO's result (see `Hand-off views`_), timed on sign-off's
 extraction of that layout at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff
 (1.95 V, -40 C). Sign-off gave SIGNOFF PASS on this layout, and the make
 ended with status 0, which it gives only when the project's own checks
-pass as well. What was not checked is listed in
+pass as well. The figures are ``scripts/integration_figures.py``'s output
+on that build; the sixth full pass, a make at 2d5bcb5, gave the same
+ones. What was not checked is listed in
 `Estimates and open items`_.
 
 Outline and pins
@@ -26,7 +29,7 @@ Outline and pins
 
 The block is a rectangle with its origin at the lower left corner.
 
-.. list-table:: Outline, sixth full pass
+.. list-table:: Outline, release 1.1 build
    :header-rows: 1
 
    * - Item
@@ -52,7 +55,7 @@ so take each bit's place from the LEF. Pins on the west and east edges are
 x 0.485 um at a pitch of 0.92 um, except ``clk`` and ``rst_n``, which are
 0.28 x 2.00 um.
 
-.. list-table:: Signal pins, sixth full pass (40 south, 36 west, 97 east)
+.. list-table:: Signal pins, release 1.1 build (40 south, 36 west, 97 east)
    :header-rows: 1
 
    * - Pins
@@ -162,7 +165,7 @@ registers, from which the port budgets count, and the latest, which is the
 insertion delay that the specification limits. Both modes give the same
 figures.
 
-.. list-table:: Clock insertion delay, sixth full pass (earliest, latest and
+.. list-table:: Clock insertion delay, release 1.1 build (earliest, latest and
    skew from ``make check_clock_tree``, mean from the sign-off run's clock
    arrival figures)
    :header-rows: 1
@@ -222,7 +225,7 @@ The Liberty models carry the same trees as clock-tree-path arcs, measured
 from an ideal edge at the pin and without derate.
 
 .. list-table:: Clock-tree-path arcs of the Liberty models, rising edge,
-   sixth full pass
+   release 1.1 build
    :header-rows: 1
 
    * - Corner
@@ -324,7 +327,7 @@ output loads 20 fF.
 The reset, scan and test budgets are 40% of the period. The block's timing
 leaves this slack beyond each budget.
 
-.. list-table:: Port slack beyond the budget, ``func`` mode, sixth full pass
+.. list-table:: Port slack beyond the budget, ``func`` mode, release 1.1 build
    (``make handoff`` timing reports on sign-off's extraction)
    :header-rows: 1
 
@@ -387,7 +390,7 @@ east edge, and the chip feeds them at both ends. Join your met5 straps to
 every strap end on both edges. The abstract gives each net one pin on the
 full strap and one 1.6 um square at each end.
 
-.. list-table:: met5 straps, sixth full pass
+.. list-table:: met5 straps, release 1.1 build
    :header-rows: 1
 
    * - Net
@@ -413,8 +416,8 @@ gives the block's power at tt, and each rail carries the whole current, in
 through ``VDD`` and out through ``VSS``. Of the 122.6 mW, the SRAMs take
 47.9 mW and the clock tree 19.5 mW. Two slices draw twice the current.
 
-.. list-table:: Supply current and static drop at tt (1.80 V), sixth full
-   pass (sign-off run on that layout, power and ir checks)
+.. list-table:: Supply current and static drop at tt (1.80 V), release 1.1
+   build (sign-off run on that layout, power and ir checks)
    :header-rows: 1
 
    * - Rail
@@ -564,7 +567,7 @@ Each chain's count comes from the chain list that the scan shift simulation
 traces on the final netlist (``scan/flow_final/chains.txt`` in the build
 folder).
 
-.. list-table:: Scan chains, sixth full pass (flops from the scan stitch
+.. list-table:: Scan chains, release 1.1 build (flops from the scan stitch
    log, lockup latches from the traced chain list)
    :header-rows: 1
 
@@ -615,7 +618,7 @@ combinational cells to the flops, clock gates and latches that it ends at,
 and reports the latest arrival after the change at the block's pin, with the
 5% late derate.
 
-.. list-table:: Settle time at ss, sixth full pass
+.. list-table:: Settle time at ss, release 1.1 build
    (``scripts/scan_settle.tcl``)
    :header-rows: 1
 
@@ -773,7 +776,7 @@ the rounding of the Liberty file and the interpolation of the output load
 tables. The tolerance of 10 ps keeps 40 ps of the 50 ps hold uncertainty for
 your own timing. It lies far below the error of a model whose constraints
 kept the port driver, which ``tests/check_liberty_fails.sh`` writes. On the
-sixth full pass that model counted the driver's delay into every arc,
+release 1.1 build that model counted the driver's delay into every arc,
 0.144 to 0.145 ns at ss on each output on ``clk`` and up to 0.281 ns on the
 ports on ``ring_clk``, and the check failed on all 484 arcs.
 
@@ -785,7 +788,7 @@ slow edge along the port nets. Its clock-to-output times come out
 optimistic, and its input setup and hold times differ either way, by up to
 the figures below.
 
-.. list-table:: Liberty against flat timing, sixth full pass (models written
+.. list-table:: Liberty against flat timing, release 1.1 build (models written
    from the final database, ``make check_liberty``)
    :header-rows: 1
 
@@ -831,14 +834,14 @@ that view. The SRAMs' clock pin loads in the insertion delays, their share
 of the power, and the 4 mW for each SRAM that the specification assumes
 for the IR drop are estimates too.
 
-These were not checked, or hold with little margin, on the sixth full
-pass:
+These were not checked, or hold with little margin, on the release 1.1
+build:
 
 - Setup at ss passes by 0.052 ns in sign-off's timing, and the ``clk``
   skew at ss is 0.583 ns, 17 ps inside the specification's 0.6 ns
   (``make check_clock_tree``).
 - ``make signoff`` does not run ``scripts/scan_settle.tcl``. The settle
-  times in `Scan`_ come from that script on this pass's final database and
+  times in `Scan`_ come from that script on this build's final database and
   sign-off's SPEF at ss, run after the make.
 - Nothing was checked with a chip wire over the block on met5.
 - The static drop counts two feed points on each net at the ends of the

@@ -778,8 +778,9 @@ figures and ended at +0.019 ns:
      - -0.118
      - -0.137
 
-The sixth full pass (release 1.1, run record "Sixth full pass: release
-1.1, one make at 2d5bcb5") repeats those stage figures and ends at
+The sixth full pass (run record "Sixth full pass: release 1.1, one make
+at 2d5bcb5") and the release 1.1 build (run record "Release 1.1: one make
+at c5f9129 and the release run") repeat those stage figures and end at
 +0.052 ns after the post-route ECO, so the stages sit -0.478 ns
 (placement), -0.242 ns (clock tree) and -0.170 ns (global route) from
 the final, the placement 22 ps inside its bound.

@@ -280,3 +280,12 @@ figure.
      - 0 on met1 to met4
      - 0
      - 763,348 (cells), 50.5% of the core
+   * - Release 1.1: one make at c5f9129 and the release run
+     - c5f9129 (one make from an empty build)
+     - GDS, whole sign-off run, PASS; own checks 16 of 16; release run SIGNOFF PASS, 30 checks
+     - +0.052, extracted (routed -0.097)
+     - 0
+     - +0.036 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 763,348 (cells), 50.5% of the core

@@ -107,7 +107,9 @@ none failed; frozen, rebuilt, levels, faults and record not applicable
 ``signoff run --release`` on the same build (``-j 8``) started after the
 make and was stopped before it ended: the machine that held the build was
 shut down, and the build went with it. No release verdict stands for this
-build; the release build is made again at ``c5f9129``.
+build; the release build was made again at ``c5f9129`` (run record
+"Release 1.1: one make at c5f9129 and the release run"), and repeated
+this pass's figures.
 
 Own checks
 ----------

@@ -9,21 +9,18 @@ burst into soft symbols for the next decoder iteration. It is one flat block,
 `bukhara_tre`, in sky130hd at 85 MHz, with a register ring on its own 20 MHz
 clock.
 
-The block is **signed off** at release 1.0, commit `e806b6d`. Release 1.1
-is being made. Its sixth full pass, one `make signoff` from an empty
-`build/` in a fresh clone at `2d5bcb5` (run record "Sixth full pass:
-release 1.1, one make at 2d5bcb5"), gave **SIGNOFF PASS** (29 checks
-passed, none failed), all 16 own checks passed on it, and the make ended
-with status 0. `signoff run --release` on that build was stopped before it
-ended, with the build, so no release verdict stands for it. The release
-build is being made again at `c5f9129`, which holds the same design and
-flow defaults and adds the unit-fence trial behind a switch that is off.
-The RTL is frozen, and the outline is fixed with it (see "RTL freeze and
-outline" in the specification).
+The block is **signed off** at release 1.1, commit `c5f9129`: one `make
+signoff` from an empty `build/` in a fresh clone at that commit (run record
+"Release 1.1: one make at c5f9129 and the release run") gave **SIGNOFF
+PASS** (29 checks passed, none failed), all 16 own checks passed on it, and
+the make ended with status 0 in 129 minutes. `signoff run --release` on
+that same build then gave **SIGNOFF PASS** (30 checks passed, none
+failed, 30 minutes). The RTL is frozen, and the outline is fixed with it
+(see "RTL freeze and outline" in the specification).
 
 | Release | Commit | Verdict | Build |
 |---|---|---|---|
-| 1.1 | `c5f9129` (pending) | not yet made: one `make signoff` from an empty `build/`, then `signoff run --release` on it | - |
+| 1.1 | `c5f9129` | `make signoff`: SIGNOFF PASS, own checks 16 of 16; `signoff run --release`: SIGNOFF PASS, 30 checks | one make from an empty `build/` |
 | 1.0 | `e806b6d` | `signoff run --release`: SIGNOFF PASS, 30 checks | the fourth full pass, whose flow ran as two makes in one build |
 
 To rebuild a release, check out its commit in a fresh clone, link or make
@@ -33,14 +30,16 @@ one make at `49356b1` (same flow files): SIGNOFF PASS at +0.030 ns, with
 the clock-tree stage margin 15 ps past its bound (run record "Rerun of
 the fourth pass's flow: one make from an empty build at 49356b1").
 
-![Sixth full pass by unit: SRAMs grey, lanes and other units in colour, clock tree black, pins on the edges](runs/sixth_pass_units.png)
+![Release 1.1 build by unit (the same picture as the sixth pass's): SRAMs grey, lanes and other units in colour, clock tree black, pins on the edges](runs/sixth_pass_units.png)
 
 ## Targets and results
 
-Every row comes from the run "Sixth full pass: release 1.1, one make at
-2d5bcb5": one `make signoff` from an empty `build/` in a fresh clone at
-commit `2d5bcb5`, 8 threads, through the GDS, the whole sign-off run, the
-own checks and the hand-off views (246 minutes, exit status 0).
+Every row comes from the run "Release 1.1: one make at c5f9129 and the
+release run": one `make signoff` from an empty `build/` in a fresh clone
+at commit `c5f9129`, 8 threads, through the GDS, the whole sign-off run,
+the own checks and the hand-off views (129 minutes, exit status 0). The
+sixth full pass, one make at `2d5bcb5` with the same design and flow
+defaults, gave every figure here as well.
 Function figures come from that sign-off run (RTL of `b740d03`, unchanged
 since). Paths through the SRAMs rest on their typical view and
 are estimates. Earlier passes' figures are in their run records.
@@ -72,12 +71,12 @@ are estimates. Earlier passes' figures are in their run records.
 | Stage margins against the final WNS | never more optimistic, at most 0.5 ns more pessimistic | placement -0.478, clock tree -0.242, global route -0.170 ns | `make stage_margins`, `runs/stage_margins.csv` |
 | Liberty model against flat timing | within 0.010 ns | passed at ss, ff and tt | `make check_liberty` |
 
-How the run was made: a fresh clone at `2d5bcb5`, `build/` linked to an
-empty folder, and `make signoff` (`FLOW_THREADS=8` by default). A
-placement trial ran beside it for its first hour, and a CI rehearsal for
-23 minutes at low priority. `signoff run --release` then started on the same
-build and was stopped, with the build, before it ended. The figures are in `runs/signoff.csv`, `runs/stage_margins.csv`
-and `runs/rc_correlation.csv`, copied from that run's clone, and the
+How the run was made: a fresh clone at `c5f9129`, `build/` linked to an
+empty folder, and `make signoff` (`FLOW_THREADS=8` by default), with a CI
+rehearsal beside it for its first ten minutes at low priority. `signoff
+run --release` then ran on the same build. The figures are in
+`runs/signoff.csv`, `runs/stage_margins.csv` and
+`runs/rc_correlation.csv`, copied from that run's clone, and the
 integration notes (`doc/integration.rst`) quote the same build.
 
 ## What is closed and what is open
@@ -91,9 +90,9 @@ routing, grid, IR drop and power; the clock tree's insertion delay, skew
 and pin slew; the `ring_clk` pin buffer; RC correlation; the stage
 margins; the hand-off views (`make handoff`, none committed) and their
 Liberty check at ss, ff and tt; the integration notes
-(`doc/integration.rst`, from the sixth full pass); one `make signoff` from an
-empty `build/` at one commit that passes sign-off and every own check.
-Open: `signoff run --release` on such a build (release 1.1).
+(`doc/integration.rst`, from the release 1.1 build); one `make signoff`
+from an empty `build/` at one commit that passes sign-off and every own
+check, and `signoff run --release` on that build (release 1.1).
 
 Release 1.1 aimed at four margins beyond the limits: setup at ss of
 -0.05 ns or better on the routed database before the ECO and +0.05 ns or
@@ -102,11 +101,13 @@ margin inside its bound. Against the fifth pass, it gains 0.033 ns of
 final setup at ss (+0.052 ns against +0.019 ns), and every stage margin
 stays inside its 0.5 ns bound (the placement's, the widest, at
 -0.478 ns), so two aims are met. Its post-route ECO routes only the nets that it
-changes (121 and 42 in two rounds) and took 41 minutes, where the fifth
-pass spent about two hours on a whole-block ECO route and the step after
-it. The make took 246 minutes beside other runs, against 320 for the fifth
-pass beside another flow run and 185 for the release check of `764f31a`
-on a quiet machine.
+changes (121 and 42 in two rounds) and took 29 minutes on the release
+build (41 on the sixth pass beside other runs), where the fifth pass spent
+about two hours on a whole-block ECO route and the step after it. The
+release build's make took 129 minutes on a quiet machine, against 246 for
+the sixth pass beside other runs, 320 for the fifth pass beside another
+flow run and 185 for the release check of `764f31a`, quiet too; these
+times come from more than one machine.
 
 Open, and thin:
 
@@ -119,17 +120,20 @@ Open, and thin:
   placement, because the placer cannot keep its buffers inside fences (run
   record "Placement by unit"); they stay behind `UNIT_FENCES=1` and out of
   the flow.
-- Two makes of one flow at 8 threads do not repeat exactly. The release
-  check of `764f31a` (185 minutes on a quiet machine) repeated every
-  figure of the fifth pass (320 minutes beside another run), routed
-  database included. This pass agrees with both to the picosecond through
-  global route, but its global route stage's antenna repair placed one
-  diode fewer and 828 elsewhere, and from there the detailed route read
-  -0.097 ns where they read -0.104 ns. The ECO's rounds absorb that spread.
+- Two makes of one flow at 8 threads do not always repeat exactly. The
+  release check of `764f31a` repeated every figure of the fifth pass,
+  routed database included. The sixth pass agreed with both to the
+  picosecond through global route, but its global route stage's antenna
+  repair placed one diode fewer and 828 elsewhere, and from there the
+  detailed route read -0.097 ns where they read -0.104 ns. The release
+  build repeated the sixth pass in every stage and figure, so of three
+  makes of this flow's stages up to the detailed route, two agreed and
+  one parted at the antenna repair. The ECO's rounds absorb that spread.
 - The placement stage now reads 0.478 ns below the final WNS, 22 ps
   inside its 0.5 ns bound, so a final WNS that gains more than that
   without a better placement breaks the stage-margin check.
-- The first ECO round's route lost 0.059 ns on one endpoint on this pass,
+- The first ECO round's route lost 0.059 ns on one endpoint on the release
+  build,
   9 ps more than its 0.05 ns setup margin; the second round closed it.
 - The ECO's whole-block route after a router stop (DRT-1231), its exit on
   a round that gains nothing, and its cap of three rounds have not been
