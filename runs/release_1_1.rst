@@ -51,10 +51,11 @@ byte for byte, to the sixth pass's.
      - 36 minutes
 
 So two makes of this flow at 8 threads, the sixth pass's and this one,
-gave the same routed database's figures, where the release check of
-764f31a had read -0.104 ns after the detailed route. The global route
-stage's antenna repair is where those two makes parted (run record "Sixth
-full pass"), and it did not part here.
+gave the same routed database's figures, where the fifth pass and the
+release check of 764f31a had both read -0.104 ns after the detailed
+route. The global route stage's antenna repair is where the sixth pass
+parted from those two (run record "Sixth full pass"), and this build did
+not part from the sixth pass.
 
 Sign-off
 --------
@@ -168,8 +169,9 @@ What stays open
   its 0.5 ns bound.
 * Round 1's largest route loss, 0.059 ns, is 9 ps more than the 0.05 ns
   setup margin; the second round covers it.
-* Whether the global route stage's antenna repair repeats between makes
-  rests on three makes: two agreed and one did not.
+* The global route stage's antenna repair does not always repeat between
+  makes: four makes of the same stages gave two routed results, each
+  twice.
 
 Layout by unit: ``runs/sixth_pass_units.png``. ``make unit_image`` on this
 build, after the release run, wrote a picture equal to it byte for byte.

@@ -126,15 +126,15 @@ Open, and thin:
   picosecond through global route, but its global route stage's antenna
   repair placed one diode fewer and 828 elsewhere, and from there the
   detailed route read -0.097 ns where they read -0.104 ns. The release
-  build repeated the sixth pass in every stage and figure, so of three
-  makes of this flow's stages up to the detailed route, two agreed and
-  one parted at the antenna repair. The ECO's rounds absorb that spread.
+  build repeated the sixth pass in every stage and figure. So four makes
+  of the same stages up to the detailed route gave two results, -0.104 ns
+  twice and -0.097 ns twice, parting at the antenna repair. The ECO's
+  rounds absorb that spread.
 - The placement stage now reads 0.478 ns below the final WNS, 22 ps
   inside its 0.5 ns bound, so a final WNS that gains more than that
   without a better placement breaks the stage-margin check.
 - The first ECO round's route lost 0.059 ns on one endpoint on the release
-  build,
-  9 ps more than its 0.05 ns setup margin; the second round closed it.
+  build, 9 ps more than its 0.05 ns setup margin; the second round closed it.
 - The ECO's whole-block route after a router stop (DRT-1231), its exit on
   a round that gains nothing, and its cap of three rounds have not been
   reached in any run.
