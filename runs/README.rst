@@ -289,3 +289,12 @@ figure.
      - 0 on met1 to met4
      - 0
      - 763,348 (cells), 50.5% of the core
+   * - Where the area and power go: release 1.1
+     - c5f9129 (the release 1.1 build), read by ``scripts/area_power_report.py``
+     - analysis of every stage's database and sign-off's power table
+     - +0.052, extracted
+     - 0
+     - +0.036 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 763,348 (cells), 752,673 without diodes
