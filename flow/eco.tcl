@@ -9,9 +9,9 @@
 # lockup latches' and the SRAMs' clock edges are changed (flow/clock_eco.tcl);
 # the repairs skip clock nets, and the tree's other cells are FIRM.
 #
-# Environment: IN_DB, OUT_DB, ECO_SPEF_SLOW, ECO_SPEF_FAST, ECO_FIGURES,
-# REPORTS_DIR and those of flow/load.tcl; ECO_PREVIOUS_FIGURES and
-# ECO_MEASURE_ONLY as below.
+# Environment: IN_DB, OUT_DB, ECO_SPEF_SLOW, ECO_SPEF_FAST,
+# ECO_SIGNOFF_TIMING, ECO_FIGURES, REPORTS_DIR and those of flow/load.tcl;
+# ECO_PREVIOUS_FIGURES and ECO_MEASURE_ONLY as below.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] fitted_rc.tcl]
@@ -19,14 +19,26 @@ set reports $::env(REPORTS_DIR)
 file mkdir $reports
 set block [ord::get_db_block]
 
-# time the built tree, port budgets from its mean arrival, on the extraction
+# Read sign-off's extraction at ss and ff. Its SPEFs name '|' as the
+# divider, since the flat names hold '/'.
+proc read_extraction {} {
+    sta::set_path_divider |
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    sta::set_path_divider /
+}
+
+# Time the built tree, port budgets from its mean arrival, on the
+# extraction. The SDC picks the register nearest the mean arrival when it
+# is read, so the SPEFs are read first, as in sign-off's sessions. With
+# the SPEFs read only after the SDC, the pick fell on a register whose
+# clock arrived 48 ps after the mean at ff, and the port paths read hold
+# at ff 30 ps above sign-off's figure on the release 1.1 build. The second
+# read gives the port loads their nets.
 set ::clock_tree_built 1
+read_extraction
 read_sdc $::env(SDC_FILE)
-# The sign-off SPEFs name '|' as the divider, since the flat names hold '/'.
-sta::set_path_divider |
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
-sta::set_path_divider /
+read_extraction
 
 # Count the pins or nets that break one electrical limit.
 proc violator_count {check} {
@@ -79,6 +91,23 @@ proc better {figures other} {
 file delete $reports/summary.txt
 set routed [measure]
 report_step routed $routed
+
+# Hold this reading of hold at ff to sign-off's timing of the same
+# extraction, in both modes, since the stopping test below rests on it.
+set signoff_hold {}
+foreach mode {func shift} {
+    set table $::env(ECO_SIGNOFF_TIMING)/$mode/ff_n40C_1v95/sta.tsv
+    if {[catch {exec grep -m 1 -P {^worst\tmin\t} $table} line] || ![string is double -strict [lindex $line 2]]} {
+        error "eco: no worst hold slack in $table"
+    }
+    lappend signoff_hold [lindex $line 2]
+}
+set signoff_hold [tcl::mathfunc::min {*}$signoff_hold]
+set hold_gap [expr {[lindex $routed 2] - $signoff_hold}]
+puts [format "eco: hold ff %.4f ns here, %.4f ns in sign-off's timing, %+.4f ns apart" [lindex $routed 2] $signoff_hold $hold_gap]
+if {abs($hold_gap) > 0.005} {
+    error "eco: hold at ff reads [format %+.4f $hold_gap] ns from sign-off's figure, more than 0.005 ns"
+}
 set channel [open $::env(ECO_FIGURES) w]
 puts $channel $routed
 close $channel

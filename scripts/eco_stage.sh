@@ -95,11 +95,12 @@ while [ -z "$chosen" ]; do
     REPORTS_DIR=$reports IN_DB=$root/$flow/$input.odb OUT_DB=$root/$flow/7_eco_round_${round}_repaired.odb \
         ECO_SPEF_SLOW=$root/$input_signoff/parasitics/ss_100C_1v60.spef \
         ECO_SPEF_FAST=$root/$input_signoff/parasitics/ff_n40C_1v95.spef \
+        ECO_SIGNOFF_TIMING=$root/$input_signoff/timing \
         ECO_FIGURES=$reports/figures_before.txt ECO_PREVIOUS_FIGURES=$previous_figures \
         ECO_MEASURE_ONLY=$([ "$round" -gt "$rounds" ] && echo 1 || echo 0) \
         "${openroad_run[@]}" flow/eco.tcl > "$logs/7_eco_round_$round.log" 2>&1
     status=$?
-    grep -E '^\[ERROR' "$logs/7_eco_round_$round.log"
+    grep -E '^(\[ERROR|Error: |eco: hold ff .* apart)' "$logs/7_eco_round_$round.log"
     case $status in
         0|4|5) ;;
         *) echo "eco: FAIL, the repair session of ECO round $round ended with status $status"; exit 1 ;;
