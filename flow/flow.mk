@@ -230,7 +230,7 @@ FINAL_SPEF_DIR ?= build/signoff/bukhara_tre/parasitics
 GRT_DB ?= $(FLOW_DIR)/5_global_route.odb
 CLOCK_DB ?= $(FINAL_DB)
 CLOCK_SPEF_DIR ?= $(if $(filter $(FINAL_DB),$(CLOCK_DB)),$(FINAL_SPEF_DIR))
-.PHONY: check_clock_tree rc_correlation stage_margins
+.PHONY: check_clock_tree rc_correlation stage_margins scan_settle
 
 # insertion delay and skew at every corner and mode, from the SPEFs when given
 check_clock_tree:
@@ -253,6 +253,13 @@ stage_margins:
 	    STAGE_GRT_DB=$(abspath $(GRT_DB)) STAGE_FINAL_DB=$(abspath $(FINAL_DB)) \
 	    STAGE_SPEF=$(abspath $(FINAL_SPEF_DIR))/ss_100C_1v60.spef STAGE_CSV=$(CURDIR)/runs/stage_margins.csv \
 	    STAGE_OUT=$(CURDIR)/build/checks/stage_margins $(CHECK_RUN) scripts/stage_margins.tcl
+
+# settle time of scan_en and test_mode at ss, for the integration notes
+SETTLE_DB ?= $(FINAL_DB)
+SETTLE_SPEF ?= $(FINAL_SPEF_DIR)/ss_100C_1v60.spef
+scan_settle:
+	$(CHECK_ENV) SETTLE_DB=$(abspath $(SETTLE_DB)) SETTLE_SPEF=$(abspath $(SETTLE_SPEF)) \
+	    SETTLE_OUT=$(CURDIR)/build/checks/scan_settle.rpt $(CHECK_RUN) scripts/scan_settle.tcl
 
 # Fit the layer RC of the global-route estimate to extraction: the tables
 # of a global-routed database against the SPEFs of its routed layout at the

@@ -4,11 +4,15 @@ source [file join [file dirname [info script]] corner_session.tcl]
 set check scan_settle
 set corner ss_100C_1v60
 
+# Write the report under a second name until the verdict, so that a failed
+# run leaves no report for the integration notes to read.
+set output [file normalize [session_env $check SETTLE_OUT build/checks/scan_settle.rpt]]
+file mkdir [file dirname $output]
+file delete $output
+
 # load the slow corner with its extracted parasitics
 set database [session_env $check SETTLE_DB]
 set spef [session_env $check SETTLE_SPEF]
-set output [file normalize [session_env $check SETTLE_OUT build/checks/scan_settle.rpt]]
-file mkdir [file dirname $output]
 corner_session $check $corner $database shift $spef 1
 
 # Free both controls, and hold both resets released. The resets' own
@@ -75,7 +79,7 @@ sta::worst_slack_cmd max
 
 # trace each control through the logic to the pins that end it
 set block [ord::get_db_block]
-set report [open $output w]
+set report [open $output.part w]
 puts $report "Scan control settle at $corner, [file tail $database] with [file tail $spef]"
 puts $report "Latest arrival after the change at the port pin (buf_2 driver, 5% late derate), rise or fall"
 puts $report ""
@@ -165,11 +169,13 @@ foreach port $controls {
 puts $report ""
 puts $report [join $paths "\n"]
 close $report
-puts "$check: report in $output"
 
 # give the verdict
 if {[llength $failures]} {
     puts "$check: FAIL [lindex $failures 0]"
+    puts "$check: partial report in $output.part"
     exit 1
 }
+file rename -force $output.part $output
+puts "$check: report in $output"
 puts "$check: done"

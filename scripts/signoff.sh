@@ -76,6 +76,8 @@ rm -f build/own_checks/handoff.result
 handoff=$!
 check clock_tree make --no-print-directory check_clock_tree CLOCK_DB=$flow/final.odb CLOCK_SPEF_DIR=$signoff_out/parasitics
 check stage_margins make --no-print-directory stage_margins FINAL_DB=$flow/final.odb FINAL_SPEF_DIR=$signoff_out/parasitics
+check scan_settle make --no-print-directory scan_settle SETTLE_DB=$flow/final.odb \
+    SETTLE_SPEF=$signoff_out/parasitics/ss_100C_1v60.spef
 wait $handoff
 cat build/own_checks/handoff.log
 if [ -f build/own_checks/handoff.result ]; then
