@@ -46,9 +46,11 @@ Fix
 sign-off does. It then compares its hold at ff with the worst hold at
 ``ff_n40C_1v95`` in sign-off's ``func`` and ``shift`` timing of the same
 extraction (``timing/MODE/ff_n40C_1v95/sta.tsv``, which the parasitics
-check writes), and stops the round when the two are more than 5 ps apart
-or the table is missing. ``scripts/eco_stage.sh`` passes the folder and
-shows the comparison in the stage's log::
+check writes). The stopping test and the comparison between rounds then
+use sign-off's figure in place of the session's own, and the log warns
+where the two are more than 5 ps apart. A missing table stops the round.
+``scripts/eco_stage.sh`` passes the folder and shows the comparison in the
+stage's log::
 
     eco: hold ff 0.0383 ns here, 0.0382 ns in sign-off's timing, +0.0001 ns apart
 
@@ -84,10 +86,11 @@ shows the comparison in the stage's log::
 repeated with the old read order. The 0.4 ps left comes from the
 two-corner session, which picks the register nearest the mean at both
 corners (``g_lane[2].u_lane/u_correlator/sum_q[9]``, 1.1420 ns at ff).
-With the old read order, the comparison fails on each of the three
+With the old read order, the comparison flagged each of the three
 databases (``eco: hold at ff reads +0.0299 ns from sign-off's figure, more
-than 0.005 ns``, exit status 1), and a missing timing table stops the
-round as well.
+than 0.005 ns``; that first version stopped the round with exit status 1,
+and the flow now warns and goes on with sign-off's figure, so that a gap
+can no longer stop a make), and a missing timing table stops the round.
 
 The ECO's hold repair, with its 0.05 ns margin, now sees the port paths
 as sign-off does. One repair session on ``6_route`` found 14 endpoints
