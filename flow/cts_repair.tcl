@@ -119,62 +119,16 @@ estimate_parasitics -placement
 report_stage legal
 
 # list the instances before setup repair
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+set before [instance_names $block]
 
 # Repair setup. With both corners loaded, repair_timing works on the worst
 # slack, which is the slow corner's for setup.
 repair_timing -setup -setup_margin $setup_margin_clock_tree -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -max_passes 20
 report_stage setup
 
-# return the instance that drives a net, or NULL
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-# Find the new rebuffer cells that drive or follow another new one. A first
-# run strung dozens of buf_1 in one chain on a correlator sum and left it 2.3 ns
-# short, where placement had missed by 0.36 ns.
-set chained {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] || ![string match *rebuffer* $name]} {
-        continue
-    }
-    set driver [net_driver [[$inst findITerm A] getNet]]
-    if {$driver ne "NULL" && ![dict exists $before [$driver getName]] &&
-        [string match *rebuffer* [$driver getName]]} {
-        dict set chained $name $inst
-        dict set chained [$driver getName] $driver
-    }
-}
-
-# Remove each chained buffer by odb, joining its loads to its input net,
-# since remove_buffers strips every buffer when a name fails to match.
-set removed 0
-dict for {name inst} $chained {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    if {[llength [$output getBTerms]]} {
-        continue
-    }
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr removed
-}
+# remove the chains of new rebuffer cells
+set removed [remove_rebuffer_chains $block $before]
 puts "repair: removed $removed chained rebuffer cells"
 
 # Repair setup again without new buffers, when chains were removed.

@@ -53,11 +53,11 @@ $(STAMPS)/global_place: FORCE | flow_dirs
 $(STAMPS)/scan_stitch: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/scan_stitch.tcl
 $(STAMPS)/place: FORCE | flow_dirs
-	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/place.tcl flow/margins.tcl
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/place.tcl flow/margins.tcl flow/rebuffer_chains.tcl
 $(STAMPS)/cts_trial: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/cts_trial.tcl scripts/clock_latency.tcl
 $(STAMPS)/cts_repair: FORCE | flow_dirs
-	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/cts_repair.tcl flow/margins.tcl flow/repair_guard.tcl scripts/clock_latency.tcl
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/cts_repair.tcl flow/margins.tcl flow/rebuffer_chains.tcl flow/repair_guard.tcl scripts/clock_latency.tcl
 $(STAMPS)/global_route: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/global_route.tcl flow/margins.tcl scripts/congestion_image.py flow/fitted_rc.tcl flow/layer_rc.tcl flow/local_nets.tcl
 $(STAMPS)/detail_route: FORCE | flow_dirs

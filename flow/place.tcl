@@ -19,9 +19,20 @@ detailed_placement
 
 # repair setup at the slow corner
 estimate_parasitics -placement
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+set block [ord::get_db_block]
+set before [instance_names $block]
 # Bound the passes, so that a design far from closing still reaches a
 # database whose worst paths can be read.
 repair_timing -setup -setup_margin $setup_margin_placement -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100 -max_passes 20
+
+# remove the chains of new rebuffer cells, and repair again without buffers
+set removed [remove_rebuffer_chains $block $before]
+puts "place: removed $removed chained rebuffer cells"
+if {$removed} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin_placement -sequence "unbuffer,sizeup,swap" -repair_tns 100 -max_passes 20
+}
 
 # legalize again and connect the new cells
 detailed_placement
