@@ -207,6 +207,12 @@ unit_image: $(UNIT_IMAGE_DB)
 	    -rd lefs=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEFS) \
 	    -rd image=$(CURDIR)/$(UNIT_IMAGE_DB:.odb=_units.png)
 
+# cells, area and workload power by unit, stage and clock gate, from a
+# finished build and its sign-off run
+.PHONY: area_power_report
+area_power_report:
+	python3 scripts/area_power_report.py build --threads 4
+
 # feed points at the met5 strap ends, checked against the committed list
 .PHONY: power_sources power_sources_check signoff
 power_sources: $(FLOW_DIR)/final.gds
