@@ -298,3 +298,39 @@ figure.
      - 0 on met1 to met4
      - 0
      - 763,348 (cells), 752,673 without diodes
+   * - Post-route ECO: hold at ff against sign-off's reading
+     - c5f9129 (the release 1.1 databases, measured again)
+     - post-route ECO measurement only
+     - -0.097, -0.016, +0.052 (routed, rounds 1 and 2)
+     - -
+     - +0.0383, +0.0355, +0.0355 at ff (sign-off +0.0382, +0.0359, +0.0359)
+     - -
+     - -
+     - -
+   * - Arithmetic structure trials
+     - 8a075df with trial settings
+     - synthesis; placement for four netlists
+     - -6.164 to -2.937 at placement (release 1.1 -0.426)
+     - -476.4 to -124.6
+     - -
+     - -
+     - -
+     - 529,223 to 592,243 (cells, synthesis), 49,067 to 65,900 cells
+   * - Cells that the flow adds
+     - 8a075df with trial settings
+     - global placement, placement, clock-tree repair
+     - -0.011 at placement with rebuffer chains removed
+     - -
+     - -
+     - -
+     - -
+     - 16,468 less after power recovery, not kept
+   * - Clock gates in the sequencer
+     - 8a075df with the gated RTL
+     - clock-tree trial and repair
+     - -0.044 at placement
+     - -0.080
+     - -
+     - -
+     - -
+     - 2,719,128, 50% of the core
