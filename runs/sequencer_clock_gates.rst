@@ -92,7 +92,7 @@ from tap drivers that the tree's sizing stepped up six times, came 0.12 to
 final skew was 0.053 ns over its tree-trial figure, so either variant would
 end over the specification's 0.6 ns limit, and the final skew is the
 thinnest sign-off figure. The gates were not kept, and the RTL is as in
-release 1.1.
+release 1.1. The layout below confirms it.
 
 What limits it: the tree balances gate copies and free leaves as equal
 stages, and each new gated group moves the tap drivers' sizing and the
@@ -100,6 +100,43 @@ SRAM feeds. A gated branch would need its own balancing step, or the
 SRAMs' feeds their own delay, before the tree can take more gates inside
 0.6 ns.
 
-Not run: the gated netlists past the tree's repair, so their power was
-not measured; the gate copies' own power (sdlclkp_4 takes a clock edge
-at its CLK pin when closed) was not estimated.
+The netlist with both groups gated was then taken on to the GDS beside the
+release build (6 threads), and sign-off's parasitics, slack, clocks and
+power checks and the own clock-tree check were run on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - CORDIC and queue gated
+   * - Workload power (mW)
+     - 122.62
+     - 117.07
+   * - Clock tree (mW)
+     - 19.47
+     - 18.69
+   * - Flip-flops and latches (mW)
+     - 29.05
+     - 24.26
+   * - Combinational (mW)
+     - 26.18
+     - 26.20
+   * - Skew at ss, ``make check_clock_tree`` (ns)
+     - 0.583
+     - 0.725, FAIL
+   * - Setup at ss after the ECO (ns)
+     - +0.052
+     - -0.062
+
+The gates save 5.5 mW, 4.5% of the workload power, but the skew ends 0.125
+ns over the limit, from ``u_sample_window/g_macro[0]``'s falling clock edge
+(2.526 ns) to a lockup latch's ``GATE_N`` (3.251 ns), which the ECO's clock
+edge step did not bring back. Sign-off's own clock checks passed, since
+sign-off sets no skew limit. The ECO's one round on this layout sized 16
+cells and rerouted 77 nets, read -0.061 ns after the route with the same
+four slew violators, and ended on its no-gain exit, the first time that
+exit was reached; the routed database was taken.
+
+Not run: the queue-only netlist past the tree trial; the gate copies' own
+power was not separated from the clock tree's.
