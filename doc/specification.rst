@@ -499,7 +499,11 @@ to this figure. Six lanes would add about 25,000 cells and
 take the block further from the planned 38,000, so ``LANES`` stays at 4 and
 an iteration has three search passes. The kit's ripple adder map gave 43,572
 cells but missed the clock by more than 9 ns at the slow corner, which is why
-the delay mapping is used.
+the delay mapping is used. Compressor trees of the kit's full and half
+adders in the multipliers gave 49,067 to 57,786 cells but missed the clock by
+2.9 to 6.2 ns at placement (run record "Arithmetic structure trials"), and
+other prefix adders or Booth encoding under the delay mapping moved the count
+by 1% at most, so the planned size stays at 65,597 cells.
 
 Floorplan
 ---------
@@ -642,7 +646,12 @@ where sizing leaves a negative slack, since a new net has no extracted
 parasitics. The round then drops the wires of the changed nets and of the
 tree's double-width nets and routes them again incrementally (an
 incremental route that kept the tree nets' wires left some of them open).
-Sign-off extracts the result, which is the next round's input. The rounds
+Sign-off extracts the result, which is the next round's input. Each round
+reads the SPEFs before and after the SDC, as sign-off does, so that the
+port budgets count from the same register, and it takes hold at ff from
+sign-off's own timing of its input. Read the other way round, the ECO's
+hold at ff came 28 to 30 ps above sign-off's on the release 1.1 build (run
+record "Post-route ECO: hold at ff against sign-off's reading"). The rounds
 end when a result meets setup at ss, hold at ff and the electrical limits,
 when a round gains nothing (its input is then taken), or after three
 rounds. Each round writes its before-and-after table to

@@ -131,8 +131,8 @@ power checks and the own clock-tree check were run on it:
 
 The gates save 5.5 mW, 4.5% of the workload power, but the skew ends 0.125
 ns over the limit, from ``u_sample_window/g_macro[0]``'s falling clock edge
-(2.526 ns) to a lockup latch's ``GATE_N`` (3.251 ns), which the ECO's clock
-edge step did not bring back. Sign-off's own clock checks passed, since
+(2.526 ns) to a lockup latch's ``GATE_N`` (3.251 ns). The ECO round whose
+clock edge step works on such edges was not taken, as below. Sign-off's own clock checks passed, since
 sign-off sets no skew limit. The ECO's one round on this layout sized 16
 cells and rerouted 77 nets, read -0.061 ns after the route with the same
 four slew violators, and ended on its no-gain exit, the first time that

@@ -1033,8 +1033,8 @@ def scan(build, report, modes, tree):
     slow_earliest = min(row["earliest"] for (corner, mode, clock), row in tree["rows"].items()
                         if corner == "ss_100C_1v60" and mode == "func")
     if not build.exists(relative):
-        report.missing("settle times of scan_en and test_mode at ss", "scripts/scan_settle.tcl, which writes no file in a"
-                       " make signoff build")
+        report.missing("settle times of scan_en and test_mode at ss", "scripts/scan_settle.tcl, which make signoff"
+                       " runs as an own check (make scan_settle)")
         report.note(f"run from the repository: {command}")
         report.note(f"then read the rows 'scan_en flop', 'scan_en clock_gate' and 'test_mode flop' of {relative}"
                     " (columns pins and settle), the cells between 'scan_en (in)' and the"
