@@ -840,9 +840,10 @@ build:
 - Setup at ss passes by 0.052 ns in sign-off's timing, and the ``clk``
   skew at ss is 0.583 ns, 17 ps inside the specification's 0.6 ns
   (``make check_clock_tree``).
-- ``make signoff`` does not run ``scripts/scan_settle.tcl``. The settle
-  times in `Scan`_ come from that script on this build's final database and
-  sign-off's SPEF at ss, run after the make.
+- Release 1.1's ``make signoff`` did not run ``scripts/scan_settle.tcl``.
+  The settle times in `Scan`_ come from that script on this build's final
+  database and sign-off's SPEF at ss, run after the make. The make runs it
+  as an own check from commit 89c14f3 on.
 - Nothing was checked with a chip wire over the block on met5.
 - The static drop counts two feed points on each net at the ends of the
   short straps, which the chip cannot reach. Dropping them was not tried.

@@ -653,8 +653,12 @@ sign-off's own timing of its input. Read the other way round, the ECO's
 hold at ff came 28 to 30 ps above sign-off's on the release 1.1 build (run
 record "Post-route ECO: hold at ff against sign-off's reading"). The rounds
 end when a result meets setup at ss, hold at ff and the electrical limits,
-when a round gains nothing (its input is then taken), or after three
-rounds. Each round writes its before-and-after table to
+or after three rounds, and the stage then takes the best database that a
+round measured: fewest electrical violators, then the smallest setup and
+hold miss, then the best setup slack. A round that loses setup on one
+endpoint does not end the stage, since the next round repairs that endpoint
+on its new parasitics (run record "Seventh full pass"). Each round writes
+its before-and-after table to
 ``build/flow/reports/eco_round_N``. When the router stops on a pin
 without an access point (DRT-1231), the round reports what lies around the
 pin and routes the whole block again from the kept guides.

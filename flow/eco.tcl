@@ -11,7 +11,7 @@
 #
 # Environment: IN_DB, OUT_DB, ECO_SPEF_SLOW, ECO_SPEF_FAST,
 # ECO_SIGNOFF_TIMING, ECO_FIGURES, REPORTS_DIR and those of flow/load.tcl;
-# ECO_PREVIOUS_FIGURES and ECO_MEASURE_ONLY as below.
+# ECO_MEASURE_ONLY as below.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] fitted_rc.tcl]
@@ -66,27 +66,6 @@ proc report_step {step figures} {
     close $channel
 }
 
-# Return the cost of a set of figures: electrical violators first, then
-# the setup miss at ss and the hold miss at ff, then the setup slack.
-proc cost {figures} {
-    lassign $figures setup tns hold slew cap
-    return [list [expr {$slew + $cap}] [expr {-min($setup, 0.0) - min($hold, 0.0)}] [expr {-$setup}]]
-}
-
-# Return 1 if the first figures are better than the second by more than a
-# picosecond or a violator.
-proc better {figures other} {
-    foreach a [cost $figures] b [cost $other] tolerance {0.5 0.001 0.001} {
-        if {$a < $b - $tolerance} {
-            return 1
-        }
-        if {$a > $b + $tolerance} {
-            return 0
-        }
-    }
-    return 0
-}
-
 # measure the routed database and keep its figures for the stage
 file delete $reports/summary.txt
 set routed [measure]
@@ -119,21 +98,11 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/electrical_before.txt
 
 # End with exit status 4 on a database that meets setup at ss, hold at ff
-# and the electrical limits, and with 5 on one that is no better than the
-# previous round's input: the stage then takes the better of the two.
+# and the electrical limits. The stage ranks the rounds' figures itself.
 lassign $routed setup tns hold slew cap
 if {$setup >= 0.0 && $hold >= 0.0 && $slew + $cap == 0} {
     puts "eco: nothing to repair"
     exit 4
-}
-if {[info exists ::env(ECO_PREVIOUS_FIGURES)] && $::env(ECO_PREVIOUS_FIGURES) ne ""} {
-    set channel [open $::env(ECO_PREVIOUS_FIGURES)]
-    set previous [string trim [read $channel]]
-    close $channel
-    if {![better $routed $previous]} {
-        puts "eco: the last round gained nothing on its input ($previous)"
-        exit 5
-    }
 }
 if {[info exists ::env(ECO_MEASURE_ONLY)] && $::env(ECO_MEASURE_ONLY) eq "1"} {
     puts "eco: measured only, the rounds are used up"

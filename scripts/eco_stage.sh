@@ -77,13 +77,30 @@ round_table() {
         "$slew_before" "$cap_before" "$slew_after" "$cap_after" "$cells" "$nets" "$seconds" "$shift"
 }
 
+# Pick the best database that a round measured, by electrical violators,
+# then the setup and hold miss, then the setup slack, as flow/eco.tcl ranks
+# them.
+best_measured() {
+    python3 - "$REPORTS_DIR" <<'EOF'
+import glob, os, sys
+rows = []
+for folder in sorted(glob.glob(os.path.join(sys.argv[1], "eco_round_*"))):
+    setup, tns, hold, slew, cap = open(os.path.join(folder, "figures_before.txt")).read().split()
+    name = open(os.path.join(folder, "input.txt")).read().strip()
+    setup, hold = float(setup), float(hold)
+    rows.append(((int(slew) + int(cap), -min(setup, 0.0) - min(hold, 0.0), -setup), name))
+print(min(rows)[1])
+EOF
+}
+
 # Run the rounds. A round's result is measured in the next round's
-# session, which ends the stage when the result is clean (exit 4), when the
-# round gained nothing (exit 5, its input is taken) or after ECO_ROUNDS.
+# session, which ends the stage when the result is clean (exit 4) or after
+# ECO_ROUNDS; the stage then takes the best database measured. A round that
+# loses setup on one endpoint still goes on, since the next round repairs
+# that endpoint on its new parasitics.
 rm -rf "$REPORTS_DIR"/eco_round_*
 input=6_route
 input_signoff=build/signoff_route
-previous_figures=
 chosen=
 round=1
 while [ -z "$chosen" ]; do
@@ -96,13 +113,13 @@ while [ -z "$chosen" ]; do
         ECO_SPEF_SLOW=$root/$input_signoff/parasitics/ss_100C_1v60.spef \
         ECO_SPEF_FAST=$root/$input_signoff/parasitics/ff_n40C_1v95.spef \
         ECO_SIGNOFF_TIMING=$root/$input_signoff/timing \
-        ECO_FIGURES=$reports/figures_before.txt ECO_PREVIOUS_FIGURES=$previous_figures \
+        ECO_FIGURES=$reports/figures_before.txt \
         ECO_MEASURE_ONLY=$([ "$round" -gt "$rounds" ] && echo 1 || echo 0) \
         "${openroad_run[@]}" flow/eco.tcl > "$logs/7_eco_round_$round.log" 2>&1
     status=$?
     grep -E '^(\[ERROR|Error: |eco: hold ff .* apart)' "$logs/7_eco_round_$round.log"
     case $status in
-        0|4|5) ;;
+        0|4) ;;
         *) echo "eco: FAIL, the repair session of ECO round $round ended with status $status"; exit 1 ;;
     esac
 
@@ -113,16 +130,13 @@ while [ -z "$chosen" ]; do
         round_table $((round - 1)) "$last" "$last_seconds"
     fi
 
-    # end on a clean database, on a round without gain or when the rounds are used up
+    # end on a clean database, or take the best measured once the rounds are used up
     if [ $status -eq 4 ]; then
         chosen=$input
         echo "eco: $input meets setup at ss, hold at ff and the electrical limits"
-    elif [ $status -eq 5 ]; then
-        chosen=$(cat "$REPORTS_DIR/eco_round_$((round - 1))/input.txt")
-        echo "eco: ECO round $((round - 1)) gained nothing; $chosen is taken"
     elif [ "$round" -gt "$rounds" ]; then
-        chosen=$input
-        echo "eco: $rounds ECO rounds used up; $input is taken"
+        chosen=$(best_measured) || { echo "eco: FAIL, the rounds' figures could not be read"; exit 1; }
+        echo "eco: $rounds ECO rounds used up; $chosen, the best measured, is taken"
     fi
     if [ -n "$chosen" ]; then
         rm -rf "$reports"
@@ -138,7 +152,6 @@ while [ -z "$chosen" ]; do
         exit 1
     }
     last_seconds=$((SECONDS - start))
-    previous_figures=$reports/figures_before.txt
     input=7_eco_round_$round
     input_signoff=build/signoff_eco_round_$round
     round=$((round + 1))
