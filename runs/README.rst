@@ -334,3 +334,12 @@ figure.
      - -
      - -
      - 2,719,128, 50% of the core
+   * - Seventh full pass
+     - 4d1fedd (one make from an empty build); ECO again at f52bcc7 on a copy
+     - GDS, whole sign-off run, FAIL on setup; own checks 15 of 17
+     - -0.057, extracted (routed, the ECO's round not taken); +0.057 after the ECO at f52bcc7
+     - -0.157
+     - +0.044 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 762,860 (cells), 50.5% of the core

@@ -18,6 +18,18 @@ that same build then gave **SIGNOFF PASS** (30 checks passed, none
 failed, 30 minutes). The RTL is frozen, and the outline is fixed with it
 (see "RTL freeze and outline" in the specification).
 
+The main branch carries work toward a release 1.2 that is **not yet made**.
+Its flow differs from release 1.1 in the placement stage (chains of
+rebuffer cells removed), the post-route ECO (hold at ff taken from
+sign-off's timing, rounds run to the cap and the best result taken) and
+`make signoff` (the scan settle step runs as an own check). The one make
+of that flow at `4d1fedd` (run record "Seventh full pass") ended with
+SIGNOFF FAIL on setup at ss (-0.057 ns), because its ECO stopped after a
+round that lost one endpoint. The ECO fix at `f52bcc7` closed the same
+routed database at +0.057 ns in a second round. No make from an empty
+`build/` has been run at `f52bcc7` or later, so release 1.1 stays the
+signed-off release and the figures below are its figures.
+
 | Release | Commit | Verdict | Build |
 |---|---|---|---|
 | 1.1 | `c5f9129` | `make signoff`: SIGNOFF PASS, own checks 16 of 16; `signoff run --release`: SIGNOFF PASS, 30 checks | one make from an empty `build/` |
@@ -109,6 +121,16 @@ the sixth pass beside other runs, 320 for the fifth pass beside another
 flow run and 185 for the release check of `764f31a`, quiet too; these
 times come from more than one machine.
 
+Open for release 1.2, which aims at fewer cells, less area and less power
+at the same sign-off figures (each an aim, measured against release 1.1):
+
+| Aim | Release 1.1 | Best figure so far | What limits it | Run record |
+|---|---|---|---|---|
+| Cells after synthesis at most 55,750 | 65,597 | 49,067, but -4.975 ns at placement | the multipliers' compressor trees of the kit's adder cells are 2 to 5 ns slower than ABC's mapping, and every multiplier ends within 0.9 ns of the clock; prefix maps and Booth encoding alone move the count by 1% | "Arithmetic structure trials" |
+| Cell area after routing at most 687,000 um2 | 763,348 | 762,860 (seventh pass) | the placer's buffers (74,000 um2) are the netlist's own buffering; power recovery by downsizing broke 19,360 slew limits | "Cells that the flow adds" |
+| Workload power at most 110.3 mW | 122.6 (SRAMs 47.9) | 117.1 with the sequencer's CORDIC and queue clock-gated, but 0.725 ns of skew | each new gated group widens the tree's skew past 0.6 ns | "Clock gates in the sequencer" |
+| Every sign-off figure kept | | the seventh pass failed setup; the ECO fix closes it on a copy | no make from an empty build after the fix | "Seventh full pass" |
+
 Open, and thin:
 
 - The other two aims: setup at ss on the routed
@@ -135,9 +157,12 @@ Open, and thin:
   without a better placement breaks the stage-margin check.
 - The first ECO round's route lost 0.059 ns on one endpoint on the release
   build, 9 ps more than its 0.05 ns setup margin; the second round closed it.
-- The ECO's whole-block route after a router stop (DRT-1231), its exit on
-  a round that gains nothing, and its cap of three rounds have not been
-  reached in any run.
+- The ECO's whole-block route after a router stop (DRT-1231) and its cap
+  of three rounds have not been reached in any run. Its exit on a round
+  that gained nothing was reached twice (the seventh pass and the gated
+  trial in "Clock gates in the sequencer"), and it is removed from
+  `f52bcc7` on; the choice of the best measured database has run once, on
+  a copy of the seventh pass.
 - Five mutants survive the check, which still passes; each is listed with
   the reason that no port shows it in "Surviving mutants".
 - Paths through the SRAMs rest on their typical view, derated, and are
