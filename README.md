@@ -161,8 +161,10 @@ Open, and thin:
   of three rounds have not been reached in any run. Its exit on a round
   that gained nothing was reached twice (the seventh pass and the gated
   trial in "Clock gates in the sequencer"), and it is removed from
-  `f52bcc7` on; the choice of the best measured database has run once, on
-  a copy of the seventh pass.
+  `f52bcc7` on. The round after a lost endpoint has run once, on a copy of
+  the seventh pass; the choice of the best measured database after the cap
+  has not been reached in a run, and was tried by hand on release 1.1's
+  round figures and once on a malformed figures file, which it rejects.
 - Five mutants survive the check, which still passes; each is listed with
   the reason that no port shows it in "Surviving mutants".
 - Paths through the SRAMs rest on their typical view, derated, and are
