@@ -337,7 +337,7 @@ figure.
    * - Seventh full pass
      - 4d1fedd (one make from an empty build); ECO again at f52bcc7 on a copy
      - GDS, whole sign-off run, FAIL on setup; own checks 15 of 17
-     - -0.057, extracted (routed, the ECO's round not taken); +0.057 after the ECO at f52bcc7
+     - -0.057, extracted (routed, the ECO's round not taken); +0.057 after the ECO at f52bcc7, SIGNOFF PASS and own checks 17 of 17 on that copy
      - -0.157
      - +0.044 at ff, extracted
      - 0 on met1 to met4

@@ -94,10 +94,56 @@ and its second round closed the last endpoints::
     eco: 7_eco_round_2 meets setup at ss, hold at ff and the electrical limits
     eco: 7_eco.odb is 7_eco_round_2
 
+The rest of ``make signoff`` then ran on that copy (41 minutes): the GDS,
+the whole sign-off run and every own check. This is not a make from an
+empty build, since the stages up to detailed routing are the seventh
+pass's at 4d1fedd. Between 4d1fedd and f52bcc7 only the ECO's two files,
+documents and a message of ``scripts/integration_figures.py`` changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Seventh pass with the ECO fix
+   * - Sign-off
+     - PASS, 29 checks
+     - PASS, 29 checks
+   * - Own checks
+     - 16 of 16
+     - 17 of 17 (scan settle added)
+   * - Setup at ss (ns)
+     - +0.052
+     - +0.057
+   * - Hold at ff (ns)
+     - +0.036
+     - +0.051
+   * - Clock skew at ss (ns), limit 0.6
+     - 0.583
+     - 0.575
+   * - Stage margins against the final (ns): placement, clock tree, global route
+     - -0.478, -0.242, -0.170
+     - -0.068, -0.278, -0.175
+   * - RC correlation, worst and mean (ns)
+     - 0.228, 0.053
+     - 0.228, 0.058
+   * - Placed cells, cell area (um2)
+     - 79,296, 763,348
+     - 79,209, 762,955
+   * - Workload power (mW): total, SRAMs, clock, flip-flops, logic
+     - 122.62, 47.92, 19.47, 29.05, 26.18
+     - 122.58, 47.92, 19.48, 29.04, 26.14
+   * - ECO rounds, cells changed, nets rerouted
+     - 2, 21 + 2, 121 + 42
+     - 2, 23 + 3, 98 + 39
+
+The placement stage now sits 0.068 ns below the final instead of 0.478 ns,
+so the stage-margin bound, 22 ps away on release 1.1, no longer binds.
+
 .. figure:: seventh_pass_units.png
 
    The seventh pass's final layout (its routed database) by unit: SRAMs
    grey, lanes and other units in colour, clock tree black.
 
-Not checked on this pass: the hand-off views and the Liberty check ran
-after the failure, and their results were not read for this record.
+On the make at 4d1fedd the hand-off views and the Liberty check passed
+after the failure; on the copy with the fix they passed as well.

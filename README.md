@@ -25,8 +25,11 @@ sign-off's timing, rounds run to the cap and the best result taken) and
 `make signoff` (the scan settle step runs as an own check). The one make
 of that flow at `4d1fedd` (run record "Seventh full pass") ended with
 SIGNOFF FAIL on setup at ss (-0.057 ns), because its ECO stopped after a
-round that lost one endpoint. The ECO fix at `f52bcc7` closed the same
-routed database at +0.057 ns in a second round. No make from an empty
+round that lost one endpoint. With the ECO fix at `f52bcc7`, the same
+routed database, in a copy of that build, closed at +0.057 ns in a second
+round, and the rest of `make signoff` on it gave SIGNOFF PASS (29 checks)
+with all 17 own checks passing: hold +0.051 ns at ff, skew 0.575 ns, stage
+margins -0.068, -0.278 and -0.175 ns, 122.58 mW. No make from an empty
 `build/` has been run at `f52bcc7` or later, so release 1.1 stays the
 signed-off release and the figures below are its figures.
 
@@ -129,7 +132,7 @@ at the same sign-off figures (each an aim, measured against release 1.1):
 | Cells after synthesis at most 55,750 | 65,597 | 49,067, but -4.975 ns at placement | the multipliers' compressor trees of the kit's adder cells are 2 to 5 ns slower than ABC's mapping, and every multiplier ends within 0.9 ns of the clock; prefix maps and Booth encoding alone move the count by 1% | "Arithmetic structure trials" |
 | Cell area after routing at most 687,000 um2 | 763,348 | 762,860 (seventh pass) | the placer's buffers (74,000 um2) are the netlist's own buffering; power recovery by downsizing broke 19,360 slew limits | "Cells that the flow adds" |
 | Workload power at most 110.3 mW | 122.6 (SRAMs 47.9) | 117.1 with the sequencer's CORDIC and queue clock-gated, but 0.725 ns of skew | each new gated group widens the tree's skew past 0.6 ns | "Clock gates in the sequencer" |
-| Every sign-off figure kept | | the seventh pass failed setup; the ECO fix closes it on a copy | no make from an empty build after the fix | "Seventh full pass" |
+| Every sign-off figure kept | setup +0.052, skew 0.583 | setup +0.057, skew 0.575, placement margin 0.068 from the final, on the seventh pass with the ECO fix (a copy, not a make from an empty build) | no make from an empty build after the fix | "Seventh full pass" |
 
 Open, and thin:
 
