@@ -798,6 +798,13 @@ at c5f9129 and the release run") repeat those stage figures and end at
 (placement), -0.242 ns (clock tree) and -0.170 ns (global route) from
 the final, the placement 22 ps inside its bound.
 
+From commit 913c9be the placement stage removes chains of new rebuffer
+cells after its setup repair and repairs again without buffers, and reads
+-0.011 ns on the same netlist. On the seventh full pass, with the ECO fix
+of f52bcc7 applied to its routed database, the stages sit -0.068 ns
+(placement), -0.278 ns (clock tree) and -0.175 ns (global route) below the
+final +0.057 ns (run record "Seventh full pass").
+
 RTL freeze and outline
 ----------------------
 
