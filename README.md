@@ -174,7 +174,13 @@ Open, and thin:
   estimates.
 
 `signoff/pending` lists each sign-off miss with its figure, and each own
-check that misses (rows that begin with `own:`); it is empty.
+check that misses (rows that begin with `own:`); it is empty. The last run
+of the present flow, the seventh pass's build with the ECO fix of
+`f52bcc7` (run record "Seventh full pass"), passed sign-off and every own
+check. The make from an empty build at `4d1fedd`, before that fix, missed
+setup at ss (-0.057 ns), the clock skew (0.624 ns) and the placement
+stage margin; those misses are closed by the fix and stand in no pending
+row, since a row under which nothing fails fails the check.
 
 ## Using the repository
 
