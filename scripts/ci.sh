@@ -60,6 +60,7 @@ step floorplan_check_fails bash tests/check_floorplan_fails.sh build/flow/3_stit
 step repair_guard_fails bash tests/repair_guard_fails.sh build/flow/3_stitch.odb
 step scan_shift make scan_sim SCAN_DB=build/flow/3_stitch.odb
 step scan_shift_fails bash tests/scan_sim_fails.sh
+step scan_settle_fails bash tests/scan_settle_fails.sh build/flow/3_stitch.odb
 
 # add the counts of the steps that ran beside the flow
 wait $beside

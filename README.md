@@ -191,7 +191,7 @@ KLayout, and the sky130A kit with its SRAM macros (`PDK_ROOT`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks with the latency failure test, crossing proof, the layer-RC fit's failure test, flow through global placement, early sign-off, floorplan targets, the repair guard's undo check with its failure case, scan shift simulation |
+| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks with the latency failure test, crossing proof, the layer-RC fit's failure test, flow through global placement, early sign-off, floorplan targets, the repair guard's undo check with its failure case, scan shift simulation with its failure test, the scan settle check's failure test (on the placed database: `scan_en` moved to a net with no loads, and a missing parasitics file) |
 | `make runs` | every testbench run, timed |
 | `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 20 minutes on 8 threads); `UNIT_FENCES=1` places the lanes and the east units in fences first, a trial that is not in the flow |
 | `make final` | everything to GDS: clock tree, repair, global and detailed routing, antennas, the post-route ECO, fill and the GDS merge (about three hours on 8 threads); `ECO=0` takes the routed database as final |
@@ -199,7 +199,7 @@ KLayout, and the sky130A kit with its SRAM macros (`PDK_ROOT`).
 | `make fit_layer_rc` | fit the global-route estimate's layer RC to a routed layout's extraction (`FIT_GRT_DB`, `FIT_SPEF_DIR`) and write `flow/layer_rc.tcl` |
 | `make signoff` | `make final`, then the whole `signoff run` with `--record` (`runs/signoff.csv`), the own checks (floorplan, clock tree at every corner and mode, RC correlation, stage margins, latency, scan shift, scan settle, each judged check with its failure test) and the hand-off views with their Liberty check at ss, tt and ff (about 80 minutes after `make final`) |
 | `make area_power_report` | cells and area by unit and by the stage that added them, workload power by unit and class, and each clock gate's open share, from a finished build and its sign-off run (`build/reports/area_power.txt`) |
-| `make scan_settle` | the settle times of `scan_en` and `test_mode` at ss on the final layout (`build/checks/scan_settle.rpt`), for the integration notes |
+| `make scan_settle` | the settle times of `scan_en` and `test_mode` at ss on the final layout (`build/checks/scan_settle.rpt`), for the integration notes; `tests/scan_settle_fails.sh` (in CI) shows it failing |
 | `make handoff`, `make check_liberty` | the hand-off views of the final layout in `build/handoff` (GDS, LEF, Liberty at ss, tt and ff, netlists, SPEFs, SDC per mode, timing reports); none is committed |
 | `make unit_image` | the layout picture by unit (`build/flow/final_units.png`) |
 | `make check_clock_tree`, `make rc_correlation`, `make stage_margins` | one own check on the final layout |
