@@ -343,3 +343,12 @@ figure.
      - 0 on met1 to met4
      - 0
      - 762,860 (cells), 50.5% of the core
+   * - Release 1.2: one make at 832d2f4 and the release run
+     - 832d2f4 (one make from an empty build)
+     - GDS, whole sign-off run, PASS; own checks 17 of 17; release run SIGNOFF PASS, 30 checks
+     - +0.057, extracted (routed -0.057)
+     - 0
+     - +0.051 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 762,955 (cells), 50.5% of the core
