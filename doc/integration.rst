@@ -11,8 +11,8 @@ clock at their southwest corners, and they join one register ring on their
 south edges.
 
 Unless a table says otherwise, every figure here comes from the run
-"Release 1.1: one make at c5f9129 and the release run". It ran one ``make
-signoff`` from an empty build in a fresh clone at commit c5f9129, with the
+"Release 1.2: one make at 832d2f4 and the release run". It ran one ``make
+signoff`` from an empty build in a fresh clone at commit 832d2f4, with the
 sign-off run inside that make, and ``signoff run --release`` on that build
 after it. The figures are of its final database, the
 post-route ECO's result (see `Hand-off views`_), timed on sign-off's
@@ -20,8 +20,8 @@ extraction of that layout at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff
 (1.95 V, -40 C). Sign-off gave SIGNOFF PASS on this layout, and the make
 ended with status 0, which it gives only when the project's own checks
 pass as well. The figures are ``scripts/integration_figures.py``'s output
-on that build; the sixth full pass, a make at 2d5bcb5, gave the same
-ones. What was not checked is listed in
+on that build; the seventh full pass's build with the ECO fix (run record
+"Seventh full pass") gave the same ones. What was not checked is listed in
 `Estimates and open items`_.
 
 Outline and pins
@@ -29,7 +29,7 @@ Outline and pins
 
 The block is a rectangle with its origin at the lower left corner.
 
-.. list-table:: Outline, release 1.1 build
+.. list-table:: Outline, release 1.2 build
    :header-rows: 1
 
    * - Item
@@ -55,7 +55,7 @@ so take each bit's place from the LEF. Pins on the west and east edges are
 x 0.485 um at a pitch of 0.92 um, except ``clk`` and ``rst_n``, which are
 0.28 x 2.00 um.
 
-.. list-table:: Signal pins, release 1.1 build (40 south, 36 west, 97 east)
+.. list-table:: Signal pins, release 1.2 build (40 south, 36 west, 97 east)
    :header-rows: 1
 
    * - Pins
@@ -154,7 +154,7 @@ southwest corner. A placed trunk of large clock inverters runs from the pin
 through the southwest pocket to the middle of the band, and a balanced
 spine spreads it from there. ``ring_clk`` enters at x = 236.21 um and drives
 a clock buffer that is locked within 50 um of the pin. The pins load your
-tree with 14.2 fF (``clk``) and 12.1 fF (``ring_clk``), from the ss model.
+tree with 14.2 fF (``clk``) and 12.2 fF (``ring_clk``), from the ss model.
 
 A sink's latency runs from the clock's edge at the block's pin to a
 flip-flop, lockup latch or SRAM clock pin, at each edge at which the sink
@@ -165,7 +165,7 @@ registers, from which the port budgets count, and the latest, which is the
 insertion delay that the specification limits. Both modes give the same
 figures.
 
-.. list-table:: Clock insertion delay, release 1.1 build (earliest, latest and
+.. list-table:: Clock insertion delay, release 1.2 build (earliest, latest and
    skew from ``make check_clock_tree``, mean from the sign-off run's clock
    arrival figures)
    :header-rows: 1
@@ -178,68 +178,68 @@ figures.
      - Skew (ns)
    * - ss
      - ``clk``
-     - 2.610
-     - 2.947
-     - 3.192
-     - 0.583
+     - 2.614
+     - 2.950
+     - 3.190
+     - 0.575
    * - ss
      - ``ring_clk``
-     - 1.704
-     - 1.890
-     - 2.110
-     - 0.405
+     - 1.716
+     - 1.897
+     - 2.100
+     - 0.384
    * - tt
      - ``clk``
-     - 1.486
-     - 1.671
-     - 1.801
-     - 0.314
+     - 1.488
+     - 1.672
+     - 1.800
+     - 0.311
    * - tt
      - ``ring_clk``
-     - 0.973
-     - 1.079
-     - 1.206
-     - 0.233
+     - 0.981
+     - 1.084
+     - 1.202
+     - 0.221
    * - ff
      - ``clk``
-     - 1.019
+     - 1.020
      - 1.142
-     - 1.231
-     - 0.212
+     - 1.228
+     - 0.208
    * - ff
      - ``ring_clk``
-     - 0.655
-     - 0.723
-     - 0.803
-     - 0.149
+     - 0.659
+     - 0.726
+     - 0.801
+     - 0.143
 
 Balance the chip's tree to each slice's clock pin with the mean insertion
 delay of the corner, so that your registers on a link see the edge together
 with the block's registers. Both slices are the same layout, so they need
 the same delay at their pins. The earliest ``clk`` sink at ss is a
 flip-flop of the sample writer, and the latest a lane flip-flop. The ``clk``
-skew at ss is 0.583 ns, 17 ps inside the specification's 0.6 ns, and the
+skew at ss is 0.575 ns, 25 ps inside the specification's 0.6 ns, and the
 insertion delay stays within its 3.5 ns limit at every corner.
 
 The Liberty models carry the same trees as clock-tree-path arcs, measured
 from an ideal edge at the pin and without derate.
 
 .. list-table:: Clock-tree-path arcs of the Liberty models, rising edge,
-   release 1.1 build
+   release 1.2 build
    :header-rows: 1
 
    * - Corner
      - ``clk`` (ns)
      - ``ring_clk`` (ns)
    * - ss
-     - 2.465 to 3.047
-     - 1.576 to 1.981
+     - 2.469 to 3.045
+     - 1.588 to 1.971
    * - tt
-     - 1.406 to 1.720
-     - 0.902 to 1.135
+     - 1.408 to 1.717
+     - 0.910 to 1.131
    * - ff
-     - 0.965 to 1.177
-     - 0.608 to 0.757
+     - 0.966 to 1.174
+     - 0.612 to 0.755
 
 Port budgets
 ------------
@@ -327,7 +327,7 @@ output loads 20 fF.
 The reset, scan and test budgets are 40% of the period. The block's timing
 leaves this slack beyond each budget.
 
-.. list-table:: Port slack beyond the budget, ``func`` mode, release 1.1 build
+.. list-table:: Port slack beyond the budget, ``func`` mode, release 1.2 build
    (``make handoff`` timing reports on sign-off's extraction)
    :header-rows: 1
 
@@ -337,49 +337,49 @@ leaves this slack beyond each budget.
      - Setup, ff (ns)
      - Hold, ff (ns)
    * - Sample inputs
-     - 2.300
-     - 0.530
-     - 4.439
+     - 2.257
+     - 0.528
+     - 4.427
      - 0.093
    * - ``smp_ready``
-     - 4.215
-     - 1.050
-     - 5.114
-     - 0.299
+     - 4.214
+     - 1.049
+     - 5.113
+     - 0.300
    * - Posterior inputs and ``sym_ready``
-     - 1.070
-     - 0.383
-     - 4.942
-     - 0.036
-   * - ``llr_ready`` and soft-symbol outputs
-     - 4.858
      - 1.118
-     - 6.109
-     - 0.335
+     - 0.419
+     - 4.948
+     - 0.051
+   * - ``llr_ready`` and soft-symbol outputs
+     - 4.890
+     - 1.114
+     - 6.122
+     - 0.331
    * - ``est_ready``
-     - 4.516
-     - 0.444
-     - 5.610
+     - 4.530
+     - 0.436
+     - 5.612
      - 0.089
    * - Estimate outputs
-     - 3.895
-     - 0.834
-     - 5.377
-     - 0.232
+     - 3.898
+     - 0.829
+     - 5.362
+     - 0.228
    * - Ring inputs
-     - 27.278
-     - 0.297
-     - 28.865
-     - 0.044
+     - 27.025
+     - 0.352
+     - 28.846
+     - 0.117
    * - Ring outputs
-     - 27.955
-     - 0.882
-     - 29.089
+     - 27.975
+     - 0.883
+     - 29.094
      - 0.262
    * - ``rst_n`` (recovery and removal)
-     - 5.089
-     - 0.581
-     - 6.091
+     - 5.087
+     - 0.583
+     - 6.090
      - 0.208
 
 Power feed
@@ -390,7 +390,7 @@ east edge, and the chip feeds them at both ends. Join your met5 straps to
 every strap end on both edges. The abstract gives each net one pin on the
 full strap and one 1.6 um square at each end.
 
-.. list-table:: met5 straps, release 1.1 build
+.. list-table:: met5 straps, release 1.2 build
    :header-rows: 1
 
    * - Net
@@ -416,7 +416,7 @@ gives the block's power at tt, and each rail carries the whole current, in
 through ``VDD`` and out through ``VSS``. Of the 122.6 mW, the SRAMs take
 47.9 mW and the clock tree 19.5 mW. Two slices draw twice the current.
 
-.. list-table:: Supply current and static drop at tt (1.80 V), release 1.1
+.. list-table:: Supply current and static drop at tt (1.80 V), release 1.2
    build (sign-off run on that layout, power and ir checks)
    :header-rows: 1
 
@@ -518,9 +518,9 @@ done clear addressed no slice.
 The hop between the slices is timed by two budgets of 20 ns in a period of
 50 ns. With ``ring_clk`` balanced at both slices, the hop's setup margin is
 the sum of the ring output and ring input slacks less 9.65 ns, which is
-45.6 ns at ss before your wire. Its hold margin is the sum of the two hold
-slacks and the 0.05 ns uncertainty counted once, which is 0.36 ns at ff.
-``ring_clk`` must therefore reach slice 1 no more than about 0.3 ns later
+45.4 ns at ss before your wire. Its hold margin is the sum of the two hold
+slacks and the 0.05 ns uncertainty counted once, which is 0.43 ns at ff.
+``ring_clk`` must therefore reach slice 1 no more than about 0.4 ns later
 than slice 0, unless the wire between them adds that much delay. Time the
 hop with both Liberty models at your top.
 
@@ -567,7 +567,7 @@ Each chain's count comes from the chain list that the scan shift simulation
 traces on the final netlist (``scan/flow_final/chains.txt`` in the build
 folder).
 
-.. list-table:: Scan chains, release 1.1 build (flops from the scan stitch
+.. list-table:: Scan chains, release 1.2 build (flops from the scan stitch
    log, lockup latches from the traced chain list)
    :header-rows: 1
 
@@ -618,7 +618,7 @@ combinational cells to the flops, clock gates and latches that it ends at,
 and reports the latest arrival after the change at the block's pin, with the
 5% late derate.
 
-.. list-table:: Settle time at ss, release 1.1 build
+.. list-table:: Settle time at ss, release 1.2 build
    (``scripts/scan_settle.tcl``)
    :header-rows: 1
 
@@ -629,22 +629,22 @@ and reports the latest arrival after the change at the block's pin, with the
    * - ``scan_en``
      - flops, scan enable ``SCE``
      - 7,946
-     - 18.497
+     - 18.523
    * - ``scan_en``
      - clock gates, test enable ``SCE``
      - 988
-     - 7.624
+     - 7.637
    * - ``test_mode``
      - flops, reset pins through the reset multiplexers
      - 1,192
-     - 5.556
+     - 5.561
 
-Leave at least 18.5 ns between a change of ``scan_en`` at the block's pin
+Leave at least 18.6 ns between a change of ``scan_en`` at the block's pin
 and the next clock edge at the block's clock pins, and at least 5.6 ns
 after ``test_mode``, plus the delay from the tester to the block's pins.
 The edge then still has to reach the flops, at least 1.7 ns after it
 passes a clock pin at ss, which exceeds the setup time on ``SCE`` of the
-latest pin (0.33 ns in the same report). A change one whole shift period
+latest pin (0.34 ns in the same report). A change one whole shift period
 before the next edge covers both controls. ``scan_en`` reaches its latest
 flop from its pin in the southwest pocket through a chain of 34 buffers,
 all of them ``buf_16``.
@@ -657,8 +657,11 @@ corner's SPEF::
     SETTLE_OUT=build/checks/scan_settle.rpt \
     openroad -no_init -no_splash -exit -threads 1 scripts/scan_settle.tcl
 
-It fails when a control reaches no flop, when a pin it reaches has no
-arrival, or when a path cannot be read. It sets no limit.
+``make signoff`` runs it as an own check on the final database, and the
+table above is that run's report. It fails when a control reaches no flop,
+when a pin it reaches has no arrival, when a path cannot be read or when an
+input is missing (``tests/scan_settle_fails.sh``, in CI, shows the first and
+the last). It sets no limit.
 
 Hand-off views
 --------------
@@ -776,8 +779,8 @@ the rounding of the Liberty file and the interpolation of the output load
 tables. The tolerance of 10 ps keeps 40 ps of the 50 ps hold uncertainty for
 your own timing. It lies far below the error of a model whose constraints
 kept the port driver, which ``tests/check_liberty_fails.sh`` writes. On the
-release 1.1 build that model counted the driver's delay into every arc,
-0.144 to 0.145 ns at ss on each output on ``clk`` and up to 0.281 ns on the
+release 1.2 build that model counted the driver's delay into every arc,
+0.144 to 0.145 ns at ss on each output on ``clk`` and up to 0.280 ns on the
 ports on ``ring_clk``, and the check failed on all 484 arcs.
 
 The check also times both sides with a ``sky130_fd_sc_hd__buf_2`` driving
@@ -788,7 +791,7 @@ slow edge along the port nets. Its clock-to-output times come out
 optimistic, and its input setup and hold times differ either way, by up to
 the figures below.
 
-.. list-table:: Liberty against flat timing, release 1.1 build (models written
+.. list-table:: Liberty against flat timing, release 1.2 build (models written
    from the final database, ``make check_liberty``)
    :header-rows: 1
 
@@ -800,23 +803,24 @@ the figures below.
    * - ss
      - 484
      - +0.001 ns
-     - +0.055 ns (``est_data[40]``, clock-to-output)
-     - -0.099 ns (``ring_in_data[2]``, hold)
+     - +0.055 ns (``sym_data[15]``, clock-to-output)
+     - +0.099 ns (``ring_in_data[2]``, setup)
    * - tt
      - 484
      - +0.001 ns
-     - +0.027 ns (``est_data[44]``, clock-to-output)
-     - +0.039 ns (``ring_in_data[2]``, setup)
+     - +0.027 ns (``est_data[42]``, clock-to-output)
+     - -0.038 ns (``ring_in_data[2]``, hold)
    * - ff
      - 484
      - +0.001 ns
-     - +0.017 ns (``sym_data[13]``, clock-to-output)
-     - -0.015 ns (``ring_in_data[2]``, hold)
+     - +0.016 ns (``sym_data[18]``, clock-to-output)
+     - +0.015 ns (``ring_in_data[2]``, setup)
 
 A positive figure is a model slack larger than the flat one, and a
 negative figure a smaller one. On every input the setup and hold arcs
 differ by the same amount with opposite signs, so the hold of
-``ring_in_data[2]`` at -0.099 ns at ss goes with its setup at +0.099 ns.
+``ring_in_data[2]`` at -0.099 ns at ss goes with its setup at +0.099 ns,
+which is the figure in the table.
 With a ``buf_2`` driving your side of the ports, keep the size of these
 figures as margin on them. A stronger driver brings both sides closer. The
 flat earliest clock-to-output times lie within 1 ps of the model's latest
@@ -834,16 +838,12 @@ that view. The SRAMs' clock pin loads in the insertion delays, their share
 of the power, and the 4 mW for each SRAM that the specification assumes
 for the IR drop are estimates too.
 
-These were not checked, or hold with little margin, on the release 1.1
+These were not checked, or hold with little margin, on the release 1.2
 build:
 
-- Setup at ss passes by 0.052 ns in sign-off's timing, and the ``clk``
-  skew at ss is 0.583 ns, 17 ps inside the specification's 0.6 ns
+- Setup at ss passes by 0.057 ns in sign-off's timing, and the ``clk``
+  skew at ss is 0.575 ns, 25 ps inside the specification's 0.6 ns
   (``make check_clock_tree``).
-- Release 1.1's ``make signoff`` did not run ``scripts/scan_settle.tcl``.
-  The settle times in `Scan`_ come from that script on this build's final
-  database and sign-off's SPEF at ss, run after the make. The make runs it
-  as an own check from commit 89c14f3 on.
 - Nothing was checked with a chip wire over the block on met5.
 - The static drop counts two feed points on each net at the ends of the
   short straps, which the chip cannot reach. Dropping them was not tried.
