@@ -505,6 +505,16 @@ adders in the multipliers gave 49,067 to 57,786 cells but missed the clock by
 other prefix adders or Booth encoding under the delay mapping moved the count
 by 1% at most, so the planned size stays at 65,597 cells.
 
+Release 1.2 keeps that netlist (run record "Release 1.2: one make at
+832d2f4 and the release run"): 65,597 cells in the synthesis report, of
+which 8 are the SRAMs, and 65,589 standard cells in sign-off's count. The
+flow brings the block to 79,209 placed cells (fill, taps and SRAMs aside)
+and 762,955 um2 of cell area after routing. The largest additions are the
+timing-driven placement's 9,699 buffers and the global route stage's
+4,091 antenna diodes (run record "Where the area and power go: release
+1.1"; ``make area_power_report`` on the release 1.2 build gives each
+stage within 64 cells of release 1.1's).
+
 Floorplan
 ---------
 
@@ -566,7 +576,10 @@ The placer is not fenced, so the lanes interleave, and a lane can reach
 from the window to the sequencer (lane 0 spans about 1.7 mm on the fifth
 pass). Unit fences that hold the lanes as a 2 x 2 group cost 1.2 ns of
 setup at placement, because the placer cannot keep its buffers inside
-them (run record "Placement by unit"). The west and east pins stay within
+them (run record "Placement by unit"). On the release 1.2 build the cells
+take 762,955 um2, 50.5% of the core after routing with fill aside, and the
+global route uses 23.7%, 21.2%, 14.0% and 6.3% of met1 to met4 with no
+overflow. The west and east pins stay within
 the middle half of the band's height. Signals use met1 to met4, so nothing
 crosses a macro.
 
@@ -635,6 +648,14 @@ that falling edge. Measured as defined here, the same layout reads 0.656 ns
 at ss, because one sample SRAM launches its read data 0.055 ns before the
 earliest flip-flop is clocked.
 
+On the release 1.2 build, measured so, the insertion delay is 3.190 ns
+and the skew 0.575 ns (``clk`` at ss), and ``ring_clk`` reads 2.100 ns and
+0.384 ns; at tt and ff the ``clk`` skew is 0.311 and 0.208 ns. The
+clock-pin slew at tt is at most 140.1 ps. The tree draws 19.48 mW of the
+block's 122.58 mW in the workload at tt, the flip-flops and latches
+29.04 mW, the other logic 26.14 mW and the SRAMs 47.92 mW, an estimate
+(``make area_power_report``).
+
 After detailed routing, a post-route ECO closes the last picoseconds in
 rounds. Each round times its input on sign-off's own extraction at ss and
 ff and repairs it in one session: the clock edge step (lockup latches
@@ -678,7 +699,9 @@ The grid is met1 rails, met4 vertical straps over the logic and met5
 horizontal straps over the whole core, joined to the macros' met4 rings. The
 chip feeds the block at the west and east ends of the met5 straps, so those
 points are the block's power pins. The static drop must stay within 3% of
-the supply on each rail, with 4 mW for every SRAM.
+the supply on each rail, with 4 mW for every SRAM. On the release 1.2
+build it is 0.340% (6.13 mV) at the clock spine in the middle of the
+block.
 
 Stage margins
 -------------
@@ -803,7 +826,10 @@ cells after its setup repair and repairs again without buffers, and reads
 -0.011 ns on the same netlist. On the seventh full pass, with the ECO fix
 of f52bcc7 applied to its routed database, the stages sit -0.068 ns
 (placement), -0.278 ns (clock tree) and -0.175 ns (global route) below the
-final +0.057 ns (run record "Seventh full pass").
+final +0.057 ns (run record "Seventh full pass"). The release 1.2 build,
+one make from an empty build at 832d2f4, repeats those figures (run record
+"Release 1.2: one make at 832d2f4 and the release run"), so the placement
+stage now sits 0.432 ns inside its bound and the clock tree's 0.222 ns.
 
 RTL freeze and outline
 ----------------------
