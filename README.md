@@ -177,8 +177,12 @@ so how much of it is the machine's spread is not known.
   the reason that no port shows it in "Surviving mutants".
 - Paths through the SRAMs rest on their typical view, derated, and are
   estimates; so is the SRAMs' share of the power.
-- `scripts/area_power_report.py` has no failure test in CI; it was seen to
-  fail on truncated and missing inputs by hand only.
+- `scripts/area_power_report.py` and `scripts/integration_figures.py`
+  need a finished build, so their failure tests
+  (`tests/area_power_report_fails.sh`, `tests/integration_figures_fails.sh`)
+  run by hand on one and not in CI. The first passed on the release 1.2
+  build (five damaged tables, each refused; the build's own tables gave
+  the report).
 
 `signoff/pending` lists each sign-off miss with its figure, and each own
 check that misses (rows that begin with `own:`); it is empty, since the
@@ -202,7 +206,7 @@ KLayout, and the sky130A kit with its SRAM macros (`PDK_ROOT`).
 | `make eco` | the post-route ECO alone, in rounds of at most `ECO_ROUNDS` (3): sign-off's parasitics check on the round's input (`-D layout=6_route`, then `7_eco_round_N`), the clock edge step, slew repair, setup repair by sizing at a 0.05 ns margin (buffers only where sizing leaves a miss) and hold repair at ff on sign-off's own hold figure, then a route of the changed nets and the tree's double-width nets; the rounds end when setup at ss, hold at ff, slew and capacitance are met or the rounds are used up, the stage then takes the best database measured, and each round writes its table to `build/flow/reports/eco_round_N` (two rounds in about 45 minutes on 6 or 8 threads) |
 | `make fit_layer_rc` | fit the global-route estimate's layer RC to a routed layout's extraction (`FIT_GRT_DB`, `FIT_SPEF_DIR`) and write `flow/layer_rc.tcl` |
 | `make signoff` | `make final`, then the whole `signoff run` with `--record` (`runs/signoff.csv`), the own checks (floorplan, clock tree at every corner and mode, RC correlation, stage margins, latency, scan shift, scan settle, each judged check with its failure test) and the hand-off views with their Liberty check at ss, tt and ff (about 80 minutes after `make final`) |
-| `make area_power_report` | cells and area by unit and by the stage that added them, workload power by unit and class, and each clock gate's open share, from a finished build and its sign-off run (`build/reports/area_power.txt`) |
+| `make area_power_report` | cells and area by unit and by the stage that added them, workload power by unit and class, and each clock gate's open share, from a finished build and its sign-off run (`build/reports/area_power.txt`); `tests/area_power_report_fails.sh` is its failure test on a finished build's damaged sign-off tables (by hand, not in CI) |
 | `make scan_settle` | the settle times of `scan_en` and `test_mode` at ss on the final layout (`build/checks/scan_settle.rpt`), for the integration notes; `tests/scan_settle_fails.sh` (in CI) shows it failing |
 | `make handoff`, `make check_liberty` | the hand-off views of the final layout in `build/handoff` (GDS, LEF, Liberty at ss, tt and ff, netlists, SPEFs, SDC per mode, timing reports); none is committed |
 | `make unit_image` | the layout picture by unit (`build/flow/final_units.png`) |
