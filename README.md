@@ -180,9 +180,10 @@ so how much of it is the machine's spread is not known.
 - `scripts/area_power_report.py` and `scripts/integration_figures.py`
   need a finished build, so their failure tests
   (`tests/area_power_report_fails.sh`, `tests/integration_figures_fails.sh`)
-  run by hand on one and not in CI. The first passed on the release 1.2
-  build (five damaged tables, each refused; the build's own tables gave
-  the report).
+  run by hand on one and not in CI. Both passed on the release 1.2 build
+  (the first refused five damaged tables and gave the report on the
+  build's own; the second refused a missing section, an unreadable line
+  and a missing file).
 
 `signoff/pending` lists each sign-off miss with its figure, and each own
 check that misses (rows that begin with `own:`); it is empty, since the
