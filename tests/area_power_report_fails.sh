@@ -27,22 +27,12 @@ make_case() {
 # Run the report on one case and check its failure line. Every case shares
 # one report folder, so that the stage dumps are written once; no case may
 # leave a report there.
+source "$root/tests/judge_failure.sh"
 expect_failure() {
     local name=$1 pattern=$2
     python3 "$root/scripts/area_power_report.py" "$build" --signoff "$work/$name" --out "$work/out" \
         --threads 4 > "$work/$name.log" 2>&1
-    local status=$?
-    grep '^area_power: FAIL' "$work/$name.log"
-    if [ $status -ne 1 ] || ! grep -Eq "^area_power: FAIL $pattern" "$work/$name.log"; then
-        echo "test: FAIL, the report did not fail as it should on $name (exit $status)"
-        tail -n 3 "$work/$name.log"
-        failed=1
-    elif [ -e "$work/out/area_power.txt" ]; then
-        echo "test: FAIL, the report was written for $name"
-        failed=1
-    else
-        echo "test: $name failed as it should"
-    fi
+    judge_failure area_power "$name" $? "$work/$name.log" "$pattern" "$work/out/area_power.txt"
 }
 
 # the power table cut short: final.odb's last instances have no power

@@ -27,21 +27,11 @@ mirror() {
 }
 
 # Run the script on one damaged build and check its failure line.
+source "$root/tests/judge_failure.sh"
 expect_failure() {
     local name=$1 pattern=$2
     python3 "$root/scripts/integration_figures.py" "$work/$name" --out "$work/$name.txt" > "$work/$name.log" 2>&1
-    local status=$?
-    grep '^integration_figures: FAIL' "$work/$name.log"
-    if [ $status -ne 1 ] || ! grep -Eq "^integration_figures: FAIL $pattern" "$work/$name.log"; then
-        echo "test: FAIL, the script did not fail as it should on $name (exit $status, see its log)"
-        tail -n 3 "$work/$name.log"
-        failed=1
-    elif [ -e "$work/$name.txt" ]; then
-        echo "test: FAIL, the script wrote figures for $name"
-        failed=1
-    else
-        echo "test: $name failed as it should"
-    fi
+    judge_failure integration_figures "$name" $? "$work/$name.log" "$pattern" "$work/$name.txt"
 }
 
 # check that the build itself gives its figures

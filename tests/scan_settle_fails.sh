@@ -22,19 +22,9 @@ settle() {
 }
 
 # expect a failure line that matches a pattern, and no report
+source "$root/tests/judge_failure.sh"
 expect_failure() {
-    local name=$1 status=$2 pattern=$3
-    grep '^scan_settle: FAIL' "$work/$name.log"
-    if [ "$status" -eq 0 ] || ! grep -Eq "^scan_settle: FAIL $pattern" "$work/$name.log"; then
-        echo "test: FAIL, the check did not fail as it should on $name (exit $status, see $work/$name.log)"
-        tail -n 3 "$work/$name.log"
-        failed=1
-    elif [ -e "$work/$name.rpt" ]; then
-        echo "test: FAIL, the check left a report for $name"
-        failed=1
-    else
-        echo "test: $name failed as it should"
-    fi
+    judge_failure scan_settle "$1" "$2" "$work/$1.log" "$3" "$work/$1.rpt"
 }
 
 # the database itself must pass
