@@ -271,6 +271,13 @@ What stays open
 * The choice of the best measured database after three ECO rounds has not
   been reached in a make.
 
+After the release run, ``tests/integration_figures_fails.sh`` and
+``tests/area_power_report_fails.sh`` (from commit 434e4df; both need a
+finished build and do not run in CI) passed on this build: the first
+refused a missing report section, an unreadable line and a missing file,
+the second five damaged sign-off tables, and each gave its output on the
+build's own files.
+
 Layout by unit: ``runs/release_1_2_units.png`` (``make unit_image`` on
 this build, after the release run).
 
