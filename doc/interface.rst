@@ -233,6 +233,13 @@ Where requests meet
      - the fetch takes the register value at the ``ring_clk`` edge where the
        ring side loads its holding register; a write committed at or before
        that edge is used by the iteration, a later one by the next iteration
+   * - A ring write of ``CONTROL`` during a configuration fetch (ECO 1)
+     - as for the step registers: ``HOLD_ESTIMATES`` is taken at the same
+       edge and by the same rule, together with ``TIMING_STEP`` and
+       ``FREQ_STEP``
+   * - A set for a bank, with ``HOLD_ESTIMATES`` set (ECO 1)
+     - the iteration runs in full and leaves the bank's estimate unchanged;
+       a new burst in the bank still zeroes it
    * - A ring read of a status register during a status push
      - returns the whole old snapshot or the whole new one, never a mix
    * - Core reset during any transfer on a core link
@@ -275,7 +282,10 @@ Registers
 ~~~~~~~~~
 
 All registers are 32 bits and live in the ring domain. Unused bits and
-unmapped addresses read zero, and writes to them are ignored. The status
+unmapped addresses read zero, and writes to them are ignored. ``CONTROL``
+comes with ECO 1. The base of release 1.3 has no such register, so that
+address 0x04 reads zero there and ignores writes. The specification's
+section "ECO 1: estimate hold" gives the bit's behaviour and resets. The status
 registers hold the last snapshot that the core pushed; each counter
 saturates at 65,535 and is cleared by ``rst_n``, and the ring's copy is
 cleared by ``ring_rst_n``.
@@ -308,6 +318,12 @@ cleared by ``ring_rst_n``.
      - RW
      - 0
      - bits 31:0, no function
+   * - 0x04
+     - ``CONTROL`` (ECO 1)
+     - RW
+     - 0
+     - bit 0 ``HOLD_ESTIMATES``: iterations that fetch it set leave their
+       bank's estimate unchanged; bits 31:1 read zero
    * - 0x10
      - ``BURSTS``
      - R

@@ -583,6 +583,116 @@ overflow. The west and east pins stay within
 the middle half of the band's height. Signals use met1 to met4, so nothing
 crosses a macro.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a change found after the base is
+made can be made in the metal layers alone. The spares stand in groups of 27
+cells on a regular lattice. A late change in this block is most likely a new
+control bit, a new register address, a gated enable or a changed select, and
+the group's mix follows from what such a change needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sdfrtp_1``
+     - 2
+     - a register with an asynchronous reset, the design's own type for
+       control and state bits (a new control bit, its core copy)
+   * - ``sdfxtp_1``
+     - 1
+     - a register without reset, the type of the held and pipeline words
+   * - ``sedfxtp_1``
+     - 1
+     - a loaded register without reset, so that a captured bit needs no mux
+   * - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - glue, and AND or OR of two enables with either polarity
+   * - ``nor4_1``
+     - 2
+     - a register address decode, whose eight bits take two of them
+   * - ``a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``o22ai_1``
+     - 1 each
+     - an enable term added to a next-state or read-back term, and a
+       two-way select in one cell
+   * - ``mux2_1``
+     - 2
+     - a next-state hold, a read-back or a sign select
+   * - ``xor2_1``, ``xnor2_1``
+     - 1 each
+     - a compare or a polarity change
+   * - ``inv_2``, ``inv_4``
+     - 1 each
+     - polarity, and an inverted select for a wide load
+   * - ``buf_2``, ``buf_4``, ``buf_8``
+     - 1 each
+     - splitting a load, and driving a long patch net, in three drives
+   * - ``dlygate4sd3_1``
+     - 2
+     - hold repair on a new short path, the design's own hold cell
+   * - ``diode_2``
+     - 2
+     - antenna repair of a patch net, since a metal-only change can add no
+       diode; the router's layer change is the other means
+
+Each group also has three ``conb_1`` tie cells. The spare flops' clock,
+reset, scan enable, scan data and data pins are tied low, so each flop
+holds a constant and draws no clock power. The gates' inputs are tied to
+the other tie outputs, at most 12 inputs on one tie output, and every
+output is left open. The tie cells carry the same placement padding as the
+design's own, a site on each side. The gates and ties are dont_touch, so
+that no repair sizes, moves or removes them. The flops are left free of
+dont_touch, because the tree builder stops on a dont_touch flop (ODB-0370),
+and no repair changes them, since their outputs are open and their inputs
+constant. Each spare is named ``spare_gNN_TYPE_K`` (group, cell type
+without the library prefix, index in the group), its ties
+``spare_gNN_tie_K`` and the tie nets ``spare_gNN_lo_K`` and
+``spare_gNN_hi_K``, so that an ECO finds a spare of a type by a name query.
+
+The groups stand at the centres of 180 um tiles from the core's lower left
+corner. Every second centre in both directions (a 360 um pitch) takes a
+group wherever the group's box is clear. Any other centre takes one where
+its tile holds at least 30% cell area after global placement, which is
+where the lanes, the sequencer, the output stage, the window and the ring
+sit, so that the pitch there is 180 um. A group's box (44 x 18 um about
+its point) must stay 10 um clear of each macro's 5 um halo, off every
+placement blockage (which keeps the channels between the macros of a
+pair), 5 um inside the core, and 100 um from the ``clk`` and ``ring_clk``
+pins, whose pin buffers take the nearest sites. The stage that inserts the
+spares (``flow/spares.tcl``) runs after global placement and scan
+stitching, so no spare flop joins a chain, and the place stage's
+legalization puts the cells on sites. It writes the lattice, each tile's
+density and each choice to ``reports/spare_plan.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Lattice points clear of the keep-outs at 360 um
+     - 20
+   * - Further points at 180 um in dense tiles
+     - 25
+   * - Groups
+     - 45
+   * - Spare cells, ties aside
+     - 1,215 (1.5% of the 79,209 placed cells of release 1.2)
+   * - Tie cells
+     - 135
+   * - Greatest distance from a register to the nearest spare of each type
+     - REACH_UM um (every type is in every group)
+
+The floorplan check (``make check_floorplan``, and in CI on the database
+after the spares) holds the placed design to this plan. Each type's count
+must equal its count in a group times the groups, each group's cells must
+lie within 40 um of a lattice point, every clear point of the 360 um
+lattice must hold a group, and no spare may stand in a keep-out. The spare
+list (``make spare_report``) gives every spare by type and place, and marks
+the ones that an ECO has used.
+
 Clock tree and power
 --------------------
 
@@ -859,3 +969,189 @@ and sites.
      - 2,868.10
      - 1,912.16
      - 5,484,266
+
+ECO 1: estimate hold
+--------------------
+
+ECO 1 is the block's first functional change after release 1.2. It adds one
+ring register, ``CONTROL`` at address 0x04, whose bit 0
+(``HOLD_ESTIMATES``) stops iterations from updating their bank's estimate.
+A burst can then be re-demodulated again and again at a fixed estimate
+while the decoder alone is measured. The change is made on the base of
+release 1.3 (the release 1.2 design with spare cells) as a metal-only ECO.
+The base has no ``CONTROL`` register: address 0x04 reads zero there and
+ignores writes, as every unmapped address does.
+
+Behaviour
+~~~~~~~~~
+
+``CONTROL`` is read and written through the ring like the other
+configuration registers. Bits 31:1 read zero and writes to them are
+ignored. The configuration fetch loads ``HOLD_ESTIMATES`` into the holding
+register together with ``TIMING_STEP`` and ``FREQ_STEP``, at the same
+``ring_clk`` edge and by the same rule: a write that commits at that edge is
+taken. The core captures it with the rest of the word, so every iteration
+runs with the value that its own fetch returned, and a write takes effect at
+the next iteration.
+
+An iteration that fetched the bit set runs its search passes, CORDIC and
+argmax as usual, and then leaves its bank's estimate unchanged. Its
+re-demodulation pass therefore uses the estimate from before the iteration,
+and so does its estimate word. The re-demodulation lead and the pass's last
+slot both follow the sign of that estimate's timing, as they follow the new
+estimate's sign when the bit is clear. The word's winner index is the
+iteration's own winner, and its timing, frequency and phase fields are the
+held estimate's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bit clear
+     - Bit set
+   * - Search passes, CORDIC, argmax, winner index
+     - as in the base
+     - as in the base
+   * - Bank estimate after the iteration
+     - replaced by the update
+     - unchanged
+   * - Re-demodulation pass and estimate word fields
+     - use the updated estimate
+     - use the estimate from before the iteration
+   * - A new burst in the bank
+     - zeroes its estimate
+     - zeroes its estimate
+   * - Counters, iteration cycle count, latency
+     - as in the base
+     - as in the base, for the estimate in use
+
+With the bit clear, every port and register behaves exactly as in the base.
+
+Resets
+~~~~~~
+
+``ring_rst_n`` clears ``CONTROL`` to 0, like the other configuration
+registers. Neither reset clears the holding register's new bit, which keeps
+the whole word intact through a ring reset as before. ``rst_n`` clears the
+core's copy of the bit to 0 and abandons the iteration in flight, and the
+next iteration fetches the bit again before it can update an estimate. A
+core reset in the middle of an iteration with the bit set therefore leaves
+the bank's estimate as it was (the abandoned iteration never reached its
+update) and the next iteration holds or updates by the fetched value. A ring
+reset in the middle of an iteration with the bit set does not change that
+iteration, whose copy was fetched, and the next fetch returns 0.
+
+Metal-only implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base is frozen once released: its RTL, testbench, constraints and flow
+scripts stay as they are, so that ``make`` rebuilds the base's database.
+The RTL, reference model, testbench and constraint changes of ECO 1 are one
+patch, ``eco/eco1.patch``, which ``make`` applies to a copy under
+``build/eco1/src``. The ECO itself is a script on the base's final database
+(``make eco1``), and it has its own sign-off configuration,
+``signoff/bukhara_tre_eco1.toml``, with the block's limits.
+
+The script synthesizes the patched RTL with the base's synthesis settings,
+and that netlist is what equivalence compares with. It then compares the
+base's and the patched synthesized netlists register by register and lists
+the changed cones. The change touches these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Domain and reset
+     - Change
+   * - ``CONTROL`` bit 0 (new)
+     - ``ring_clk``, ``ring_rst_n``
+     - loads ``reg_wdata[0]`` on a write to 0x04
+   * - holding register bit 23 (new)
+     - ``ring_clk``, none
+     - loads ``CONTROL``'s next value when the holding register loads
+   * - core copy of the bit (new)
+     - ``clk``, ``rst_n``
+     - loads holding bit 23 at the fetch's capture
+   * - ``reg_rdata[0]``
+     - ``ring_clk``, ``ring_rst_n``
+     - also reads ``CONTROL`` on a read of 0x04
+   * - 84 estimate bits
+     - ``clk``, ``rst_n``
+     - written on an update only with the core copy clear
+   * - 11 bits of the pass's last slot
+     - ``clk``, ``rst_n``
+     - take the sign of the held estimate's timing with the core copy set
+
+The patch is the smallest logic that turns the base's cones into the
+patched ones. It reads these points of the base, each found by a query on
+the base's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - How it is found
+     - Use
+   * - ``reg_addr[7:0]``, ``reg_write``, ``reg_read``
+     - the ring node's output nets, by name
+     - address decode of 0x04, write and read enables
+   * - ``reg_wdata[0]``
+     - output of the ring node's ``write_data[0]`` register
+     - data for ``CONTROL``
+   * - synchronized fetch request, ``cfg_ack``
+     - outputs of ``u_register_file/u_cfg_req_sync/stage2`` and
+       ``u_register_file/cfg_ack``
+     - the holding register's load enable
+   * - capture
+     - the net into ``u_config_fetch/fetch_done``'s D pin
+     - the core copy's load enable
+   * - update
+     - the net into ``u_sequencer/est_load``'s D pin, followed up through
+       buffers to its driver
+     - re-driven, gated by the core copy, for the branches whose loads all
+       lie in ``u_sequencer/u_estimates``
+   * - winner timing sign
+     - the net of the cell that drives the hypothesis grid's ``tau_h[9]`` in
+       the base's synthesized netlist
+     - re-driven through a select by the core copy
+   * - held timing sign
+     - outputs of ``u_sequencer/iteration_sbank`` and of both banks'
+       ``estimate[9]`` registers
+     - the select's other input
+   * - ``reg_rdata[0]``'s next value
+     - the net into that register's D pin
+     - re-driven with the ``CONTROL`` read term added
+
+The patch's logic is written once in ``eco/eco1_patch.v`` over these
+points. A small synthesis maps it onto the spare types alone (the spare
+flops are named in it, and ABC maps the rest with a Liberty view that holds
+only the spare gate types). The script binds each patch cell, by a name
+query, to the nearest free spare of its type, measured from the pins that
+the cell connects to, and rewires the points. Unused inputs of a used
+spare stay on their tie nets. It then drops the wires of every touched net,
+routes them in the detail router, and writes the GDS. No cell is added,
+removed, moved or resized, so only metal and vias change.
+
+A new flop takes the clock leaf net of its own clock that drives the
+nearest registers of its unit: the ``ring_clk`` pin buffer's net for the
+two ring flops, and the free-running leaf of ``u_config_fetch`` for the
+core copy. Its reset pin joins the reset net of the same neighbour. The new
+flops stay out of the scan chains. Joining a chain in metal would reorder
+chain 0 or a core chain and change the tester's shift lengths, for three
+flops whose faults the chains can reach only through their inputs. Their
+scan enable stays tied low, so in shift mode they capture their functional
+inputs, and the integration notes give the coverage lost. Setup, hold and
+antenna repairs use only spares and the router: a spare buffer or delay
+cell is bound like a patch cell, and a spare ``diode_2`` or a change of
+routing layer repairs an antenna.
+
+The ECO's configuration starts its ``[frozen]`` table from the base's final
+database of the same make and keeps ports, pins, pin order, outline,
+placement and base layers. It keeps the clock tree too, except for the
+added sinks, the new flops on their clock leaf nets. Its own goals are no
+cell added, removed, resized or moved, and no more rerouted nets than the
+patch's estimate. The bench, gate simulation, coverage and mutants run on
+the patched RTL and testbench. The crossings check takes the holding
+register's new bit as part of the configuration word, loaded by the core
+on its synchronized acknowledge. Timing covers both modes at every corner,
+with the base's layout rules and decks.

@@ -12,7 +12,7 @@ STAGE_ENV = FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 SESSION_INPUTS := flow/load.tcl constraints/bukhara_tre.sdc
 
-.PHONY: platform synth floorplan pdn scan_replace global_place scan_stitch place cts_trial \
+.PHONY: platform synth floorplan pdn scan_replace global_place scan_stitch spares place cts_trial \
     cts_repair global_route detail_route eco final check_floorplan flow_ci flow_dirs fit_layer_rc FORCE
 
 platform: $(PLATFORM_DIR)/config.mk
@@ -22,6 +22,7 @@ pdn: $(FLOW_DIR)/2_pdn.odb
 scan_replace: $(FLOW_DIR)/2_scan.odb
 global_place: $(FLOW_DIR)/3_stitch.odb
 scan_stitch: $(FLOW_DIR)/3_stitch.odb
+spares: $(FLOW_DIR)/3_spares.odb
 place: $(FLOW_DIR)/3_place.odb
 cts_trial: $(FLOW_DIR)/4_cts_trial.odb
 cts_repair: $(FLOW_DIR)/4_cts_repair.odb
@@ -52,6 +53,8 @@ $(STAMPS)/global_place: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) $(GLOBAL_PLACE_INPUTS)
 $(STAMPS)/scan_stitch: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/scan_stitch.tcl
+$(STAMPS)/spares: FORCE | flow_dirs
+	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/spares.tcl flow/spare_plan.tcl
 $(STAMPS)/place: FORCE | flow_dirs
 	@scripts/stamp.sh $@ $(SESSION_INPUTS) flow/place.tcl flow/margins.tcl flow/rebuffer_chains.tcl
 $(STAMPS)/cts_trial: FORCE | flow_dirs
@@ -111,9 +114,14 @@ $(FLOW_DIR)/3_stitch.odb: $(STAMPS)/scan_stitch $(FLOW_DIR)/3_global.odb
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_global.odb OUT_DB=$(CURDIR)/$@ \
 	    $(OPENROAD_RUN) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_stitch.log
 
-# detailed placement and repair
-$(FLOW_DIR)/3_place.odb: $(STAMPS)/place $(FLOW_DIR)/3_stitch.odb
+# spare cells on their lattice (specification, "Spare cells")
+$(FLOW_DIR)/3_spares.odb: $(STAMPS)/spares $(FLOW_DIR)/3_stitch.odb
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_stitch.odb OUT_DB=$(CURDIR)/$@ \
+	    $(OPENROAD_RUN) flow/spares.tcl > $(LOGS)/3_spares.log 2>&1; status=$$?; grep -E '^(spares|\[ERROR)' $(LOGS)/3_spares.log; exit $$status
+
+# detailed placement and repair
+$(FLOW_DIR)/3_place.odb: $(STAMPS)/place $(FLOW_DIR)/3_spares.odb
+	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_spares.odb OUT_DB=$(CURDIR)/$@ \
 	    $(OPENROAD_RUN) flow/place.tcl > $(LOGS)/3_place.log 2>&1; status=$$?; grep -E '^(place|worst|tns|Design area|\[ERROR)' $(LOGS)/3_place.log; exit $$status
 
 # clock tree trial and its latency report
@@ -122,7 +130,7 @@ $(FLOW_DIR)/4_cts_trial.odb: $(STAMPS)/cts_trial $(FLOW_DIR)/3_place.odb
 	    $(OPENROAD_RUN) flow/cts_trial.tcl > $(LOGS)/4_cts_trial.log 2>&1; status=$$?; grep -E '^(cts|\[ERROR)' $(LOGS)/4_cts_trial.log; exit $$status
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$@ \
 	    $(OPENROAD_RUN) scripts/clock_latency.tcl 2>&1 | tee $(FLOW_DIR)/reports/clock_latency.txt \
-	    || echo "cts: the tree misses a limit here; the flow goes on, and the clock check judges the final layout"
+	    || echo "cts: the estimate found a clock pin without an arrival; the flow goes on, and the clock check judges the final layout"
 
 # repair after the tree, and its latency report
 $(FLOW_DIR)/4_cts_repair.odb: $(STAMPS)/cts_repair $(FLOW_DIR)/4_cts_trial.odb
@@ -130,7 +138,7 @@ $(FLOW_DIR)/4_cts_repair.odb: $(STAMPS)/cts_repair $(FLOW_DIR)/4_cts_trial.odb
 	    $(OPENROAD_RUN) flow/cts_repair.tcl > $(LOGS)/4_cts_repair.log 2>&1; status=$$?; grep -E '^(repair|Design area|\[ERROR)' $(LOGS)/4_cts_repair.log; exit $$status
 	set -o pipefail; $(STAGE_ENV) IN_DB=$(CURDIR)/$@ \
 	    $(OPENROAD_RUN) scripts/clock_latency.tcl 2>&1 | tee $(FLOW_DIR)/reports/clock_latency_repair.txt \
-	    || echo "repair: the tree misses a limit here; the flow goes on, and the clock check judges the final layout"
+	    || echo "repair: the estimate found a clock pin without an arrival; the flow goes on, and the clock check judges the final layout"
 
 # global route, antennas, timing and the congestion picture
 $(FLOW_DIR)/5_global_route.odb: $(STAMPS)/global_route $(FLOW_DIR)/4_cts_repair.odb
@@ -179,10 +187,11 @@ scan_sim: $(SCAN_DB)
 	scripts/scan_shift_sim.sh $(abspath $(SCAN_DB)) \
 	    $(CURDIR)/build/scan/$(notdir $(patsubst %/,%,$(dir $(abspath $(SCAN_DB)))))_$(basename $(notdir $(SCAN_DB)))
 
-# continuous integration: through global placement, with the flow's checks
-flow_ci: $(FLOW_DIR)/3_stitch.odb
-	$(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_stitch.odb $(OPENROAD_RUN) flow/ci_checks.tcl
-	$(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_stitch.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+# continuous integration: through global placement and the spares, with
+# the flow's checks
+flow_ci: $(FLOW_DIR)/3_spares.odb
+	$(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_spares.odb $(OPENROAD_RUN) flow/ci_checks.tcl
+	$(STAGE_ENV) IN_DB=$(CURDIR)/$(FLOW_DIR)/3_spares.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 FORCE:
 

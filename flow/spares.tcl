@@ -1,0 +1,172 @@
+# Bukhara-TRE spare cells, after global placement and scan stitching
+#
+# Lays the spare groups of the plan (flow/spare_plan.tcl; specification,
+# "Spare cells") on their lattice points. Each group's inputs are tied
+# through its own conb_1 cells and its outputs left open; the gates and ties
+# are dont_touch, and the flops are left free of it, since the tree builder
+# stops on a dont_touch flop (ODB-0370). Every spare flop has its clock,
+# reset, scan enable and data tied low, so it holds a constant and draws no
+# clock power. The place stage's legalization puts the cells on sites.
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] spare_plan.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS_DIR)
+
+# no spare may exist yet
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        error "spares: [$inst getName] is already in the database"
+    }
+}
+
+# registers by lattice tile at global placement
+set pitch $::spare_pitch_um
+set core [$block getCoreArea]
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {![spare_is_flop [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set i [expr {int(($x - [$core xMin]) / ($pitch * $dbu))}]
+    set j [expr {int(($y - [$core yMin]) / ($pitch * $dbu))}]
+    dict incr registers "$i,$j"
+}
+
+# choose the lattice points
+set groups {}
+set plan [open $reports/spare_plan.txt w]
+puts $plan "# spare plan: lattice point, registers in its tile at global placement, choice"
+puts $plan [format "%-5s %-5s %9s %9s %9s %-7s %s" i j x_um y_um registers kind choice]
+foreach point [spare_lattice $block] {
+    lassign $point i j x y coarse
+    set count [expr {[dict exists $registers "$i,$j"] ? [dict get $registers "$i,$j"] : 0}]
+    set kind [expr {$coarse ? "coarse" : ($count >= $::spare_dense_registers ? "dense" : "")}]
+    if {$kind eq ""} {
+        continue
+    }
+    set place [spare_point $block $x $y]
+    if {![llength $place]} {
+        puts $plan [format "%-5d %-5d %9.2f %9.2f %9d %-7s none: %s" $i $j $x $y $count $kind [spare_blocked $block $x $y]]
+        continue
+    }
+    lassign $place px py
+    lappend groups [list $i $j $px $py $kind]
+    puts $plan [format "%-5d %-5d %9.2f %9.2f %9d %-7s group %02d at %.2f %.2f" $i $j $x $y $count $kind [llength $groups] $px $py]
+}
+close $plan
+puts "spares: [llength $groups] groups on the lattice ([llength [lsearch -all -index 4 $groups coarse]] coarse, [llength [lsearch -all -index 4 $groups dense]] dense)"
+
+# create one group
+set row_height 2720
+set site_width 460
+proc make_group {number x y} {
+    global block db dbu row_height site_width
+    set masters {}
+    foreach {master count} $::spare_mix {
+        for {set k 0} {$k < $count} {incr k} {
+            lappend masters [list $master $k]
+        }
+    }
+
+    # ties and their nets: outputs 0 and 1 for flops, the rest for gates
+    set tie_nets {}
+    for {set t 0} {$t < $::spare_ties} {incr t} {
+        set tie [odb::dbInst_create $block [$db findMaster $::spare_tie_master] [spare_tie_name $number $t]]
+        foreach pin {LO HI} {
+            set net [odb::dbNet_create $block [format "spare_g%02d_%s_%d" $number [string tolower $pin] $t]]
+            [$tie findITerm $pin] connect $net
+            lappend tie_nets $net
+        }
+        lappend masters [list tie $tie]
+    }
+    set flop_nets [list [lindex $tie_nets 0] [lindex $tie_nets 2]]
+    set gate_nets [list [lindex $tie_nets 1] [lindex $tie_nets 3] [lindex $tie_nets 4] [lindex $tie_nets 5]]
+
+    # the cells, laid in rows about the point
+    set width_dbu [expr {round($::spare_row_width_um * $dbu)}]
+    set cx [expr {round($x * $dbu) - $width_dbu / 2}]
+    set cy [expr {round($y * $dbu) - 2 * $row_height}]
+    set cx [expr {$cx - $cx % $site_width}]
+    set cy [expr {$cy - $cy % $row_height}]
+    set px $cx
+    set py $cy
+    set flop_pin 0
+    set gate_pin 0
+    foreach entry $masters {
+        lassign $entry master k
+        if {$master eq "tie"} {
+            set inst $k
+        } else {
+            set inst [odb::dbInst_create $block [$db findMaster $master] [spare_name $number $master $k]]
+            if {![string match *diode* $master]} {
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    if {[spare_is_flop $master]} {
+                        set net [lindex $flop_nets [expr {$flop_pin < 10 ? 0 : 1}]]
+                        incr flop_pin
+                    } else {
+                        set net [lindex $gate_nets [expr {$gate_pin % 4}]]
+                        incr gate_pin
+                    }
+                    $iterm connect $net
+                }
+            }
+        }
+        if {![spare_is_flop [[$inst getMaster] getName]]} {
+            lappend ::untouched $inst
+        }
+        set w [[$inst getMaster] getWidth]
+        if {$px + $w > $cx + $width_dbu} {
+            set px $cx
+            incr py $row_height
+        }
+        $inst setLocation $px $py
+        $inst setPlacementStatus PLACED
+        incr px [expr {$w + $site_width}]
+    }
+
+    # keep the tie nets as they are, once connected
+    foreach net $tie_nets {
+        $net setDoNotTouch 1
+    }
+}
+
+set number 0
+set ::untouched {}
+foreach group $groups {
+    lassign $group i j x y kind
+    incr number
+    make_group $number $x $y
+}
+
+# connect supplies, then keep the gates and ties as they are
+global_connect
+foreach inst $::untouched {
+    $inst setDoNotTouch 1
+}
+
+# count what was made
+set counts [dict create]
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        dict incr counts [[$inst getMaster] getName]
+    }
+}
+set total 0
+dict for {master count} $counts {
+    puts [format "spares: %-32s %5d" $master $count]
+    if {$master ne $::spare_tie_master} {
+        incr total $count
+    }
+}
+puts "spares: $total spare cells in $number groups of [spare_group_size], and [dict get $counts $::spare_tie_master] tie cells"
+
+# save the database
+write_db $::env(OUT_DB)
+puts "spares: wrote $::env(OUT_DB)"
