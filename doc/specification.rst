@@ -602,12 +602,11 @@ the group's mix follows from what such a change needs.
      - 2
      - a register with an asynchronous reset, the design's own type for
        control and state bits (a new control bit, its core copy)
-   * - ``sdfxtp_1``
-     - 1
-     - a register without reset, the type of the held and pipeline words
    * - ``sedfxtp_1``
      - 1
-     - a loaded register without reset, so that a captured bit needs no mux
+     - a loaded register without reset, the design's own type for held
+       words, so that a captured bit needs no mux; with its enable tied
+       high it serves as a plain register without reset
    * - ``nand2_1``, ``nor2_1``
      - 2 each
      - glue, and AND or OR of two enables with either polarity
@@ -624,9 +623,13 @@ the group's mix follows from what such a change needs.
    * - ``xor2_1``, ``xnor2_1``
      - 1 each
      - a compare or a polarity change
-   * - ``inv_2``, ``inv_4``
-     - 1 each
-     - polarity, and an inverted select for a wide load
+   * - ``inv_2``
+     - 3
+     - polarity, which a mapping onto these few types needs most often
+       (ECO 1's patch takes seven inverters for 22 gates)
+   * - ``inv_4``
+     - 1
+     - an inverted select for a wide load
    * - ``buf_2``, ``buf_4``, ``buf_8``
      - 1 each
      - splitting a load, and driving a long patch net, in three drives
@@ -634,15 +637,15 @@ the group's mix follows from what such a change needs.
      - 2
      - hold repair on a new short path, the design's own hold cell
    * - ``diode_2``
-     - 2
+     - 1
      - antenna repair of a patch net, since a metal-only change can add no
        diode; the router's layer change is the other means
 
 Each group also has three ``conb_1`` tie cells. The spare flops' clock,
 reset, scan enable, scan data and data pins are tied low, so each flop
 holds a constant and draws no clock power. The gates' inputs are tied to
-the other tie outputs, at most 12 inputs on one tie output, and every
-output is left open. The tie cells carry the same placement padding as the
+any tie output, spread so that no tie output has more than 11 inputs,
+and every output is left open. The tie cells carry the same placement padding as the
 design's own, a site on each side. The gates and ties are dont_touch, so
 that no repair sizes, moves or removes them. The flops are left free of
 dont_touch, because the tree builder stops on a dont_touch flop (ODB-0370),
@@ -653,43 +656,46 @@ without the library prefix, index in the group), its ties
 ``spare_gNN_hi_K``, so that an ECO finds a spare of a type by a name query.
 
 The groups stand at the centres of 180 um tiles from the core's lower left
-corner. Every second centre in both directions (a 360 um pitch) takes a
-group wherever the group's box is clear. Any other centre takes one where
-its tile holds at least 30% cell area after global placement, which is
-where the lanes, the sequencer, the output stage, the window and the ring
-sit, so that the pitch there is 180 um. A group's box (44 x 18 um about
-its point) must stay 10 um clear of each macro's 5 um halo, off every
-placement blockage (which keeps the channels between the macros of a
-pair), 5 um inside the core, and 100 um from the ``clk`` and ``ring_clk``
-pins, whose pin buffers take the nearest sites. The stage that inserts the
-spares (``flow/spares.tcl``) runs after global placement and scan
-stitching, so no spare flop joins a chain, and the place stage's
-legalization puts the cells on sites. It writes the lattice, each tile's
-density and each choice to ``reports/spare_plan.txt``.
+corner. Every third centre in both directions (a 540 um pitch) takes a
+group, so that no part of the core is far from one. Any other centre takes
+one where its tile holds at least 80 registers after global placement,
+which is where the lanes, the sequencer, the output stage, the window and
+the ring sit, so that the pitch there is 180 um. A group's box (44 x 18 um
+about its point) must stay 10 um clear of each macro's 5 um halo, off every
+placement blockage (which keeps the channels between the macros of a pair),
+5 um inside the core, and 100 um from the ``clk`` and ``ring_clk`` pins,
+whose pin buffers take the nearest sites. A point whose box is not clear
+moves in 10 um steps to the nearest clear place in its own tile, so that
+the rows along the macro edges get spares too, and a tile with no clear
+place gets none. The stage that inserts the spares (``flow/spares.tcl``)
+runs after global placement and scan stitching, so no spare flop joins a
+chain, and the place stage's legalization puts the cells on sites. It
+writes the lattice, each tile's register count and each choice to
+``reports/spare_plan.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Lattice points clear of the keep-outs at 360 um
-     - 20
-   * - Further points at 180 um in dense tiles
-     - 25
+   * - Groups on the 540 um lattice
+     - 15
+   * - Further groups at 180 um, in tiles of 80 registers or more
+     - 33
    * - Groups
-     - 45
+     - 48
    * - Spare cells, ties aside
-     - 1,215 (1.5% of the 79,209 placed cells of release 1.2)
+     - 1,296 (1.6% of the 79,209 placed cells of release 1.2)
    * - Tie cells
-     - 135
+     - 144
    * - Greatest distance from a register to the nearest spare of each type
      - REACH_UM um (every type is in every group)
 
 The floorplan check (``make check_floorplan``, and in CI on the database
 after the spares) holds the placed design to this plan. Each type's count
 must equal its count in a group times the groups, each group's cells must
-lie within 40 um of a lattice point, every clear point of the 360 um
-lattice must hold a group, and no spare may stand in a keep-out. The spare
+lie within 40 um of its point, every tile of the 540 um lattice with a
+clear place must hold a group, and no spare may stand in a keep-out. The spare
 list (``make spare_report``) gives every spare by type and place, and marks
 the ones that an ECO has used.
 

@@ -6,7 +6,6 @@
 # one group: master and count, in the order the cells are laid
 set ::spare_mix {
     sky130_fd_sc_hd__sdfrtp_1       2
-    sky130_fd_sc_hd__sdfxtp_1       1
     sky130_fd_sc_hd__sedfxtp_1      1
     sky130_fd_sc_hd__nand2_1        2
     sky130_fd_sc_hd__nor2_1         2
@@ -18,16 +17,16 @@ set ::spare_mix {
     sky130_fd_sc_hd__mux2_1         2
     sky130_fd_sc_hd__xor2_1         1
     sky130_fd_sc_hd__xnor2_1        1
-    sky130_fd_sc_hd__inv_2          1
+    sky130_fd_sc_hd__inv_2          3
     sky130_fd_sc_hd__inv_4          1
     sky130_fd_sc_hd__buf_2          1
     sky130_fd_sc_hd__buf_4          1
     sky130_fd_sc_hd__buf_8          1
     sky130_fd_sc_hd__dlygate4sd3_1  2
-    sky130_fd_sc_hd__diode_2        2
+    sky130_fd_sc_hd__diode_2        1
 }
 
-# tie cells of a group; each tie output feeds at most 12 spare inputs
+# tie cells of a group; spare inputs are spread evenly over the tie outputs
 set ::spare_tie_master sky130_fd_sc_hd__conb_1
 set ::spare_ties 3
 

@@ -60,6 +60,20 @@ foreach point [spare_lattice $block] {
 close $plan
 puts "spares: [llength $groups] groups on the lattice ([llength [lsearch -all -index 4 $groups coarse]] coarse, [llength [lsearch -all -index 4 $groups dense]] dense)"
 
+# Return the tie output with the fewest loads, a low one for a flop.
+proc least_loaded {loads flop} {
+    set best ""
+    dict for {net count} $loads {
+        if {$flop && ![string match *_lo_* [$net getName]]} {
+            continue
+        }
+        if {$best eq "" || $count < [dict get $loads $best]} {
+            set best $net
+        }
+    }
+    return $best
+}
+
 # create one group
 set row_height 2720
 set site_width 460
@@ -72,7 +86,7 @@ proc make_group {number x y} {
         }
     }
 
-    # ties and their nets: outputs 0 and 1 for flops, the rest for gates
+    # ties and their nets
     set tie_nets {}
     for {set t 0} {$t < $::spare_ties} {incr t} {
         set tie [odb::dbInst_create $block [$db findMaster $::spare_tie_master] [spare_tie_name $number $t]]
@@ -83,8 +97,12 @@ proc make_group {number x y} {
         }
         lappend masters [list tie $tie]
     }
-    set flop_nets [list [lindex $tie_nets 0] [lindex $tie_nets 2]]
-    set gate_nets [list [lindex $tie_nets 1] [lindex $tie_nets 3] [lindex $tie_nets 4] [lindex $tie_nets 5]]
+
+    # count the loads on each tie output
+    set loads [dict create]
+    foreach net $tie_nets {
+        dict set loads $net 0
+    }
 
     # the cells, laid in rows about the point
     set width_dbu [expr {round($::spare_row_width_um * $dbu)}]
@@ -94,8 +112,6 @@ proc make_group {number x y} {
     set cy [expr {$cy - $cy % $row_height}]
     set px $cx
     set py $cy
-    set flop_pin 0
-    set gate_pin 0
     foreach entry $masters {
         lassign $entry master k
         if {$master eq "tie"} {
@@ -107,13 +123,8 @@ proc make_group {number x y} {
                     if {![$iterm isInputSignal]} {
                         continue
                     }
-                    if {[spare_is_flop $master]} {
-                        set net [lindex $flop_nets [expr {$flop_pin < 10 ? 0 : 1}]]
-                        incr flop_pin
-                    } else {
-                        set net [lindex $gate_nets [expr {$gate_pin % 4}]]
-                        incr gate_pin
-                    }
+                    set net [least_loaded $loads [spare_is_flop $master]]
+                    dict incr loads $net
                     $iterm connect $net
                 }
             }
