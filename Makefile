@@ -17,6 +17,9 @@ include tb/bench.mk
 # hand-off views of the final layout
 -include flow/handoff.mk
 
+# ECO 1 on the base's final database
+-include eco/eco1.mk
+
 # check the reference model
 check-model:
 	@echo "model: running self-checks"

@@ -1039,13 +1039,19 @@ Resets
 ``ring_rst_n`` clears ``CONTROL`` to 0, like the other configuration
 registers. Neither reset clears the holding register's new bit, which keeps
 the whole word intact through a ring reset as before. ``rst_n`` clears the
-core's copy of the bit to 0 and abandons the iteration in flight, and the
-next iteration fetches the bit again before it can update an estimate. A
-core reset in the middle of an iteration with the bit set therefore leaves
-the bank's estimate as it was (the abandoned iteration never reached its
-update) and the next iteration holds or updates by the fetched value. A ring
-reset in the middle of an iteration with the bit set does not change that
-iteration, whose copy was fetched, and the next fetch returns 0.
+core's copy of the bit to 0, together with the estimates, the bank states
+and the iteration in flight, and the next iteration fetches the bit again
+before it can update an estimate. A ring reset in the middle of an
+iteration with the bit set does not change that iteration, whose copy was
+fetched, and the next fetch returns 0. Both resets must be asserted at
+power-up, as for the base, since ``CONTROL`` is unknown until
+``ring_rst_n``.
+
+The fetch takes ``CONTROL`` and the step registers at one edge, but each
+register is written by its own ring packet, so a change of both can straddle
+a fetch. To make an iteration run with new steps and a new hold bit
+together, write all of them and then wait until ``ITERATIONS`` has advanced
+by two, or write them while no set is waiting.
 
 Metal-only implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1088,9 +1094,20 @@ the changed cones. The change touches these registers.
      - ``clk``, ``rst_n``
      - take the sign of the held estimate's timing with the core copy set
 
+The script stops unless the changed cones are exactly these: 3 new
+registers, ``reg_rdata[0]``, the 84 estimate bits and the 11 last-slot bits.
+The re-demodulation lead is not a register, since it is read from the
+estimate store, and neither is the estimate word, whose fields are read
+from the store in the ``est_load`` cycle, so both follow the held estimate
+with no change of their own. The list compares each register's support
+(the registers and ports that its next state reads) in the two synthesized
+netlists. A change of function over the same support would not show there,
+and sign-off's equivalence check covers that.
+
 The patch is the smallest logic that turns the base's cones into the
 patched ones. It reads these points of the base, each found by a query on
-the base's database.
+the base's database, and where the base has the enable or the select that
+the patch needs, the patch taps it rather than building its own.
 
 .. list-table::
    :header-rows: 1
@@ -1104,22 +1121,26 @@ the base's database.
    * - ``reg_wdata[0]``
      - output of the ring node's ``write_data[0]`` register
      - data for ``CONTROL``
-   * - synchronized fetch request, ``cfg_ack``
-     - outputs of ``u_register_file/u_cfg_req_sync/stage2`` and
-       ``u_register_file/cfg_ack``
-     - the holding register's load enable
+   * - holding register load enable
+     - the net on the enable pin of ``u_register_file/cfg_hold[0]``
+     - loads bit 23 at the same edge as bits 0 to 22
    * - capture
-     - the net into ``u_config_fetch/fetch_done``'s D pin
-     - the core copy's load enable
+     - the net on the enable pin of ``u_config_fetch/timing_step[0]``
+     - loads the core copy at the same edge as the steps
    * - update
      - the net into ``u_sequencer/est_load``'s D pin, followed up through
        buffers to its driver
-     - re-driven, gated by the core copy, for the branches whose loads all
-       lie in ``u_sequencer/u_estimates``
+     - gated by the core copy for every branch of its buffer tree whose
+       loads all lie in ``u_sequencer/u_estimates``, found through the
+       buffers; the script stops unless the only load left ungated is
+       ``est_load``
    * - winner timing sign
      - the net of the cell that drives the hypothesis grid's ``tau_h[9]`` in
        the base's synthesized netlist
-     - re-driven through a select by the core copy
+     - every load re-driven through a select by the core copy; the script
+       stops unless all of them lie in the sequencer, where the sign feeds
+       only the last slot and the clamp of the timing update, which a held
+       iteration does not write
    * - held timing sign
      - outputs of ``u_sequencer/iteration_sbank`` and of both banks'
        ``estimate[9]`` registers
@@ -1127,29 +1148,47 @@ the base's database.
    * - ``reg_rdata[0]``'s next value
      - the net into that register's D pin
      - re-driven with the ``CONTROL`` read term added
+   * - clocks and resets
+     - the clock leaf net and the reset net of ``u_register_file/cfg_ack``
+       (ring side) and of ``u_config_fetch/fetch_done`` (core side)
+     - the new flops' clock and reset pins
 
 The patch's logic is written once in ``eco/eco1_patch.v`` over these
 points. A small synthesis maps it onto the spare types alone (the spare
 flops are named in it, and ABC maps the rest with a Liberty view that holds
-only the spare gate types). The script binds each patch cell, by a name
-query, to the nearest free spare of its type, measured from the pins that
-the cell connects to, and rewires the points. Unused inputs of a used
-spare stay on their tie nets. It then drops the wires of every touched net,
-routes them in the detail router, and writes the GDS. No cell is added,
-removed, moved or resized, so only metal and vias change.
+only the spare gate types), which gives 3 flops and 22 gates. ABC connects
+every input of a cell it uses, and a constant input goes to a tie net of
+the spare's own group. The script binds each flop first, to the free spare
+of its type nearest the registers of its clock leaf net, so that the leaf
+gains a short branch and no more. It then binds each gate to the nearest
+free spare of its type, measured from the pins that the gate connects to
+and from the spares already bound. The 48 enables of the estimate store
+take a spare ``buf_8`` between the patch and them. The script rewires the
+points and writes a report of every spare used, with its distance from its
+anchor. It then drops the wires of every touched net, routes them in the
+detail router, and writes the GDS. No cell is added, removed, moved or
+resized, so only metal and vias change.
 
-A new flop takes the clock leaf net of its own clock that drives the
-nearest registers of its unit: the ``ring_clk`` pin buffer's net for the
-two ring flops, and the free-running leaf of ``u_config_fetch`` for the
-core copy. Its reset pin joins the reset net of the same neighbour. The new
-flops stay out of the scan chains. Joining a chain in metal would reorder
-chain 0 or a core chain and change the tester's shift lengths, for three
-flops whose faults the chains can reach only through their inputs. Their
-scan enable stays tied low, so in shift mode they capture their functional
-inputs, and the integration notes give the coverage lost. Setup, hold and
-antenna repairs use only spares and the router: a spare buffer or delay
-cell is bound like a patch cell, and a spare ``diode_2`` or a change of
-routing layer repairs an antenna.
+A new flop takes the clock leaf net and the reset net of the registers of
+its unit: the ``ring_clk`` tree's leaf that drives ``cfg_ack`` for the two
+ring flops, and the free-running ``clk`` leaf of ``u_config_fetch`` for
+the core copy. The new flops join the scan chains. Each goes between the
+consecutive pair of chain flops of its own clock nearest to it: the earlier
+flop's output feeds its scan input, it feeds the later flop's scan input,
+and its scan enable joins the later flop's enable net. Kept out of the
+chains, the core copy would be an uncontrolled input to all 84 estimate
+enables and the sign select in every capture, and the faults seen only
+through them would be lost. Chain 0 grows by two flops and one core chain
+by one, which keeps chains 1 to 7 within 10%. Setup, hold and antenna
+repairs use only spares and the router: a spare buffer or delay cell is
+bound like a patch cell, and an antenna violation is repaired by binding a
+spare ``diode_2`` to the net, or by the router's change of layer.
+
+The new bit crosses from ``ring_clk`` to ``clk`` in the holding register
+like bits 0 to 22, and the constraints' bound between the two clocks
+covers its path with theirs. The crossings check names the new flops by
+their output nets, ``eco1_hold_word`` and ``eco1_hold``, since a bound
+spare keeps its name.
 
 The ECO's configuration starts its ``[frozen]`` table from the base's final
 database of the same make and keeps ports, pins, pin order, outline,

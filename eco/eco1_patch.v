@@ -13,8 +13,7 @@ module eco1_patch (
     input  wire       rdata0_next_base,
     output wire       rdata0_next,
 
-    input  wire       cfg_req_sync,
-    input  wire       cfg_ack,
+    input  wire       hold_word_load,
     input  wire       capture,
 
     input  wire       update,
@@ -49,9 +48,6 @@ module eco1_patch (
 
     // holding register bit 23, loaded with the rest of the word
     wire hold_word;
-    wire hold_word_load;
-
-    assign hold_word_load = cfg_req_sync & ~cfg_ack;
 
     sky130_fd_sc_hd__sedfxtp_1 u_hold_word (
         .CLK (ring_clock),

@@ -180,6 +180,14 @@ CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 check_floorplan: $(CHECK_DB)
 	$(STAGE_ENV) IN_DB=$(CURDIR)/$(CHECK_DB) $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
+# list the spares by type and place, with the ones an ECO has used
+SPARE_DB ?= $(FLOW_DIR)/final.odb
+SPARE_LIST ?= build/reports/spares_$(notdir $(basename $(SPARE_DB))).txt
+.PHONY: spare_report
+spare_report: $(SPARE_DB)
+	@mkdir -p $(dir $(SPARE_LIST))
+	IN_DB=$(CURDIR)/$(SPARE_DB) OUT_FILE=$(CURDIR)/$(SPARE_LIST) $(CHECK_RUN) scripts/spare_report.tcl
+
 # shift a pattern through every scan chain of the netlist
 SCAN_DB ?= $(FLOW_DIR)/3_stitch.odb
 .PHONY: scan_sim

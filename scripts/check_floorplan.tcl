@@ -6,6 +6,16 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
+# Tell whether a cell is a spare flop that no ECO has used: its clock pin
+# is still on its group's tie net.
+proc unused_spare {inst} {
+    if {![string match spare_g* [$inst getName]]} {
+        return 0
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    return [expr {$clock ne "NULL" && [string match spare_g* [$clock getName]]}]
+}
+
 # Report one check and count it when it fails.
 proc check {name ok detail} {
     global failures
@@ -292,7 +302,7 @@ set loose 0
 set enable [[$block findBTerm scan_en] getNet]
 set stray_enables 0
 foreach inst $cells {
-    if {[regexp {__s(df|edf)} [[$inst getMaster] getName]]} {
+    if {[regexp {__s(df|edf)} [[$inst getMaster] getName]] && ![unused_spare $inst]} {
         incr scan_flops
         if {![dict exists $on_chain [$inst getName]]} {
             incr loose
@@ -310,6 +320,103 @@ set low [tcl::mathfunc::min {*}$core_lengths]
 set high [tcl::mathfunc::max {*}$core_lengths]
 set mean [expr {[tcl::mathop::+ {*}$core_lengths] / 7.0}]
 check "chains 1 to 7 balanced within 10%" [expr {$mean > 0 && ($high - $low) / $mean <= 0.10}] "lengths $lengths"
+
+# spare cells, against the plan
+source [file join [file dirname [info script]] .. flow spare_plan.tcl]
+set spare_groups [dict create]
+set spare_counts [dict create]
+set tie_count 0
+set untouched_wrong {}
+foreach inst $cells {
+    set name [$inst getName]
+    if {![regexp {^spare_g(\d+)_} $name -> group]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    dict lappend spare_groups $group [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    if {$master eq $::spare_tie_master} {
+        incr tie_count
+    } else {
+        dict incr spare_counts $master
+    }
+    if {[$inst isDoNotTouch] == [spare_is_flop $master]} {
+        lappend untouched_wrong $name
+    }
+}
+set groups [dict size $spare_groups]
+set wrong {}
+foreach {master per_group} $::spare_mix {
+    set count [expr {[dict exists $spare_counts $master] ? [dict get $spare_counts $master] : 0}]
+    if {$count != $groups * $per_group} {
+        lappend wrong "[spare_short $master] $count"
+    }
+}
+check "spare groups" [expr {$groups > 0}] "$groups groups"
+check "spare count of each type is its count in a group times the groups" [expr {[llength $wrong] == 0}] \
+    "[expr {[llength $wrong] ? [join $wrong {, }] : "[spare_group_size] a group"}]"
+check "three tie cells in each spare group" [expr {$tie_count == $groups * $::spare_ties}] "$tie_count ties"
+check "dont_touch on spare gates and ties, not on spare flops" [expr {[llength $untouched_wrong] == 0}] \
+    "[llength $untouched_wrong] wrong [lrange $untouched_wrong 0 2]"
+
+# each group within the tolerance of its tile's point, one group a tile
+set pitch $::spare_pitch_um
+set off_point {}
+set tiles [dict create]
+dict for {group places} $spare_groups {
+    set cx 0.0
+    set cy 0.0
+    foreach place $places {
+        lassign $place x y
+        set cx [expr {$cx + $x / [llength $places]}]
+        set cy [expr {$cy + $y / [llength $places]}]
+    }
+    set i [expr {int(($cx - $core_x0) / $pitch)}]
+    set j [expr {int(($cy - $core_y0) / $pitch)}]
+    dict lappend tiles "$i,$j" $group
+    set point [spare_point $block [expr {$core_x0 + ($i + 0.5) * $pitch}] [expr {$core_y0 + ($j + 0.5) * $pitch}]]
+    set far 0.0
+    foreach place $places {
+        lassign $place x y
+        set far [expr {[llength $point] ? max($far, hypot($x - [lindex $point 0], $y - [lindex $point 1])) : 1e9}]
+    }
+    if {$far > $::spare_tolerance_um} {
+        lappend off_point [format "g%s %.1f um" $group $far]
+    }
+}
+set shared [lmap {tile members} $tiles {expr {[llength $members] > 1 ? $tile : [continue]}}]
+check "every spare group within $::spare_tolerance_um um of its tile's point" [expr {[llength $off_point] == 0}] \
+    "[llength $off_point] off [lrange $off_point 0 2]"
+check "one spare group a tile" [expr {[llength $shared] == 0}] "[llength $shared] shared tiles [lrange $shared 0 2]"
+
+# every clear tile of the coarse lattice holds a group
+set missing {}
+foreach point [spare_lattice $block] {
+    lassign $point i j x y coarse
+    if {$coarse && ![dict exists $tiles "$i,$j"] && [llength [spare_point $block $x $y]]} {
+        lappend missing "$i,$j"
+    }
+}
+check "every clear tile of the [expr {int($pitch * $::spare_coarse_step)}] um lattice holds a spare group" \
+    [expr {[llength $missing] == 0}] "[llength $missing] empty [lrange $missing 0 2]"
+
+# no spare within the clock pins' keep-out
+set near_pin {}
+dict for {group places} $spare_groups {
+    foreach place $places {
+        lassign $place x y
+        foreach port {clk ring_clk} {
+            set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+            set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+            set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+            if {hypot($x - $px, $y - $py) < $::spare_pin_clear_um - $::spare_tolerance_um} {
+                lappend near_pin "g$group $port"
+            }
+        }
+    }
+}
+check "no spare within the clock pins' keep-out" [expr {[llength $near_pin] == 0}] "[llength $near_pin] [lrange $near_pin 0 2]"
 
 # ring_clk pin buffer, once the clock tree is built
 set ring_buffer [$block findInst clock_ring_pin]

@@ -55,12 +55,12 @@ beside=$!
 # layout flow through global placement, then the early sign-off and the floorplan targets
 step flow make flow_ci
 step signoff_early signoff_step build/ci/signoff_early.txt run signoff/bukhara_tre.toml \
-    --early build/flow/3_stitch.odb --out build/signoff_ci_early -j 8
-step floorplan_check_fails bash tests/check_floorplan_fails.sh build/flow/3_stitch.odb
-step repair_guard_fails bash tests/repair_guard_fails.sh build/flow/3_stitch.odb
-step scan_shift make scan_sim SCAN_DB=build/flow/3_stitch.odb
+    --early build/flow/3_spares.odb --out build/signoff_ci_early -j 8
+step floorplan_check_fails bash tests/check_floorplan_fails.sh build/flow/3_spares.odb
+step repair_guard_fails bash tests/repair_guard_fails.sh build/flow/3_spares.odb
+step scan_shift make scan_sim SCAN_DB=build/flow/3_spares.odb
 step scan_shift_fails bash tests/scan_sim_fails.sh
-step scan_settle_fails bash tests/scan_settle_fails.sh build/flow/3_stitch.odb
+step scan_settle_fails bash tests/scan_settle_fails.sh build/flow/3_spares.odb
 
 # add the counts of the steps that ran beside the flow
 wait $beside

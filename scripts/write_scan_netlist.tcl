@@ -100,12 +100,18 @@ close $members
 
 # count the scan flops off every chain
 set loose 0
+set spares 0
 foreach inst [$block getInsts] {
     if {[regexp {__s(df|edf)} [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+        set clock [[$inst findITerm CLK] getNet]
+        if {[string match spare_g* [$inst getName]] && $clock ne "NULL" && [string match spare_g* [$clock getName]]} {
+            incr spares
+            continue
+        }
         incr loose
     }
 }
 puts $summary "loose $loose"
 close $summary
-puts "scan_netlist: $loose scan flops off every chain"
+puts "scan_netlist: $loose scan flops off every chain, and $spares unused spare flops"
 puts "scan_netlist: wrote $out_dir/chains.txt"

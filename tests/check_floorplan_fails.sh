@@ -4,7 +4,7 @@ set -uo pipefail
 
 # mutate a copy of the placed database
 root=$(cd "$(dirname "$0")/.." && pwd)
-source_db=${1:-$root/build/flow/3_stitch.odb}
+source_db=${1:-$root/build/flow/3_spares.odb}
 work=$root/build/tests/check_floorplan
 mkdir -p "$work"
 echo "test: mutating a copy of $source_db"
@@ -30,6 +30,15 @@ for expected in "south row orientations" "pins on their sides" "grid on met1 rai
         exit 1
     fi
 done
+if grep -q '^mutation: spare_g01_nand2_1_0 removed' "$work/mutation.log"; then
+    for expected in "spare count of each type" "every spare group within" "dont_touch on spare gates"; do
+        if ! grep -q "FAIL  $expected" "$work/check.log"; then
+            echo "test: FAIL, the check missed: $expected"
+            exit 1
+        fi
+    done
+    echo "test: the check failed on the three planted spare faults"
+fi
 if grep -q '^mutation: clock_ring_pin moved' "$work/mutation.log"; then
     if ! grep -q "FAIL  ring_clk pin buffer" "$work/check.log"; then
         echo "test: FAIL, the check missed: ring_clk pin buffer"

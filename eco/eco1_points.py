@@ -1,0 +1,162 @@
+# ECO 1 base points
+#
+# Read by scripts/eco_bind.py, which gives block, EcoError, driver_of and
+# loads_of. Each point is found by a query on the base's final database;
+# the specification's section "ECO 1: estimate hold" gives the reason for
+# each.
+
+import os
+import re
+
+BASE_SYNTH = os.environ.get("BASE_SYNTH", "build/flow/1_synth.v")
+
+# clock and reset points give no anchor to the binding
+NO_ANCHOR = ("ring_clock", "ring_reset_n", "core_clock", "core_reset_n")
+
+# the estimate store's enables take a spare buf_8 ahead of them
+DRIVE_BUFFERS = {"estimate_write": "sky130_fd_sc_hd__buf_8"}
+
+# the new flops join the scan chains of their clocks
+SCAN_JOIN = True
+
+BUFFERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal")
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def register(block, name):
+    found = [inst for inst in block.getInsts()
+             if inst.getName() == escaped(name) or inst.getName().startswith(escaped(name) + "$_")]
+    if len(found) != 1:
+        raise EcoError("register %s matches %d cells" % (name, len(found)))
+    return found[0]
+
+
+def pin_net(inst, pin):
+    iterm = inst.findITerm(pin)
+    if iterm is None or iterm.getNet() is None:
+        raise EcoError("%s/%s has no net" % (inst.getName(), pin))
+    return iterm.getNet()
+
+
+def named_net(block, name):
+    net = block.findNet(escaped(name))
+    if net is None:
+        raise EcoError("no net %s" % name)
+    return net
+
+
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith(BUFFERS)
+
+
+def root(net):
+    while True:
+        driver = driver_of(net)
+        if driver is None or not is_buffer(driver.getInst()):
+            return net
+        net = driver.getInst().findITerm("A").getNet()
+
+
+def leaves(net):
+    found = []
+    for iterm in loads_of(net):
+        inst = iterm.getInst()
+        if is_buffer(inst):
+            found.extend(leaves(inst.findITerm("X").getNet()))
+        else:
+            found.append(iterm)
+    return found
+
+
+# Return the loads of a buffer tree that lead only to cells inside a unit,
+# as high in the tree as possible.
+def unit_branches(net, prefix):
+    chosen = []
+    for iterm in loads_of(net):
+        inst = iterm.getInst()
+        if is_buffer(inst):
+            below = leaves(inst.findITerm("X").getNet())
+            inside = [leaf for leaf in below if leaf.getInst().getName().startswith(prefix)]
+            if below and len(inside) == len(below):
+                chosen.append(iterm)
+            elif inside:
+                chosen.extend(unit_branches(inst.findITerm("X").getNet(), prefix))
+        elif inst.getName().startswith(prefix):
+            chosen.append(iterm)
+    return chosen
+
+
+# Return the net that a cell of the base's synthesized netlist drives onto
+# a port of its module, through that cell in the database.
+def synth_port_driver(block, module, port, path):
+    text = open(BASE_SYNTH).read()
+    start = re.search(r"^module %s\(" % re.escape(module), text, re.M)
+    if not start:
+        raise EcoError("module %s not in %s" % (module, BASE_SYNTH))
+    body = text[start.end():text.index("endmodule", start.end())]
+    pattern = r"(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\(([^;]*?)\.(\w+)\(%s\s*\)" % re.escape(port)
+    for master, cell, _, pin in re.findall(pattern, body, re.S):
+        inst = block.findInst("%s/%s" % (path, cell))
+        if inst is None:
+            raise EcoError("cell %s/%s of the synthesized netlist is not in the database" % (path, cell))
+        iterm = inst.findITerm(pin)
+        if iterm is not None and iterm.isOutputSignal():
+            return iterm.getNet()
+    raise EcoError("no driver of %s.%s in %s" % (module, port, BASE_SYNTH))
+
+
+def find_inputs(block):
+    points = {}
+
+    # ring side
+    ring_neighbour = register(block, "u_register_file/cfg_ack")
+    points["ring_clock"] = pin_net(ring_neighbour, "CLK")
+    points["ring_reset_n"] = pin_net(ring_neighbour, "RESET_B")
+    for bit in range(8):
+        points["reg_addr[%d]" % bit] = named_net(block, "reg_addr[%d]" % bit)
+    points["reg_write"] = named_net(block, "reg_write")
+    points["reg_read"] = named_net(block, "reg_read")
+    points["reg_wdata0"] = pin_net(register(block, "u_ring_node/write_data[0]"), "Q")
+    points["rdata0_next_base"] = pin_net(register(block, "u_register_file/reg_rdata[0]"), "D")
+    points["hold_word_load"] = pin_net(register(block, "u_register_file/cfg_hold[0]"), "DE")
+
+    # core side
+    core_neighbour = register(block, "u_config_fetch/fetch_done")
+    points["core_clock"] = pin_net(core_neighbour, "CLK")
+    points["core_reset_n"] = pin_net(core_neighbour, "RESET_B")
+    points["capture"] = pin_net(register(block, "u_config_fetch/timing_step[0]"), "DE")
+    points["update"] = root(pin_net(register(block, "u_sequencer/est_load"), "D"))
+    points["winner_negative"] = synth_port_driver(block, "hypothesis_grid", "tau_h[9]", "u_sequencer/u_winner_grid")
+    points["iteration_sbank"] = pin_net(register(block, "u_sequencer/iteration_sbank"), "Q")
+    points["bank0_negative"] = pin_net(register(block, "u_sequencer/u_estimates/g_bank[0].estimate[9]"), "Q")
+    points["bank1_negative"] = pin_net(register(block, "u_sequencer/u_estimates/g_bank[1].estimate[9]"), "Q")
+
+    # the core clock point must be a free-running leaf, not a gated one
+    driver = driver_of(points["core_clock"])
+    if driver is None or not driver.getInst().getName().startswith("clock_"):
+        raise EcoError("the core copy's clock net is not a leaf of the tree")
+    return points
+
+
+def find_redrives(block, points):
+    redrives = {}
+
+    # read-back of CONTROL
+    redrives["rdata0_next"] = [register(block, "u_register_file/reg_rdata[0]").findITerm("D")]
+
+    # the estimate store's branch of the update
+    branches = unit_branches(points["update"], "u_sequencer/u_estimates/")
+    other = [leaf for leaf in leaves(points["update"]) if not leaf.getInst().getName().startswith("u_sequencer/u_estimates/")]
+    if not branches or len(other) != 1 or "est_load" not in other[0].getInst().getName():
+        raise EcoError("the update net's loads are not the estimate store and est_load alone")
+    redrives["estimate_write"] = branches
+
+    # every load of the winner's timing sign, all in the sequencer
+    redrives["redemod_negative"] = loads_of(points["winner_negative"])
+    outside = [leaf for leaf in leaves(points["winner_negative"]) if not leaf.getInst().getName().startswith("u_sequencer/")]
+    if not redrives["redemod_negative"] or outside:
+        raise EcoError("the winner's timing sign has no loads, or loads outside the sequencer")
+    return redrives
