@@ -73,11 +73,36 @@ module eco1_patch (
         .Q       (hold)
     );
 
-    // estimate write and the re-demodulation sign
-    wire held_negative;
-
+    // estimate write
     assign estimate_write = update & ~hold;
+
+    // The winner's sign arrives late, so it passes two NAND gates, the
+    // second of which drives the last slot's logic; the rest of the
+    // select is early.
+    wire held_negative;
+    wire hold_n;
+    wire winner_pass_n;
+    wire held_pass_n;
+
     assign held_negative = iteration_sbank ? bank1_negative : bank0_negative;
-    assign redemod_negative = hold ? held_negative : winner_negative;
+    assign hold_n = ~hold;
+
+    sky130_fd_sc_hd__nand2_1 u_sign_winner (
+        .A (winner_negative),
+        .B (hold_n),
+        .Y (winner_pass_n)
+    );
+
+    sky130_fd_sc_hd__nand2_1 u_sign_held (
+        .A (held_negative),
+        .B (hold),
+        .Y (held_pass_n)
+    );
+
+    sky130_fd_sc_hd__nand2_1 u_sign_select (
+        .A (winner_pass_n),
+        .B (held_pass_n),
+        .Y (redemod_negative)
+    );
 
 endmodule

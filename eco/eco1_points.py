@@ -13,8 +13,14 @@ BASE_SYNTH = os.environ.get("BASE_SYNTH", "build/flow/1_synth.v")
 # clock and reset points give no anchor to the binding
 NO_ANCHOR = ("ring_clock", "ring_reset_n", "core_clock", "core_reset_n")
 
-# the estimate store's enables take a spare buf_8 ahead of them
-DRIVE_BUFFERS = {"estimate_write": "sky130_fd_sc_hd__buf_8"}
+# The estimate store's enables take a spare buf_8 ahead of them, bound
+# beside the cell that drives it.
+DRIVE_BUFFERS = {"estimate_write": "sky130_fd_sc_hd__buf_8", "redemod_negative": "sky130_fd_sc_hd__buf_8"}
+
+# The winner's sign gate sits at the winner's sign, its late input, and
+# the two gates on the sign's path take the nearest spares before any other.
+ANCHOR_AT = {"u_sign_winner": "winner_negative", "u_sign_select": "winner_negative"}
+PRIORITY = ["u_sign_winner", "u_sign_select", "drive_redemod_negative"]
 
 # the new flops join the scan chains of their clocks
 SCAN_JOIN = True
@@ -89,6 +95,29 @@ def unit_branches(net, prefix):
     return chosen
 
 
+# Tell whether a pin's cell reaches a register of the given prefix through
+# logic alone, at its data or enable pins.
+def reaches(iterm, prefix, depth=16):
+    queue = [(iterm.getInst(), 0)]
+    seen = set()
+    while queue:
+        inst, level = queue.pop(0)
+        if inst.getName() in seen or level > depth:
+            continue
+        seen.add(inst.getName())
+        for output in inst.getITerms():
+            if not output.isOutputSignal() or output.getNet() is None:
+                continue
+            for load in loads_of(output.getNet()):
+                other = load.getInst()
+                if other.getMaster().getName().startswith(("sky130_fd_sc_hd__sdf", "sky130_fd_sc_hd__sedf")):
+                    if other.getName().startswith(prefix) and load.getMTerm().getName() in ("D", "DE"):
+                        return True
+                else:
+                    queue.append((other, level + 1))
+    return False
+
+
 # Return the net that a cell of the base's synthesized netlist drives onto
 # a port of its module, through that cell in the database.
 def synth_port_driver(block, module, port, path):
@@ -154,9 +183,14 @@ def find_redrives(block, points):
         raise EcoError("the update net's loads are not the estimate store and est_load alone")
     redrives["estimate_write"] = branches
 
-    # every load of the winner's timing sign, all in the sequencer
-    redrives["redemod_negative"] = loads_of(points["winner_negative"])
-    outside = [leaf for leaf in leaves(points["winner_negative"]) if not leaf.getInst().getName().startswith("u_sequencer/")]
-    if not redrives["redemod_negative"] or outside:
-        raise EcoError("the winner's timing sign has no loads, or loads outside the sequencer")
+    # The loads of the winner's timing sign that lead to the last slot. The
+    # others feed only the clamp of the timing update, which a held
+    # iteration does not write, and keep the winner's sign.
+    all_leaves = leaves(points["winner_negative"])
+    outside = [leaf for leaf in all_leaves if not leaf.getInst().getName().startswith("u_sequencer/")]
+    if outside:
+        raise EcoError("the winner's timing sign has loads outside the sequencer")
+    redrives["redemod_negative"] = [leaf for leaf in all_leaves if reaches(leaf, "u_sequencer/last_slot")]
+    if not redrives["redemod_negative"]:
+        raise EcoError("no load of the winner's timing sign leads to the last slot")
     return redrives

@@ -241,7 +241,7 @@ def main():
             for pin, net in list(cell["pins"].items()):
                 if resolve(net) == resolve(name):
                     cell["pins"][pin] = inner
-        cells.append({"master": master, "name": "drive_" + name, "pins": {"A": inner, "X": name}})
+        cells.append({"master": master, "name": "drive_" + name, "pins": {"A": inner, "X": name}, "drive": True})
         alias.pop(net_key(name), None)
 
     # anchors: where each cell's base points lie
@@ -266,7 +266,17 @@ def main():
     for cell in cells:
         for pin, net in cell["pins"].items():
             neighbours.setdefault(resolve(net), []).append(cell["name"])
+    anchor_at = scope.get("ANCHOR_AT", {})
     def anchor(cell):
+        if cell["name"] in anchor_at:
+            driver = driver_of(inputs[anchor_at[cell["name"]]])
+            return centre(driver.getInst())
+        if cell.get("drive"):
+            source = resolve(cell["pins"]["A"])
+            for other in neighbours.get(source, []):
+                if other != cell["name"] and other in places:
+                    return places[other]
+            return None
         clock = cell["pins"].get("CLK")
         if clock is not None and resolve(clock) in inputs:
             sinks = [centre(iterm.getInst()) for iterm in loads_of(inputs[resolve(clock)])]
@@ -284,11 +294,13 @@ def main():
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     pending = list(cells)
     order = []
+    priority = scope.get("PRIORITY", [])
     while pending:
-        ranked = [(anchor(cell) is None, -sum(1 for net in cell["pins"].values() if resolve(net) in point_places), index)
+        ranked = [(cell["name"] not in priority, priority.index(cell["name"]) if cell["name"] in priority else 0,
+                   anchor(cell) is None, -sum(1 for net in cell["pins"].values() if resolve(net) in point_places), index)
                   for index, cell in enumerate(pending)]
         ranked.sort()
-        cell = pending.pop(ranked[0][2])
+        cell = pending.pop(ranked[0][-1])
         place = anchor(cell)
         if place is None:
             raise EcoError("cell %s touches no base point and no bound cell" % cell["name"])
