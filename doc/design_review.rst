@@ -151,3 +151,142 @@ test or run that covers it.
      - A 10% derate on the macros at the slow and fast corners; such
        figures are marked as estimates.
      - timing runs
+
+Spare cells and ECO 1
+---------------------
+
+The spare plan and the ECO 1 plan (the specification's sections "Spare
+cells" and "ECO 1: estimate hold") were read against the requirements
+before the patch was written, and concrete cases were worked through the
+crossing, the resets, scan, the spares' reach and timing without resizing.
+The table keeps each fault found, the fix taken into the plan and the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ring flops on the ``ring_clk`` pin buffer's own net arrive about
+       1 ns before the ring tree's leaves, which breaks the ring skew and
+       hold from ``CONTROL`` to ``reg_rdata[0]``.
+     - high
+     - Each ring flop takes the leaf net that drives ``cfg_ack``, and is
+       bound to the spare nearest that leaf's registers.
+     - ECO 1 clock check (``make check_clock_tree`` on the ECO's layout),
+       ECO 1 sign-off hold at ff
+   * - C2
+     - A core copy bound near its data pins can sit hundreds of um from its
+       clock leaf, and the long branch loads a leaf whose skew margin is
+       25 ps.
+     - high
+     - Flops are bound first, to the free spare nearest the registers of
+       their clock leaf; data nets take spare buffers where needed.
+     - ECO 1 clock check, ECO 1 sign-off clocks and timing
+   * - C3
+     - Buffers that repair placed by location mix estimate-store enables
+       with other loads; gating only the pure branches could leave some
+       estimate bits updating while the rest are held.
+     - high
+     - The update tree is walked through its buffers down to the leaves; a
+       mixed buffer is split at its loads, and the script stops unless the
+       only ungated leaf is ``est_load``.
+     - ECO 1 equivalence; ECO bench runs with the bit set (every word and
+       symbol against the model)
+   * - C4
+     - Re-driving the winner's timing sign with no bound on its loads could
+       change the search or the lanes.
+     - high
+     - Only the sign's loads that lead to the last slot are re-driven; the
+       script stops if any load lies outside the sequencer, and the clamp's
+       loads keep the winner's sign.
+     - ECO 1 equivalence; ECO bench runs with held and winner signs that
+       differ
+   * - C5
+     - The register table left the re-demodulation lead and the estimate
+       word out, which could hide a register that loads the new estimate.
+     - medium
+     - Both are shown to be read from the store, not registered, and the
+       changed cones are held to the plan (``eco/eco1_cones.txt``); the
+       script stops on any other changed register.
+     - ``make eco1`` (cone check), ``tests/eco_cones_fails.sh``
+   * - C6
+     - Without resizing, the select on the winner's sign (the adder's last
+       bit, +0.22 ns at sign-off on release 1.2) and the gate on the update
+       tree can fail setup at ss, and a weak spare driving a long net breaks
+       the slew limit.
+     - high
+     - The sign passes two NAND gates and a spare ``buf_8`` bound beside
+       the winner grid; the estimate enables take a spare ``buf_8`` beside
+       their gate; flops and the critical cells are bound first.
+     - ECO 1 sign-off slack and electrical checks
+   * - C7
+     - The new flops keep their spare names, so a check that names
+       registers by their RTL names cannot find them.
+     - medium
+     - The crossing entry names the patch's output nets
+       (``eco1_hold_word``, ``eco1_hold``); the constraints' bound between
+       the clocks covers bit 23 with bits 0 to 22; equivalence matches the
+       renamed registers itself.
+     - ECO 1 sign-off crossings, equivalence and timing
+   * - C8
+     - A core copy kept out of the chains drives all 84 estimate enables and
+       the sign select uncontrolled in every capture.
+     - medium
+     - The three new flops join the chains of their clocks, between the
+       nearest pair of consecutive chain flops.
+     - scan shift simulation on the ECO's netlist
+   * - C9
+     - The ECO section said that a core reset leaves the estimate as it
+       was, while ``rst_n`` clears every estimate.
+     - medium
+     - The text now says that ``rst_n`` clears the copy with the estimates
+       and bank states.
+     - ECO bench run with each reset in mid-iteration and the bit set
+   * - C10
+     - A change of the steps and the hold bit can straddle a fetch, and the
+       ports do not show which iteration first held.
+     - medium
+     - The specification gives the host procedure (write, then wait for
+       ``ITERATIONS`` to advance by two) and says that writes are not
+       atomic across registers.
+     - ECO bench run with a ``CONTROL`` write in each cycle around the
+       fetch's load edge
+   * - C11
+     - The plan left the spares' reach open.
+     - medium
+     - The specification gives the greatest distance from a register to
+       each spare type, from the spare list of the placed design.
+     - ``make spare_report``, floorplan check
+   * - C12
+     - A spare used with fewer inputs than it has, its last input still on
+       a tie of the wrong level, would be stuck.
+     - low
+     - ABC connects every input of the cells it uses, and a constant input
+       goes to the tie net of its level in the spare's own group.
+     - ECO 1 equivalence
+   * - C13
+     - A load enable rebuilt by the patch could load bit 23 one edge apart
+       from bits 0 to 22.
+     - medium
+     - The patch taps the base's own enables (the enable pins of
+       ``cfg_hold[0]`` and ``timing_step[0]``).
+     - ECO 1 equivalence; ECO bench run around the fetch's load edge
+   * - C14
+     - The detail router adds no diode, and nothing bounded the rerouted
+       nets.
+     - medium
+     - An antenna violation is repaired by binding a spare ``diode_2`` or by
+       the router's layer change; the ECO's goal bounds the rerouted nets.
+     - ECO 1 sign-off antenna and goals
+   * - C15
+     - With ``rst_n`` alone at power-up, ``CONTROL`` and the copy are
+       unknown.
+     - low
+     - Both resets are required at power-up, as for the base.
+     - four-state check (``make xcheck``) on the patched design

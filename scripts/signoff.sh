@@ -10,6 +10,13 @@ passed=0
 failed=0
 failures=()
 
+# run sign-off and pass only on its SIGNOFF PASS line
+signoff_pass() {
+    signoff "$@"
+    local status=$?
+    [ $status -eq 0 ]
+}
+
 # run one own check and count it
 check() {
     local name=$1
@@ -52,6 +59,14 @@ rm -f build/own_checks/beside.result
     echo "$passed $failed ${failures[*]:-}" > build/own_checks/beside.result
 ) > build/own_checks/beside.log 2>&1 &
 beside=$!
+
+# Build ECO 1 on the base's final database beside the base's sign-off run.
+rm -f build/own_checks/eco1_build.result
+(
+    make --no-print-directory eco1 > build/own_checks/eco1_build.log 2>&1
+    echo $? > build/own_checks/eco1_build.result
+) &
+eco1_build=$!
 
 # Run every sign-off check and record its figures in runs/signoff.csv.
 echo "signoff: signoff run $(date -u +%H:%M)"
@@ -103,8 +118,39 @@ else
     failures+=(beside_run)
 fi
 
+# ECO 1: its sign-off run on the patched design, then its own checks
+wait $eco1_build
+eco1=build/eco1
+eco1_out=build/signoff/bukhara_tre_eco1
+tail -n 12 build/own_checks/eco1_build.log
+eco1_status=1
+if [ "$(cat build/own_checks/eco1_build.result 2>/dev/null)" = 0 ]; then
+    echo "signoff: ECO 1 sign-off run $(date -u +%H:%M)"
+    signoff run signoff/bukhara_tre_eco1.toml -j "${SIGNOFF_CORES:-8}" --record > $eco1/reports/signoff.log 2>&1
+    eco1_status=$?
+    tail -n 40 $eco1/reports/signoff.log
+    echo "signoff: ECO 1 sign-off run ended $(date -u +%H:%M) with status $eco1_status"
+    check eco1_floorplan make --no-print-directory check_floorplan CHECK_DB=$eco1/final.odb
+    check eco1_scan_shift make --no-print-directory scan_sim SCAN_DB=$eco1/final.odb
+    check eco1_clock_tree make --no-print-directory check_clock_tree CLOCK_DB=$eco1/final.odb CLOCK_SPEF_DIR=$eco1_out/parasitics
+    check eco1_spares make --no-print-directory spare_report SPARE_DB=$eco1/final.odb
+    check eco1_base_bench signoff_pass run signoff/bukhara_tre.toml --only gatesim -D layout=../eco1/final \
+        --out build/signoff_eco1_base_bench -j "${SIGNOFF_CORES:-8}"
+    check eco1_cones_fails bash tests/eco_cones_fails.sh $flow/1_synth.v $eco1/1_synth.v
+    check eco1_mutants bash $eco1/src/tests/eco1_mutants.sh
+    check eco1_handoff make --no-print-directory -j 4 handoff HANDOFF_THREADS=2 HANDOFF_DIR=$eco1/handoff \
+        HANDOFF_DB=$eco1/final.odb HANDOFF_GDS=$eco1/final.gds HANDOFF_SPEF_DIR=$eco1_out/parasitics
+    check eco1_liberty make --no-print-directory check_liberty HANDOFF_DIR=$eco1/handoff HANDOFF_DB=$eco1/final.odb \
+        HANDOFF_SPEF_DIR=$eco1_out/parasitics HANDOFF_CHECK_OUT=$eco1/checks/liberty
+else
+    echo "signoff: FAIL, the ECO 1 build failed (build/own_checks/eco1_build.log)"
+    failed=$((failed + 1))
+    failures+=(eco1_build)
+fi
+
 # give the verdicts
 echo "signoff: own checks failed: ${failures[*]:-none}"
 echo "signoff: own checks $passed passed, $failed failed"
-echo "signoff: $(tail -n 1 $flow/reports/signoff.log)"
-[ "$signoff_status" -eq 0 ] && [ "$failed" -eq 0 ]
+echo "signoff: bukhara_tre $(tail -n 1 $flow/reports/signoff.log)"
+echo "signoff: bukhara_tre_eco1 $(tail -n 1 $eco1/reports/signoff.log 2>/dev/null || echo 'no sign-off run')"
+[ "$signoff_status" -eq 0 ] && [ "$eco1_status" -eq 0 ] && [ "$failed" -eq 0 ]
