@@ -214,15 +214,18 @@ layout_image: $(IMAGE_DB)
 	    -rd lefs=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEFS) \
 	    -rd image=$(CURDIR)/$(IMAGE_DB:.odb=.png)
 
-# picture of the final block by unit, for the README
+# Picture of the final block by unit, for the README; UNIT_IMAGE_NETS
+# names a file of nets whose routes are drawn too (the ECO's nets).
 UNIT_IMAGE_DB ?= $(FLOW_DIR)/final.odb
+UNIT_IMAGE_NETS ?=
+UNIT_IMAGE_PNG ?= $(UNIT_IMAGE_DB:.odb=_units.png)
 .PHONY: unit_image
 unit_image: $(UNIT_IMAGE_DB)
 	echo 'read_db $$::env(IN_DB); write_def $$::env(OUT_DEF)' > $(FLOW_DIR)/write_def.tcl
 	IN_DB=$(CURDIR)/$(UNIT_IMAGE_DB) OUT_DEF=$(CURDIR)/$(UNIT_IMAGE_DB:.odb=.def) $(OPENROAD_RUN) $(FLOW_DIR)/write_def.tcl > $(LOGS)/write_def.log 2>&1
 	klayout -zz -r scripts/unit_image.py -rd def_file=$(CURDIR)/$(UNIT_IMAGE_DB:.odb=.def) \
 	    -rd lefs=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEFS) \
-	    -rd image=$(CURDIR)/$(UNIT_IMAGE_DB:.odb=_units.png)
+	    -rd nets=$(if $(UNIT_IMAGE_NETS),$(abspath $(UNIT_IMAGE_NETS))) -rd image=$(abspath $(UNIT_IMAGE_PNG))
 
 # cells, area and workload power by unit, stage and clock gate, from a
 # finished build and its sign-off run

@@ -48,6 +48,15 @@ rm -f build/ci/beside.result
     step latency_fails bash tests/latency_fails.sh
     step formal make formal
     step fit_layer_rc_fails bash tests/fit_layer_rc_fails.sh
+
+    # ECO 1: the patched copy, its function sign-off, model, four-state
+    # check and mutants of the new logic
+    step eco1_source make eco1_source
+    step eco1_function signoff_step build/ci/eco1_function.txt run signoff/bukhara_tre_eco1.toml \
+        --only lock,design,bench --out build/signoff_ci_eco1 -j 4
+    step eco1_model python3 build/eco1/src/model/test_model.py
+    step eco1_xcheck sh -c 'cd build/eco1/src && sh tb/xcheck.sh ../xcheck'
+    step eco1_mutants bash build/eco1/src/tests/eco1_mutants.sh
     echo "$passed $failed ${failures[*]:-}" > build/ci/beside.result
 ) > build/ci/beside.log 2>&1 &
 beside=$!
@@ -61,6 +70,7 @@ step repair_guard_fails bash tests/repair_guard_fails.sh build/flow/3_spares.odb
 step scan_shift make scan_sim SCAN_DB=build/flow/3_spares.odb
 step scan_shift_fails bash tests/scan_sim_fails.sh
 step scan_settle_fails bash tests/scan_settle_fails.sh build/flow/3_spares.odb
+step eco_cones_fails bash tests/eco_cones_fails.sh build/flow/1_synth.v
 
 # add the counts of the steps that ran beside the flow
 wait $beside

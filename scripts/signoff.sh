@@ -138,6 +138,8 @@ if [ "$(cat build/own_checks/eco1_build.result 2>/dev/null)" = 0 ]; then
         --out build/signoff_eco1_base_bench -j "${SIGNOFF_CORES:-8}"
     check eco1_cones_fails bash tests/eco_cones_fails.sh $flow/1_synth.v $eco1/1_synth.v
     check eco1_mutants bash $eco1/src/tests/eco1_mutants.sh
+    check eco1_model python3 $eco1/src/model/test_model.py
+    check eco1_xcheck sh -c "cd $eco1/src && sh tb/xcheck.sh ../xcheck"
     check eco1_handoff make --no-print-directory -j 4 handoff HANDOFF_THREADS=2 HANDOFF_DIR=$eco1/handoff \
         HANDOFF_DB=$eco1/final.odb HANDOFF_GDS=$eco1/final.gds HANDOFF_SPEF_DIR=$eco1_out/parasitics
     check eco1_liberty make --no-print-directory check_liberty HANDOFF_DIR=$eco1/handoff HANDOFF_DB=$eco1/final.odb \

@@ -21,6 +21,7 @@ units = [
     ("register ring",
      ["u_register_file", "u_ring_node", "u_status_push", "u_config_fetch", "u_ring_reset"], 0x00A0A0),
     ("clock tree", ["clock_", "clkbuf_", "clkload"], 0x000000),
+    ("spare cells", ["spare_g"], 0xFF00FF),
     ("other logic", [""], 0xA8A8A8),
 ]
 macro_fill = 0xDDDDDD
@@ -69,6 +70,14 @@ for lef in lef_files:
                     sites[name] = size
 print(f"unit_image: {len(masters)} masters and {len(sites)} sites from {len(lef_files)} LEFs")
 
+# Nets to draw with their routes, from a file of names (the ECO's nets),
+# when the caller gives one; otherwise the routed nets are skipped.
+drawn_nets = set()
+if "nets" in globals() and nets:
+    with open(nets) as lines:
+        drawn_nets = {line.strip().replace("\\", "") for line in lines if line.strip()}
+routes = []
+
 # Read the DEF header, components and pins. The file is parsed here
 # directly and read only up to its pins, to skip the routed nets.
 component_pattern = re.compile(
@@ -91,13 +100,13 @@ with open(def_file) as lines:
             continue
 
         # track the section
-        if words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "PINS"):
+        if words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "PINS", "NETS"):
             finished.append(words[1])
-            if "COMPONENTS" in finished and "PINS" in finished:
+            if "COMPONENTS" in finished and "PINS" in finished and (not drawn_nets or "NETS" in finished):
                 break
             section = None
             continue
-        if section is None and words[0] in ("COMPONENTS", "PINS"):
+        if section is None and words[0] in ("COMPONENTS", "PINS") or (drawn_nets and words[0] == "NETS"):
             section = words[0]
             statement = ""
             continue
@@ -135,6 +144,20 @@ with open(def_file) as lines:
                 continue
             name, master, x, y, orientation = found.groups()
             components.append((name.replace("\\", ""), master, int(x), int(y), orientation))
+
+        # keep the routes of the nets to draw, as segments between points
+        elif section == "NETS":
+            name = text.split()[1].replace("\\", "")
+            if name not in drawn_nets or "ROUTED" not in text:
+                continue
+            for part in re.split(r"\bNEW\b", text.split("ROUTED", 1)[1]):
+                last = None
+                for x_text, y_text in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", part):
+                    x = last[0] if x_text == "*" else int(x_text) / units_per_um
+                    y = last[1] if y_text == "*" else int(y_text) / units_per_um
+                    if last is not None:
+                        routes.append((last, (x, y)))
+                    last = (x, y)
 
         # keep signal pins with their first placed port
         elif section == "PINS":
@@ -235,6 +258,8 @@ for name, master, x, y, orientation in components:
     index = unit_of(name)
     if units[index][0] == "clock tree":
         box = box.enlarged(pixel, pixel)
+    elif units[index][0] == "spare cells":
+        box = box.enlarged(2 * pixel, 2 * pixel)
     top.shapes(unit_layers[index]).insert(box)
     counts[index] += 1
 if unknown:
@@ -270,9 +295,20 @@ missing = [name for name in clock_pins if name not in [pin[0] for pin in pins]]
 if missing:
     raise RuntimeError(f"unit_image: clock pins not found: {', '.join(missing)}")
 
+# draw the routes of the named nets, two pixels wide
+route_layer = layout.layer(6, 0, "ECO nets")
+for (x0, y0), (x1, y1) in routes:
+    top.shapes(route_layer).insert(pya.DBox(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)).enlarged(pixel, pixel))
+if drawn_nets:
+    print(f"unit_image: {len(routes)} route segments of {len(drawn_nets)} named nets")
+    if not routes:
+        raise RuntimeError("unit_image: none of the named nets has a route in the DEF")
+
 # draw the legend below the die, five entries a row
 entries = [(label, unit_layers[index]) for index, (label, _, _) in enumerate(units)]
 entries += [("SRAM macro", macro_layer), ("pin", pin_layer)]
+if drawn_nets:
+    entries += [("ECO nets", route_layer)]
 columns = 5
 column_width = die.width() / columns
 row_height = 24 * pixel
@@ -296,13 +332,16 @@ styles = {
     pin_layer: (pin_color, pin_color, 0, 1),
     clock_pin_layer: (clock_pin_color, clock_pin_color, 0, 1),
     text_layer: (0x000000, 0x000000, 0, 0),
+    route_layer: (0xE00000, 0xE00000, 0, 0),
 }
 for layer, (_, _, color) in zip(unit_layers, units):
     styles[layer] = (color, color, 0, 0)
 
 # list the macros first and the text last, since later layers are drawn on top
 clock_layer = unit_layers[[unit[0] for unit in units].index("clock tree")]
-order = [macro_layer] + [layer for layer in unit_layers if layer != clock_layer] + [clock_layer]
+spare_layer = unit_layers[[unit[0] for unit in units].index("spare cells")]
+order = [macro_layer] + [layer for layer in unit_layers if layer not in (clock_layer, spare_layer)]
+order += [clock_layer, spare_layer, route_layer]
 order += [core_layer, outline_layer, pin_layer, clock_pin_layer, text_layer]
 for layer in order:
     info = layout.get_info(layer)
