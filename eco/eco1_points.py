@@ -25,6 +25,11 @@ PRIORITY = ["u_sign_winner", "u_sign_select", "drive_redemod_negative"]
 # the new flops join the scan chains of their clocks
 SCAN_JOIN = True
 
+# Each new flop takes the free-running leaf of its clock nearest to it, so
+# that the leaf gains a short branch; the neighbour's leaf only names the
+# clock.
+NEAREST_LEAF = ("ring_clock", "core_clock")
+
 BUFFERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal")
 
 

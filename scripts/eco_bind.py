@@ -267,6 +267,7 @@ def main():
         for pin, net in cell["pins"].items():
             neighbours.setdefault(resolve(net), []).append(cell["name"])
     anchor_at = scope.get("ANCHOR_AT", {})
+    nearest_leaf = scope.get("NEAREST_LEAF", ())
     def anchor(cell):
         if cell["name"] in anchor_at:
             driver = driver_of(inputs[anchor_at[cell["name"]]])
@@ -278,7 +279,7 @@ def main():
                     return places[other]
             return None
         clock = cell["pins"].get("CLK")
-        if clock is not None and resolve(clock) in inputs:
+        if clock is not None and resolve(clock) in inputs and resolve(clock) not in nearest_leaf:
             sinks = [centre(iterm.getInst()) for iterm in loads_of(inputs[resolve(clock)])]
             if sinks:
                 return (sum(p[0] for p in sinks) / len(sinks), sum(p[1] for p in sinks) / len(sinks))
@@ -343,6 +344,33 @@ def main():
                 iterm.disconnect()
             iterm.connect(target)
 
+    # A flop whose clock point is in NEAREST_LEAF takes the free-running leaf
+    # net of the same clock whose driver is nearest to it.
+    leaf_choices = []
+    for cell, spare, place in order:
+        clock = cell["pins"].get("CLK")
+        if clock is None or resolve(clock) not in nearest_leaf:
+            continue
+        root = clock_root(inputs[resolve(clock)])
+        here = centre(spare)
+        best = None
+        for net in block.getNets():
+            driver = driver_of(net)
+            if driver is None or not re.search(r"__clk(buf|inv)_", driver.getInst().getMaster().getName()):
+                continue
+            if not any(iterm.getMTerm().getName() == "CLK" and is_scan_flop(iterm.getInst()) for iterm in loads_of(net)):
+                continue
+            there = centre(driver.getInst())
+            distance = abs(there[0] - here[0]) + abs(there[1] - here[1])
+            if (best is None or distance < best[0]) and clock_root(net) == root:
+                best = (distance, net)
+        if best is None:
+            raise EcoError("no free-running %s leaf for %s" % (root, spare.getName()))
+        iterm = spare.findITerm("CLK")
+        iterm.disconnect()
+        iterm.connect(best[1])
+        leaf_choices.append("%s on %s, driver %.0f um away" % (spare.getName(), best[1].getName(), best[0] / units))
+
     # move the re-driven loads onto the patch's outputs
     moved = []
     for name, iterms in redrives.items():
@@ -365,12 +393,14 @@ def main():
         for name, pin, old, new in moved:
             report.write("%-18s %-60s %-30s -> %s\n" % (name, pin, old, new))
     touched = set(net.getName() for net in patch_nets.values())
-    touched.update(net.getName() for net in inputs.values())
+    touched.update(net.getName() for name, net in inputs.items() if name not in nearest_leaf)
     touched.update(old for _, _, old, _ in moved)
     for cell, spare, place in order:
         for iterm in spare.getITerms():
             if iterm.getNet() is not None and iterm.getMTerm().getSigType() not in ("POWER", "GROUND"):
                 touched.add(iterm.getNet().getName())
+    for line in leaf_choices:
+        print("eco_bind: clock %s" % line)
     joins = []
     if scope.get("SCAN_JOIN", False):
         for cell, spare, place in order:
