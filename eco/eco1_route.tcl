@@ -30,7 +30,6 @@ if {[llength [$block getInsts]] != $cells_before} {
     error "eco1: the route changed the cell count from $cells_before to [llength [$block getInsts]]"
 }
 
-# save the database and the DEF
+# save the database; the antenna stage follows
 write_db $::env(OUT_DB)
-write_def [file rootname $::env(OUT_DB)].def
 puts "eco1: wrote $::env(OUT_DB)"

@@ -52,12 +52,13 @@ set ::spare_macro_clear_um 10.0
 set ::spare_core_clear_um 5.0
 set ::spare_pin_clear_um 100.0
 
-# A point whose box is not clear moves to the nearest clear place in its
-# own tile, in 10 um steps, so that the strips beside the macros get spares
-# too. After legalization a group's cells must lie within this distance of
-# its point (centre to centre).
+# Candidate places lie on a 10 um grid in the tile. The insertion stage
+# takes the clear one that covers the least cell area (flow/spares.tcl);
+# spare_point below gives the nearest clear one, which tells whether a tile
+# has a clear place at all. After legalization no cell of a group may lie
+# more than this distance outside its tile.
 set ::spare_slide_step_um 10.0
-set ::spare_tolerance_um 40.0
+set ::spare_tolerance_um 20.0
 
 # name of one spare, one tie and one tie net
 proc spare_short {master} {

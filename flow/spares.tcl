@@ -22,6 +22,57 @@ foreach inst [$block getInsts] {
     }
 }
 
+# cell area in 10 um bins at global placement, macros and taps aside
+set bin_um 10.0
+set bin [expr {round($bin_um * $dbu)}]
+set occupancy [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict incr occupancy "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]" \
+        [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+# Return the clear place in a tile whose group box, with 10 um around it,
+# covers the least cell area at global placement, nearest the tile's centre
+# among equals, or an empty list where the tile has none. A group there
+# displaces the fewest placed cells when it is legalized.
+proc emptiest_point {x y} {
+    global block occupancy bin bin_um dbu
+    set step $::spare_slide_step_um
+    set reach [expr {int(($::spare_pitch_um / 2.0 - $::spare_box_half_x_um) / $step)}]
+    set reach_y [expr {int(($::spare_pitch_um / 2.0 - $::spare_box_half_y_um) / $step)}]
+    set best {}
+    for {set a -$reach} {$a <= $reach} {incr a} {
+        for {set b -$reach_y} {$b <= $reach_y} {incr b} {
+            set px [expr {$x + $a * $step}]
+            set py [expr {$y + $b * $step}]
+            if {[spare_blocked $block $px $py] ne ""} {
+                continue
+            }
+            set area 0
+            for {set u [expr {int(($px - $::spare_box_half_x_um - $bin_um) * $dbu / $bin)}]} \
+                {$u <= int(($px + $::spare_box_half_x_um + $bin_um) * $dbu / $bin)} {incr u} {
+                for {set v [expr {int(($py - $::spare_box_half_y_um - $bin_um) * $dbu / $bin)}]} \
+                    {$v <= int(($py + $::spare_box_half_y_um + $bin_um) * $dbu / $bin)} {incr v} {
+                    if {[dict exists $occupancy "$u,$v"]} {
+                        incr area [dict get $occupancy "$u,$v"]
+                    }
+                }
+            }
+            set key [list $area [expr {hypot($a, $b)}] $px $py]
+            if {![llength $best] || [lindex $key 0] < [lindex $best 0]
+                || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+                set best $key
+            }
+        }
+    }
+    return [lrange $best 2 3]
+}
+
 # registers by lattice tile at global placement
 set pitch $::spare_pitch_um
 set core [$block getCoreArea]
@@ -48,7 +99,7 @@ foreach point [spare_lattice $block] {
     if {$kind eq ""} {
         continue
     }
-    set place [spare_point $block $x $y]
+    set place [emptiest_point $x $y]
     if {![llength $place]} {
         puts $plan [format "%-5d %-5d %9.2f %9.2f %9d %-7s none: %s" $i $j $x $y $count $kind [spare_blocked $block $x $y]]
         continue

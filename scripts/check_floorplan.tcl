@@ -360,9 +360,9 @@ check "three tie cells in each spare group" [expr {$tie_count == $groups * $::sp
 check "dont_touch on spare gates and ties, not on spare flops" [expr {[llength $untouched_wrong] == 0}] \
     "[llength $untouched_wrong] wrong [lrange $untouched_wrong 0 2]"
 
-# each group within the tolerance of its tile's point, one group a tile
+# each group's cells inside its tile, one group a tile
 set pitch $::spare_pitch_um
-set off_point {}
+set outside {}
 set tiles [dict create]
 dict for {group places} $spare_groups {
     set cx 0.0
@@ -375,19 +375,20 @@ dict for {group places} $spare_groups {
     set i [expr {int(($cx - $core_x0) / $pitch)}]
     set j [expr {int(($cy - $core_y0) / $pitch)}]
     dict lappend tiles "$i,$j" $group
-    set point [spare_point $block [expr {$core_x0 + ($i + 0.5) * $pitch}] [expr {$core_y0 + ($j + 0.5) * $pitch}]]
     set far 0.0
     foreach place $places {
         lassign $place x y
-        set far [expr {[llength $point] ? max($far, hypot($x - [lindex $point 0], $y - [lindex $point 1])) : 1e9}]
+        set dx [expr {max($core_x0 + $i * $pitch - $x, $x - $core_x0 - ($i + 1) * $pitch, 0.0)}]
+        set dy [expr {max($core_y0 + $j * $pitch - $y, $y - $core_y0 - ($j + 1) * $pitch, 0.0)}]
+        set far [expr {max($far, $dx, $dy)}]
     }
     if {$far > $::spare_tolerance_um} {
-        lappend off_point [format "g%s %.1f um" $group $far]
+        lappend outside [format "g%s %.1f um" $group $far]
     }
 }
 set shared [lmap {tile members} $tiles {expr {[llength $members] > 1 ? $tile : [continue]}}]
-check "every spare group within $::spare_tolerance_um um of its tile's point" [expr {[llength $off_point] == 0}] \
-    "[llength $off_point] off [lrange $off_point 0 2]"
+check "every spare group inside its [expr {int($pitch)}] um tile, to $::spare_tolerance_um um" [expr {[llength $outside] == 0}] \
+    "[llength $outside] outside [lrange $outside 0 2]"
 check "one spare group a tile" [expr {[llength $shared] == 0}] "[llength $shared] shared tiles [lrange $shared 0 2]"
 
 # every clear tile of the coarse lattice holds a group

@@ -7,9 +7,10 @@ design = "build/eco1/design.json"
 # the whole design is tested here, so the long-run timeouts scale up
 patience = 3
 
-# the ECO's database; -D layout= names another stage of it
+# the ECO's database and the base's that it starts from; -D names others
 [vars]
 layout = "final"
+base = "final"
 
 # The patched RTL is synthesized by the ECO (make eco1) with the base's
 # settings; equivalence compares the final netlist with it.
@@ -38,7 +39,7 @@ sdc = ["constraints/bukhara_tre.sdc"]
 name = "shift"
 sdc = ["constraints/bukhara_tre.sdc"]
 
-# scan is stitched in the base's layout flow; the ECO's flops stay off it
+# scan is stitched in the base's layout flow, and the ECO's flops join its chains
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -85,7 +86,7 @@ reason = "the kit's typical SRAM view limits these pins to 0.04 ns, below any dr
 # layers stay, and so does the clock tree but for the ECO's flops, which
 # join clock leaf nets as new sinks.
 [frozen]
-start = "build/flow/final.odb"
+start = "build/flow/$base.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 except = ["spare_g*_sdfrtp_1_*", "spare_g*_sedfxtp_1_*"]
 reason = "spare flops that the ECO binds become sinks of their clock's leaf net; no cell is added, moved or resized"

@@ -31,7 +31,7 @@ for expected in "south row orientations" "pins on their sides" "grid on met1 rai
     fi
 done
 if grep -q '^mutation: spare_g01_nand2_1_0 removed' "$work/mutation.log"; then
-    for expected in "spare count of each type" "every spare group within" "dont_touch on spare gates"; do
+    for expected in "spare count of each type" "every spare group inside its" "dont_touch on spare gates"; do
         if ! grep -q "FAIL  $expected" "$work/check.log"; then
             echo "test: FAIL, the check missed: $expected"
             exit 1

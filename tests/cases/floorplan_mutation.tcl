@@ -40,8 +40,8 @@ if {$ring_buffer ne "NULL"} {
     puts "mutation: clock_ring_pin moved 300 um east"
 }
 
-# remove one spare nand2, move group 2 by 100 um and take dont_touch off a
-# spare mux, where the spares are in
+# remove one spare nand2, move group 2 by 200 um, out of its tile, and
+# take dont_touch off a spare mux, where the spares are in
 set spare [$block findInst spare_g01_nand2_1_0]
 if {$spare ne "NULL"} {
     odb::dbInst_destroy $spare
@@ -49,10 +49,10 @@ if {$spare ne "NULL"} {
     foreach inst [$block getInsts] {
         if {[string match spare_g02_* [$inst getName]]} {
             lassign [$inst getLocation] x y
-            $inst setLocation [expr {$x + 100000}] $y
+            $inst setLocation [expr {$x + 200000}] $y
         }
     }
-    puts "mutation: spare group 2 moved 100 um east"
+    puts "mutation: spare group 2 moved 200 um east"
     [$block findInst spare_g03_mux2_1_0] setDoNotTouch 0
     puts "mutation: dont_touch taken off spare_g03_mux2_1_0"
 }
