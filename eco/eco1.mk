@@ -28,9 +28,7 @@ $(ECO1_STAMPS)/map: FORCE | eco1_dirs
 $(ECO1_STAMPS)/bind: FORCE | eco1_dirs
 	@scripts/stamp.sh $@ scripts/eco_bind.py eco/eco1_points.py
 $(ECO1_STAMPS)/route: FORCE | eco1_dirs
-	@scripts/stamp.sh $@ eco/eco1_route.tcl $(SESSION_INPUTS)
-$(ECO1_STAMPS)/antenna: FORCE | eco1_dirs
-	@scripts/stamp.sh $@ eco/eco1_antenna.tcl $(SESSION_INPUTS)
+	@scripts/stamp.sh $@ eco/eco1_finish.sh eco/eco1_route.tcl eco/eco1_antenna.tcl $(SESSION_INPUTS)
 
 # synthesize the patched RTL with the base's settings
 $(ECO1_DIR)/1_synth.v: $(ECO1_STAMPS)/synth $(PLATFORM_DIR)/config.mk
@@ -63,15 +61,10 @@ $(ECO1_DIR)/1_bound.odb: $(ECO1_STAMPS)/bind $(ECO1_DIR)/patch_mapped.v $(FLOW_D
 	    $(FLOW_DIR)/final.odb $(ECO1_DIR)/patch_mapped.v eco/eco1_points.py $@ $(ECO1_REPORTS) guides \
 	    > $(ECO1_LOGS)/1_bound.log 2>&1; status=$$?; grep -E '^eco_bind' $(ECO1_LOGS)/1_bound.log; exit $$status
 
-# route the touched nets in detail
-$(ECO1_DIR)/2_routed.odb: $(ECO1_STAMPS)/route $(ECO1_DIR)/1_bound.odb
-	set -o pipefail; $(ECO1_ENV) IN_DB=$(CURDIR)/$(ECO1_DIR)/1_bound.odb OUT_DB=$(CURDIR)/$@ \
-	    $(OPENROAD_RUN) eco/eco1_route.tcl > $(ECO1_LOGS)/2_route.log 2>&1; status=$$?; grep -E '^(eco1|\[ERROR)' $(ECO1_LOGS)/2_route.log; exit $$status
-
-# repair antennas with spare diodes and write the final database
-$(ECO1_DIR)/final.odb: $(ECO1_STAMPS)/antenna $(ECO1_DIR)/2_routed.odb
-	set -o pipefail; $(ECO1_ENV) IN_DB=$(CURDIR)/$(ECO1_DIR)/2_routed.odb OUT_DB=$(CURDIR)/$@ \
-	    $(OPENROAD_RUN) eco/eco1_antenna.tcl > $(ECO1_LOGS)/3_antenna.log 2>&1; status=$$?; grep -E '^(eco1|\[ERROR)' $(ECO1_LOGS)/3_antenna.log; exit $$status
+# route the touched nets in detail, with rounds of antenna repair by spare
+# diodes, and write the final database
+$(ECO1_DIR)/final.odb: $(ECO1_STAMPS)/route $(ECO1_DIR)/1_bound.odb
+	$(ECO1_ENV) bash eco/eco1_finish.sh
 
 # the GDS
 $(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.odb

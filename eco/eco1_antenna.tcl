@@ -48,59 +48,55 @@ proc nearest_diode {x y} {
     return [list $best $best_distance]
 }
 
-# repair in rounds: a spare diode on each violating pin's net, then a route
-set bound {}
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $reports/eco1_antennas_$round.txt]
-    puts "eco1: antenna round $round, $violations violations"
-    if {$violations == 0} {
-        break
-    }
-    global_route -start_incremental
-    set nets {}
-    foreach entry [violating_pins $reports/eco1_antennas_$round.txt] {
-        lassign $entry net_name inst_name term
-        set net [$block findNet $net_name]
-        set inst [$block findInst $inst_name]
-        if {$net eq "NULL" || $inst eq "NULL"} {
-            error "eco1: the antenna report names $net_name or $inst_name, which the database does not hold"
-        }
-        set box [$inst getBBox]
-        lassign [nearest_diode [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] diode distance
-        if {$diode eq "NULL"} {
-            error "eco1: no free spare diode for $net_name"
-        }
-        $diode setDoNotTouch 0
-        [$diode findITerm DIODE] connect $net
-        $diode setDoNotTouch 1
-        lappend bound [format "%s on %s at %s/%s, %.1f um away" [$diode getName] $net_name $inst_name $term [expr {$distance / double($dbu)}]]
-        puts "eco1: [lindex $bound end]"
-        if {[lsearch -exact $nets $net] < 0} {
-            lappend nets $net
-        }
-    }
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    set start [clock seconds]
-    detailed_route -output_drc $reports/eco1_antenna_drc_$round.rpt -verbose 1
-    puts "eco1: detailed route after antenna round $round took [expr {[clock seconds] - $start}] s"
+# Check the routed database. Where a gate pin breaks an antenna rule, bind
+# the free spare diode nearest the pin to its net, drop the net's wires in
+# an incremental global route, and stop with status 3, so that the caller
+# routes again in a new session. A route in the session of the global
+# route stopped with DRT-0206.
+set violations [check_antennas -report_file $reports/eco1_antennas_$::env(ECO1_ROUND).txt]
+puts "eco1: antenna round $::env(ECO1_ROUND), $violations violations"
+if {$violations == 0} {
+    file copy -force $reports/eco1_antennas_$::env(ECO1_ROUND).txt $reports/eco1_antennas.txt
+    write_db $::env(OUT_DB)
+    write_def [file rootname $::env(OUT_DB)].def
+    puts "eco1: wrote $::env(OUT_DB)"
+    exit 0
 }
-set left [check_antennas -report_file $reports/eco1_antennas.txt]
-puts "eco1: $left antenna violations left, [llength $bound] spare diodes bound"
-set channel [open $reports/diodes_used.txt w]
-foreach line $bound {
+global_route -start_incremental
+set nets {}
+set channel [open $reports/diodes_used.txt a]
+foreach entry [violating_pins $reports/eco1_antennas_$::env(ECO1_ROUND).txt] {
+    lassign $entry net_name inst_name term
+    set net [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+        error "eco1: the antenna report names $net_name or $inst_name, which the database does not hold"
+    }
+    set box [$inst getBBox]
+    lassign [nearest_diode [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] diode distance
+    if {$diode eq "NULL"} {
+        error "eco1: no free spare diode for $net_name"
+    }
+    $diode setDoNotTouch 0
+    [$diode findITerm DIODE] connect $net
+    $diode setDoNotTouch 1
+    set line [format "%s on %s at %s/%s, %.1f um away" [$diode getName] $net_name $inst_name $term [expr {$distance / double($dbu)}]]
     puts $channel $line
+    puts "eco1: $line"
+    if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+    }
 }
 close $channel
+foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
 if {[llength [$block getInsts]] != $cells_before} {
     error "eco1: the repair changed the cell count from $cells_before to [llength [$block getInsts]]"
 }
-
-# save the database and the DEF
 write_db $::env(OUT_DB)
-write_def [file rootname $::env(OUT_DB)].def
-puts "eco1: wrote $::env(OUT_DB)"
+puts "eco1: wrote $::env(OUT_DB) with [llength $nets] nets to route again"
+exit 3
