@@ -176,8 +176,9 @@ that covers it.
        1 ns before the ring tree's leaves, which breaks the ring skew and
        hold from ``CONTROL`` to ``reg_rdata[0]``.
      - high
-     - Each ring flop takes the leaf net that drives ``cfg_ack``, and is
-       bound to the spare nearest that leaf's registers.
+     - Each new flop takes a leaf net of the tree, never the pin buffer's
+       own net: the free-running leaf of its clock whose driver is nearest
+       the bound spare.
      - ECO 1 clock check (``make check_clock_tree`` on the ECO's layout),
        ECO 1 sign-off hold at ff
    * - C2
@@ -185,8 +186,10 @@ that covers it.
        clock leaf, and the long branch loads a leaf whose skew margin is
        25 ps.
      - high
-     - Flops are bound first, to the free spare nearest the registers of
-       their clock leaf; data nets take spare buffers where needed.
+     - Each new flop takes the free-running leaf of its clock nearest the
+       bound spare, which gave clock branches of 13 to 50 um on the trial
+       against 223 um at the unit's own leaf; data nets take spare buffers
+       where needed.
      - ECO 1 clock check, ECO 1 sign-off clocks and timing
    * - C3
      - Buffers that repair placed by location mix estimate-store enables

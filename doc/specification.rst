@@ -626,7 +626,7 @@ the group's mix follows from what such a change needs.
    * - ``inv_2``
      - 3
      - polarity, which a mapping onto these few types needs most often
-       (ECO 1's patch takes seven inverters for 22 gates)
+       (ECO 1's patch takes five inverters among 19 gates)
    * - ``inv_4``
      - 1
      - an inverted select for a wide load
@@ -655,23 +655,26 @@ without the library prefix, index in the group), its ties
 ``spare_gNN_tie_K`` and the tie nets ``spare_gNN_lo_K`` and
 ``spare_gNN_hi_K``, so that an ECO finds a spare of a type by a name query.
 
-The groups stand at the centres of 180 um tiles from the core's lower left
-corner. Every third centre in both directions (a 540 um pitch) takes a
-group, so that no part of the core is far from one. Any other centre takes
-one where its tile holds at least 80 registers after global placement,
-which is where the lanes, the sequencer, the output stage, the window and
-the ring sit, so that the pitch there is 180 um. A group's box (44 x 18 um
-about its point) must stay 10 um clear of each macro's 5 um halo, off every
-placement blockage (which keeps the channels between the macros of a pair),
-5 um inside the core, and 100 um from the ``clk`` and ``ring_clk`` pins,
-whose pin buffers take the nearest sites. A point whose box is not clear
-moves in 10 um steps to the nearest clear place in its own tile, so that
-the rows along the macro edges get spares too, and a tile with no clear
-place gets none. The stage that inserts the spares (``flow/spares.tcl``)
-runs after global placement and scan stitching, so no spare flop joins a
-chain, and the place stage's legalization puts the cells on sites. It
-writes the lattice, each tile's register count and each choice to
-``reports/spare_plan.txt``.
+The groups stand on a lattice of 180 um tiles from the core's lower left
+corner, one group at most in each tile. Every third tile in both directions
+(a 540 um pitch) takes a group, so that no part of the core is far from
+one. Any other tile takes one where it holds at least 80 registers after
+global placement, which is where the lanes, the sequencer, the output
+stage, the window and the ring sit, so that the pitch there is 180 um.
+Within its tile a group takes the clear place, on a 10 um grid, whose box
+(44 x 18 um, with 10 um around it) covers the least cell area at global
+placement, and the one nearest the tile's centre among equals. On the first
+trial the groups stood at the tile centres, where they sat on the lanes'
+adder chains, and the block closed at -0.121 ns (run record "Base with
+spare cells"). A place is clear when the box stays 10 um clear of each
+macro's 5 um halo, off every placement blockage (which keeps the channels
+between the macros of a pair), 5 um inside the core, and 100 um from the
+``clk`` and ``ring_clk`` pins, whose pin buffers take the nearest sites. A
+tile with no clear place gets no group. The stage that inserts the spares
+(``flow/spares.tcl``) runs after global placement and scan stitching, so no
+spare flop joins a chain, and the place stage's legalization puts the cells
+on sites. It writes the lattice, each tile's register count and each choice
+to ``reports/spare_plan.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -693,9 +696,10 @@ writes the lattice, each tile's register count and each choice to
 
 The floorplan check (``make check_floorplan``, and in CI on the database
 after the spares) holds the placed design to this plan. Each type's count
-must equal its count in a group times the groups, each group's cells must
-lie within 40 um of its point, every tile of the 540 um lattice with a
-clear place must hold a group, and no spare may stand in a keep-out. The spare
+must equal its count in a group times the groups, no cell of a group may
+lie more than 20 um outside its tile, no tile may hold two groups, every
+tile of the 540 um lattice with a clear place must hold a group, and no
+spare may stand in a keep-out. The spare
 list (``make spare_report``) gives every spare by type and place, and marks
 the ones that an ECO has used.
 
@@ -1149,30 +1153,41 @@ the patch needs, the patch taps it rather than building its own.
      - the net into that register's D pin
      - re-driven with the ``CONTROL`` read term added
    * - clocks and resets
-     - the clock leaf net and the reset net of ``u_register_file/cfg_ack``
-       (ring side) and of ``u_config_fetch/fetch_done`` (core side)
-     - the new flops' clock and reset pins
+     - the clock and reset nets of ``u_register_file/cfg_ack`` (ring side)
+       and of ``u_config_fetch/fetch_done`` (core side), which name each
+       side's clock and reset
+     - the new flops' reset pins, and the clock whose nearest free-running
+       leaf each new flop takes
 
 The patch's logic is written once in ``eco/eco1_patch.v`` over these
 points. A small synthesis maps it onto the spare types alone (the spare
 flops are named in it, and ABC maps the rest with a Liberty view that holds
-only the spare gate types), which gives 3 flops and 22 gates. ABC connects
+only the spare gate types), which gives 3 flops and 19 gates. The select
+on the winner's timing sign is written as three NAND gates by hand rather
+than left to ABC, because the sign arrives late: a ``mux2_1`` on it cost
+0.7 ns on the trial, and two NAND gates with a spare ``buf_8`` cost
+0.12 ns. ABC connects
 every input of a cell it uses, and a constant input goes to a tie net of
-the spare's own group. The script binds each flop first, to the free spare
-of its type nearest the registers of its clock leaf net, so that the leaf
-gains a short branch and no more. It then binds each gate to the nearest
-free spare of its type, measured from the pins that the gate connects to
-and from the spares already bound. The 48 enables of the estimate store
-take a spare ``buf_8`` between the patch and them. The script rewires the
+the spare's own group. The script binds the gates on the late sign first,
+beside the cell that drives the sign. It then binds each flop and gate to the nearest
+free spare of its type, measured from the base pins that the cell connects
+to and from the spares already bound. The 48 enables of the estimate store
+take a spare ``buf_8`` between the patch and them, and the last slot's
+sign a second one, each bound beside the gate that drives it. The script rewires the
 points and writes a report of every spare used, with its distance from its
-anchor. It then drops the wires of every touched net, routes them in the
-detail router, and writes the GDS. No cell is added, removed, moved or
+anchor. It then drops the wires of every touched net and routes them in the
+detail router. Where a gate pin then breaks an antenna rule, the nearest
+free spare ``diode_2`` joins its net and the net is routed again, in at
+most three rounds, and the script writes the GDS. No cell is added, removed, moved or
 resized, so only metal and vias change.
 
-A new flop takes the clock leaf net and the reset net of the registers of
-its unit: the ``ring_clk`` tree's leaf that drives ``cfg_ack`` for the two
-ring flops, and the free-running ``clk`` leaf of ``u_config_fetch`` for
-the core copy. The new flops join the scan chains. Each goes between the
+A new flop takes the reset net of the registers of its unit (those of
+``cfg_ack`` for the two ring flops and of ``fetch_done`` for the core
+copy), and the free-running leaf net of its own clock whose driver is
+nearest to the spare that it is bound to. On the trial that gave clock
+branches of 13 to 50 um, where the leaf of the unit's own registers would
+have given 223 um for the core copy. Gated leaves are left out, since a
+flop that must run in every cycle cannot hang below a clock gate. The new flops join the scan chains. Each goes between the
 consecutive pair of chain flops of its own clock nearest to it: the earlier
 flop's output feeds its scan input, it feeds the later flop's scan input,
 and its scan enable joins the later flop's enable net. Kept out of the
