@@ -93,6 +93,16 @@ foreach net $nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
+
+# Drop the wires of the clock nets under the double-width rule too, as the
+# base's post-route ECO does: after this session's global route the router
+# left a trunk net open (DRT-0206 on clock_trunk_2_out) although no pin of
+# it changed.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 global_route -end_incremental
 if {[llength [$block getInsts]] != $cells_before} {
     error "eco1: the repair changed the cell count from $cells_before to [llength [$block getInsts]]"

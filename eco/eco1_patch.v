@@ -19,11 +19,10 @@ module eco1_patch (
     input  wire       update,
     output wire       estimate_write,
 
-    input  wire       winner_negative,
-    input  wire       iteration_sbank,
-    input  wire       bank0_negative,
-    input  wire       bank1_negative,
-    output wire       redemod_negative
+    input  wire       winner_index2,
+    input  wire       winner_index3,
+    output wire       grid_index2,
+    output wire       grid_index3
 );
 
     // register CONTROL at 0x04
@@ -73,36 +72,26 @@ module eco1_patch (
         .Q       (hold)
     );
 
-    // estimate write
-    assign estimate_write = update & ~hold;
+    // The estimate write gates the update at the root of its buffer tree,
+    // so it is written with its cells, which are bound beside the root.
+    wire update_n;
 
-    // The winner's sign arrives late, so it passes two NAND gates, the
-    // second of which drives the last slot's logic; the rest of the
-    // select is early.
-    wire held_negative;
-    wire hold_n;
-    wire winner_pass_n;
-    wire held_pass_n;
-
-    assign held_negative = iteration_sbank ? bank1_negative : bank0_negative;
-    assign hold_n = ~hold;
-
-    sky130_fd_sc_hd__nand2_1 u_sign_winner (
-        .A (winner_negative),
-        .B (hold_n),
-        .Y (winner_pass_n)
+    sky130_fd_sc_hd__inv_2 u_update_invert (
+        .A (update),
+        .Y (update_n)
     );
 
-    sky130_fd_sc_hd__nand2_1 u_sign_held (
-        .A (held_negative),
+    sky130_fd_sc_hd__nor2_1 u_update_gate (
+        .A (update_n),
         .B (hold),
-        .Y (held_pass_n)
+        .Y (estimate_write)
     );
 
-    sky130_fd_sc_hd__nand2_1 u_sign_select (
-        .A (winner_pass_n),
-        .B (held_pass_n),
-        .Y (redemod_negative)
-    );
+    // A held iteration gives the winner's grid the timing index 1, whose
+    // timing is the estimate itself, so the sign that picks the last slot
+    // is the held estimate's. The index is early, and the late sign from
+    // the grid's adder keeps its base path.
+    assign grid_index3 = winner_index3 & ~hold;
+    assign grid_index2 = winner_index2 | hold;
 
 endmodule

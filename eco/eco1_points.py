@@ -13,14 +13,14 @@ BASE_SYNTH = os.environ.get("BASE_SYNTH", "build/flow/1_synth.v")
 # clock and reset points give no anchor to the binding
 NO_ANCHOR = ("ring_clock", "ring_reset_n", "core_clock", "core_reset_n")
 
-# The estimate store's enables take a spare buf_8 ahead of them, bound
-# beside the cell that drives it.
-DRIVE_BUFFERS = {"estimate_write": "sky130_fd_sc_hd__buf_8", "redemod_negative": "sky130_fd_sc_hd__buf_8"}
+# The update's tree takes a spare buf_8 ahead of its loads, bound beside
+# the gate that drives it.
+DRIVE_BUFFERS = {"estimate_write": "sky130_fd_sc_hd__buf_8"}
 
-# The winner's sign gate sits at the winner's sign, its late input, and
-# the two gates on the sign's path take the nearest spares before any other.
-ANCHOR_AT = {"u_sign_winner": "winner_negative", "u_sign_select": "winner_negative"}
-PRIORITY = ["u_sign_winner", "u_sign_select", "drive_redemod_negative"]
+# The gates of the update's tree sit at its root and take the nearest
+# spares before any other.
+ANCHOR_AT = {"u_update_invert": "update", "u_update_gate": "update"}
+PRIORITY = ["u_update_invert", "u_update_gate", "drive_estimate_write"]
 
 # the new flops join the scan chains of their clocks
 SCAN_JOIN = True
@@ -29,6 +29,12 @@ SCAN_JOIN = True
 # that the leaf gains a short branch; the neighbour's leaf only names the
 # clock.
 NEAREST_LEAF = ("ring_clock", "core_clock")
+
+# A gate pin of a patch net this far from the net's driver gets a spare
+# diode; on the trial, the core copy's nets at about 400 um broke the
+# antenna rule at three such pins.
+LONG_NET_UM = 250
+DIODE_REACH_UM = 40
 
 BUFFERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal")
 
@@ -163,10 +169,8 @@ def find_inputs(block):
     points["core_reset_n"] = pin_net(core_neighbour, "RESET_B")
     points["capture"] = pin_net(register(block, "u_config_fetch/timing_step[0]"), "DE")
     points["update"] = root(pin_net(register(block, "u_sequencer/est_load"), "D"))
-    points["winner_negative"] = synth_port_driver(block, "hypothesis_grid", "tau_h[9]", "u_sequencer/u_winner_grid")
-    points["iteration_sbank"] = pin_net(register(block, "u_sequencer/iteration_sbank"), "Q")
-    points["bank0_negative"] = pin_net(register(block, "u_sequencer/u_estimates/g_bank[0].estimate[9]"), "Q")
-    points["bank1_negative"] = pin_net(register(block, "u_sequencer/u_estimates/g_bank[1].estimate[9]"), "Q")
+    points["winner_index2"] = pin_net(register(block, "u_sequencer/u_argmax/best_index[2]"), "Q")
+    points["winner_index3"] = pin_net(register(block, "u_sequencer/u_argmax/best_index[3]"), "Q")
 
     # the core clock point must be a free-running leaf, not a gated one
     driver = driver_of(points["core_clock"])
@@ -181,21 +185,26 @@ def find_redrives(block, points):
     # read-back of CONTROL
     redrives["rdata0_next"] = [register(block, "u_register_file/reg_rdata[0]").findITerm("D")]
 
-    # the estimate store's branch of the update
-    branches = unit_branches(points["update"], "u_sequencer/u_estimates/")
+    # The gated update drives the whole buffer tree from its root, and
+    # est_load, the only load outside the estimate store, moves to the root
+    # net itself (find_moves).
     other = [leaf for leaf in leaves(points["update"]) if not leaf.getInst().getName().startswith("u_sequencer/u_estimates/")]
-    if not branches or len(other) != 1 or "est_load" not in other[0].getInst().getName():
+    if len(other) != 1 or "est_load" not in other[0].getInst().getName():
         raise EcoError("the update net's loads are not the estimate store and est_load alone")
-    redrives["estimate_write"] = branches
+    redrives["estimate_write"] = loads_of(points["update"])
 
-    # The loads of the winner's timing sign that lead to the last slot. The
-    # others feed only the clamp of the timing update, which a held
-    # iteration does not write, and keep the winner's sign.
-    all_leaves = leaves(points["winner_negative"])
-    outside = [leaf for leaf in all_leaves if not leaf.getInst().getName().startswith("u_sequencer/")]
-    if outside:
-        raise EcoError("the winner's timing sign has loads outside the sequencer")
-    redrives["redemod_negative"] = [leaf for leaf in all_leaves if reaches(leaf, "u_sequencer/last_slot")]
-    if not redrives["redemod_negative"]:
-        raise EcoError("no load of the winner's timing sign leads to the last slot")
+    # The winner's grid reads the timing index bits through the loads of
+    # the argmax registers that lie in the grid; the script stops unless
+    # some do.
+    for bit in (2, 3):
+        grid_loads = unit_branches(points["winner_index%d" % bit], "u_sequencer/u_winner_grid/")
+        if not grid_loads:
+            raise EcoError("no load of best_index[%d] lies in the winner's grid" % bit)
+        redrives["grid_index%d" % bit] = grid_loads
+
     return redrives
+
+
+def find_moves(block, points):
+    load = register(block, "u_sequencer/est_load").findITerm("D")
+    return [(load, "update")]

@@ -381,6 +381,14 @@ def main():
             iterm.connect(target)
             moved.append((name, iterm_name(iterm), old.getName() if old else "-", target.getName()))
 
+    # pins that move onto a base point of the patch
+    if "find_moves" in scope:
+        for iterm, name in scope["find_moves"](block, inputs):
+            old = iterm.getNet()
+            iterm.disconnect()
+            iterm.connect(inputs[name])
+            moved.append((name, iterm_name(iterm), old.getName() if old else "-", inputs[name].getName()))
+
     # report the binding
     with open(os.path.join(report_dir, "spares_used.txt"), "w") as report:
         report.write("%-12s %-22s %-30s %10s %10s %10s\n" % ("patch_cell", "type", "spare", "x_um", "y_um", "anchor_um"))
@@ -410,6 +418,36 @@ def main():
         for line in joins:
             report.write(line + "\n")
             print("eco_bind: scan %s" % line)
+    # A patch net that spans far gets a spare diode beside each gate pin
+    # far from its driver, since the detail router adds no diode and a long
+    # new wire into a small gate breaks the antenna rule.
+    long_net = scope.get("LONG_NET_UM", 0) * units
+    diodes = [inst for inst in block.getInsts()
+              if inst.getName().startswith("spare_g") and "_diode_2_" in inst.getName() and inst.findITerm("DIODE").getNet() is None]
+    diode_lines = []
+    for net in list(patch_nets.values()):
+        driver = driver_of(net)
+        if driver is None or not long_net:
+            continue
+        source = centre(driver.getInst())
+        for iterm in loads_of(net):
+            here = centre(iterm.getInst())
+            if abs(here[0] - source[0]) + abs(here[1] - source[1]) < long_net or not diodes:
+                continue
+            diode = min(diodes, key=lambda inst: abs(centre(inst)[0] - here[0]) + abs(centre(inst)[1] - here[1]))
+            if abs(centre(diode)[0] - here[0]) + abs(centre(diode)[1] - here[1]) > scope.get("DIODE_REACH_UM", 0) * units:
+                continue
+            diodes.remove(diode)
+            diode.setDoNotTouch(False)
+            diode.findITerm("DIODE").connect(net)
+            diode.setDoNotTouch(True)
+            distance = (abs(centre(diode)[0] - here[0]) + abs(centre(diode)[1] - here[1])) / units
+            diode_lines.append("%s on %s at %s, %.1f um away" % (diode.getName(), net.getName(), iterm_name(iterm), distance))
+    with open(os.path.join(report_dir, "diodes_bound.txt"), "w") as report:
+        for line in diode_lines:
+            report.write(line + "\n")
+            print("eco_bind: diode %s" % line)
+
     # set dont_touch again
     for spare in held_cells:
         spare.setDoNotTouch(True)
