@@ -205,11 +205,12 @@ that covers it.
      - Re-driving the winner's timing sign with no bound on its loads could
        change the search or the lanes.
      - high
-     - Only the sign's loads that lead to the last slot are re-driven; the
-       script stops if any load lies outside the sequencer, and the clamp's
-       loads keep the winner's sign.
+     - The sign is not re-driven at all: a held iteration forces the
+       winner's grid to timing index 1, whose timing is the estimate, and
+       only the index loads inside ``u_sequencer/u_winner_grid`` move; the
+       script stops if there are none.
      - ECO 1 equivalence; ECO bench runs with held and winner signs that
-       differ
+       differ (``hold_toggle``)
    * - C5
      - The register table left the re-demodulation lead and the estimate
        word out, which could hide a register that loads the new estimate.
@@ -219,14 +220,15 @@ that covers it.
        script stops on any other changed register.
      - ``make eco1`` (cone check), ``tests/eco_cones_fails.sh``
    * - C6
-     - Without resizing, the select on the winner's sign (the adder's last
+     - Without resizing, a select on the winner's sign (the adder's last
        bit, +0.22 ns at sign-off on release 1.2) and the gate on the update
        tree can fail setup at ss, and a weak spare driving a long net breaks
        the slew limit.
      - high
-     - The sign passes two NAND gates and a spare ``buf_8`` bound beside
-       the winner grid; the estimate enables take a spare ``buf_8`` beside
-       their gate; flops and the critical cells are bound first.
+     - The sign's path is left alone (C4), which a select on it lost 0.35
+       to 0.58 ns on the trial; the gated update drives the tree from its
+       root through a spare ``buf_8`` beside the gate, which keeps the
+       tree's buffers.
      - ECO 1 sign-off slack and electrical checks
    * - C7
      - The new flops keep their spare names, so a check that names
@@ -239,7 +241,7 @@ that covers it.
      - ECO 1 sign-off crossings, equivalence and timing
    * - C8
      - A core copy kept out of the chains drives all 84 estimate enables and
-       the sign select uncontrolled in every capture.
+       the grid index uncontrolled in every capture.
      - medium
      - The three new flops join the chains of their clocks, between the
        nearest pair of consecutive chain flops.

@@ -626,7 +626,7 @@ the group's mix follows from what such a change needs.
    * - ``inv_2``
      - 3
      - polarity, which a mapping onto these few types needs most often
-       (ECO 1's patch takes five inverters among 19 gates)
+       (ECO 1's patch takes seven inverters among 19 gates)
    * - ``inv_4``
      - 1
      - an inverted select for a wide load
@@ -1096,7 +1096,8 @@ the changed cones. The change touches these registers.
      - written on an update only with the core copy clear
    * - 11 bits of the pass's last slot
      - ``clk``, ``rst_n``
-     - take the sign of the held estimate's timing with the core copy set
+     - take the sign of the held estimate's timing with the core copy set,
+       through the winner's grid
 
 The script stops unless the changed cones are exactly these: 3 new
 registers, ``reg_rdata[0]``, the 84 estimate bits and the 11 last-slot bits.
@@ -1138,17 +1139,10 @@ the patch needs, the patch taps it rather than building its own.
        loads all lie in ``u_sequencer/u_estimates``, found through the
        buffers; the script stops unless the only load left ungated is
        ``est_load``
-   * - winner timing sign
-     - the net of the cell that drives the hypothesis grid's ``tau_h[9]`` in
-       the base's synthesized netlist
-     - every load re-driven through a select by the core copy; the script
-       stops unless all of them lie in the sequencer, where the sign feeds
-       only the last slot and the clamp of the timing update, which a held
-       iteration does not write
-   * - held timing sign
-     - outputs of ``u_sequencer/iteration_sbank`` and of both banks'
-       ``estimate[9]`` registers
-     - the select's other input
+   * - winner's timing index
+     - outputs of ``u_sequencer/u_argmax/best_index[3:2]``
+     - re-driven for the loads that lie in the winner's hypothesis grid
+       (``u_sequencer/u_winner_grid``), forced to 1 by the core copy
    * - ``reg_rdata[0]``'s next value
      - the net into that register's D pin
      - re-driven with the ``CONTROL`` read term added
@@ -1159,26 +1153,37 @@ the patch needs, the patch taps it rather than building its own.
      - the new flops' reset pins, and the clock whose nearest free-running
        leaf each new flop takes
 
+The last slot takes its sign from the winner's grid, which adds the
+timing offset of the winning hypothesis to the bank's estimate. A held
+iteration gives that grid the timing index 1 in place of the winner's, and
+hypothesis timing index 1 has no timing offset, so the grid's timing is
+the held estimate and its sign is the held sign. The index comes from the
+argmax registers and is early, while the sign leaves the grid's adder late
+(the last-slot paths had 0.22 ns at ss on release 1.2). A select on the
+sign itself lost 0.35 to 0.58 ns on the trial, and forcing the index loses
+nothing there. The grid's other outputs feed only the estimate update,
+which a held iteration does not write.
+
 The patch's logic is written once in ``eco/eco1_patch.v`` over these
 points. A small synthesis maps it onto the spare types alone (the spare
 flops are named in it, and ABC maps the rest with a Liberty view that holds
-only the spare gate types), which gives 3 flops and 19 gates. The select
-on the winner's timing sign is written as three NAND gates by hand rather
-than left to ABC, because the sign arrives late: a ``mux2_1`` on it cost
-0.7 ns on the trial, and two NAND gates with a spare ``buf_8`` cost
-0.12 ns. ABC connects
-every input of a cell it uses, and a constant input goes to a tie net of
-the spare's own group. The script binds the gates on the late sign first,
-beside the cell that drives the sign. It then binds each flop and gate to the nearest
-free spare of its type, measured from the base pins that the cell connects
-to and from the spares already bound. The 48 enables of the estimate store
-take a spare ``buf_8`` between the patch and them, and the last slot's
-sign a second one, each bound beside the gate that drives it. The script rewires the
-points and writes a report of every spare used, with its distance from its
-anchor. It then drops the wires of every touched net and routes them in the
-detail router. Where a gate pin then breaks an antenna rule, the nearest
-free spare ``diode_2`` joins its net and the net is routed again, in at
-most three rounds, and the script writes the GDS. No cell is added, removed, moved or
+only the spare gate types), which gives 3 flops and 19 gates. The gate on
+the update is written as two cells by hand, so that the script can bind it
+beside the root of the update's buffer tree. ABC connects every input of a
+cell it uses, and a constant input goes to a tie net of the spare's own
+group. The script binds the update's gate first, beside the tree's root,
+and then each flop and gate to the nearest free spare of its type,
+measured from the base pins that the cell connects to and from the spares
+already bound. The gated update drives the whole tree from its root
+through a spare ``buf_8`` bound beside the gate, and ``est_load``'s D pin
+moves to the ungated root net, so that the tree keeps its buffers. A gate
+pin more than 250 um from the driver of its patch net gets the free spare
+``diode_2`` within 40 um of it. The script rewires the points and writes a
+report of every spare used, with its distance from its anchor. It then
+drops the wires of every touched net and routes them in the detail router.
+Where a gate pin then breaks an antenna rule, the nearest free spare
+``diode_2`` joins its net and the net is routed again, in at most three
+rounds, and the script writes the GDS. No cell is added, removed, moved or
 resized, so only metal and vias change.
 
 A new flop takes the reset net of the registers of its unit (those of
@@ -1192,7 +1197,7 @@ consecutive pair of chain flops of its own clock nearest to it: the earlier
 flop's output feeds its scan input, it feeds the later flop's scan input,
 and its scan enable joins the later flop's enable net. Kept out of the
 chains, the core copy would be an uncontrolled input to all 84 estimate
-enables and the sign select in every capture, and the faults seen only
+enables and the grid index in every capture, and the faults seen only
 through them would be lost. Chain 0 grows by two flops and one core chain
 by one, which keeps chains 1 to 7 within 10%. Setup, hold and antenna
 repairs use only spares and the router: a spare buffer or delay cell is
