@@ -692,7 +692,9 @@ to ``reports/spare_plan.txt``.
    * - Tie cells
      - 144
    * - Greatest distance from a register to the nearest spare of each type
-     - REACH_UM um (every type is in every group)
+     - 468 to 503 um, Manhattan, centre to centre (every type is in every
+       group); the farthest registers are the ring node's output registers
+       in the 22 um strip under the south macro row, where no group fits
 
 The floorplan check (``make check_floorplan``, and in CI on the database
 after the spares) holds the placed design to this plan. Each type's count

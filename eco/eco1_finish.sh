@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-eco1=$PWD/build/eco1
+eco1=$PWD/${ECO1_DIR:-build/eco1}
 logs=$eco1/logs
 openroad_run=(openroad -no_init -no_splash -exit -threads "$FLOW_THREADS")
 : > "$REPORTS_DIR/diodes_used.txt"

@@ -36,6 +36,11 @@ NEAREST_LEAF = ("ring_clock", "core_clock")
 LONG_NET_UM = 250
 DIODE_REACH_UM = 40
 
+# A long patch net driven by a gate or flop takes this spare as a repeater
+# beside its driver; on the trial the core copy's output at 187 fF and a
+# NAND gate over 370 um broke the slew limit.
+REPEATER = "sky130_fd_sc_hd__buf_4"
+
 BUFFERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal")
 
 

@@ -418,10 +418,55 @@ def main():
         for line in joins:
             report.write(line + "\n")
             print("eco_bind: scan %s" % line)
+    long_net = scope.get("LONG_NET_UM", 0) * units
+    long_span = long_net
+
+    # A patch net that spans far from a driver other than a buffer gets a
+    # spare buffer beside its driver, which then drives the long wire.
+    repeater_lines = []
+    if long_span:
+        free_buffers = [inst for inst in block.getInsts()
+                        if inst.getName().startswith("spare_g") and inst.getMaster().getName() == scope.get("REPEATER", "")
+                        and all(iterm.getNet() is None or iterm.getNet().getName().startswith("spare_g")
+                                for iterm in inst.getITerms() if iterm.getMTerm().getSigType() not in ("POWER", "GROUND"))
+                        and inst.findITerm("X").getNet() is None]
+        for name, net in list(patch_nets.items()):
+            driver = driver_of(net)
+            if driver is None or re.search(r"__buf_", driver.getInst().getMaster().getName()):
+                continue
+            source = centre(driver.getInst())
+            span = max([abs(centre(iterm.getInst())[0] - source[0]) + abs(centre(iterm.getInst())[1] - source[1])
+                        for iterm in loads_of(net)] or [0])
+            if span < long_span or not free_buffers:
+                continue
+            buffer = min(free_buffers, key=lambda inst: abs(centre(inst)[0] - source[0]) + abs(centre(inst)[1] - source[1]))
+            free_buffers.remove(buffer)
+            inner = odb.dbNet_create(block, net.getName() + "_source")
+            buffer.setDoNotTouch(False)
+            for iterm in buffer.getITerms():
+                if iterm.getNet() is not None and iterm.getMTerm().getSigType() not in ("POWER", "GROUND"):
+                    touched.add(iterm.getNet().getName())
+                    held_nets.add(iterm.getNet().getName())
+                    iterm.getNet().setDoNotTouch(False)
+                    iterm.disconnect()
+            driver.disconnect()
+            driver.connect(inner)
+            buffer.findITerm("A").connect(inner)
+            buffer.findITerm("X").connect(net)
+            buffer.setDoNotTouch(True)
+            patch_nets[name + "_source"] = inner
+            touched.update([inner.getName(), net.getName()])
+            distance = (abs(centre(buffer)[0] - source[0]) + abs(centre(buffer)[1] - source[1])) / units
+            repeater_lines.append("%s drives %s (%.0f um span) for %s, %.1f um from it"
+                                  % (buffer.getName(), net.getName(), span / units, iterm_name(driver), distance))
+            print("eco_bind: repeater %s" % repeater_lines[-1])
+    with open(os.path.join(report_dir, "repeaters.txt"), "w") as report:
+        for line in repeater_lines:
+            report.write(line + "\n")
+
     # A patch net that spans far gets a spare diode beside each gate pin
     # far from its driver, since the detail router adds no diode and a long
     # new wire into a small gate breaks the antenna rule.
-    long_net = scope.get("LONG_NET_UM", 0) * units
     diodes = [inst for inst in block.getInsts()
               if inst.getName().startswith("spare_g") and "_diode_2_" in inst.getName() and inst.findITerm("DIODE").getNet() is None]
     diode_lines = []
@@ -441,6 +486,7 @@ def main():
             diode.setDoNotTouch(False)
             diode.findITerm("DIODE").connect(net)
             diode.setDoNotTouch(True)
+            touched.add(net.getName())
             distance = (abs(centre(diode)[0] - here[0]) + abs(centre(diode)[1] - here[1])) / units
             diode_lines.append("%s on %s at %s, %.1f um away" % (diode.getName(), net.getName(), iterm_name(iterm), distance))
     with open(os.path.join(report_dir, "diodes_bound.txt"), "w") as report:
@@ -465,6 +511,17 @@ def main():
             net = block.findNet(name)
             if net is not None and net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
+
+        # Drop the wires of the clock nets under the double-width rule too,
+        # as the base's post-route ECO does: on the trial the incremental
+        # route left 19 spine nets with partial wires although no pin of
+        # theirs changed; routed afresh from their guides, they close.
+        rule_nets = 0
+        for net in block.getNets():
+            if net.getNonDefaultRule() is not None and net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+                rule_nets += 1
+        print("eco_bind: wires of %d nets under a non-default rule dropped, guides kept" % rule_nets)
         design.evalTclString("global_route -end_incremental")
 
     odb.write_db(block.getDataBase(), out_odb)

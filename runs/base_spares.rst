@@ -1,0 +1,109 @@
+Base with spare cells
+=====================
+
+The base of release 1.3 is the release 1.2 design with 48 groups of 27
+spare cells, inserted after global placement by ``flow/spares.tcl``
+(specification, "Spare cells"). Two trials of the flow from the spare stage
+on were made, each a ``make final`` at 8 threads in a build that kept the
+stages up to scan stitching from the release 1.2 build (the same RTL,
+synthesis, floorplan, grid, scan and global placement).
+
+Trial 1: groups at the tile centres
+-----------------------------------
+
+Commit ``62a83d3`` and the mix of ``cc42bf2``'s parent: each group stood on
+its tile's centre, or the nearest clear place in its tile. The spares cost
+setup at every stage from the global route on, and the post-route ECO could
+not win it back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup at ss)
+     - Release 1.2
+     - Trial 1
+   * - Placement
+     - -0.011
+     - -0.011
+   * - Repair after the tree (0.1 ns stage margin applied)
+     - -0.221
+     - -0.243
+   * - Global route (0.05 ns margin applied)
+     - -0.118
+     - -0.239
+   * - Routed, sign-off's extraction
+     - -0.057
+     - -0.152
+   * - Post-route ECO, rounds 1 to 3
+     - -0.075, +0.057
+     - -0.162, -0.135, -0.121
+   * - Hold at ff, final
+     - +0.051
+     - +0.070
+
+Two endpoints stayed negative after the third round, both the correlator's
+``pair_i[19]`` (lane 2 at -0.121 ns, lane 0 at -0.050 ns); the third worst
+was +0.072 ns. The lane 2 path runs a ripple of ``maj3_4`` cells up the
+band from (1,891, 909) to (1,881, 1,042) um, and the group of tile (10, 5)
+stood at (1,906, 1,001) um, across the chain. Its cells were legalized into
+the chain's rows, and the chain bent round them:
+
+.. code-block:: text
+
+      7.894  g_lane[2].u_lane/u_correlator/_4208_/X  maj3_4  1891.1  908.5
+      8.638  g_lane[2].u_lane/u_correlator/_4209_/X  maj3_4  1898.9  933.0
+      9.328  g_lane[2].u_lane/u_correlator/_4210_/X  maj3_4  1899.8  984.6
+     10.059  g_lane[2].u_lane/u_correlator/_4211_/X  maj3_4  1901.6  990.1
+     ...
+     14.166  g_lane[2].u_lane/u_correlator/pair_i[19]$_SDFF_PN0_/D   1880.9  1041.8
+
+Cause and fix: a group of 27 cells (about 290 um2 with its ties' padding)
+dropped on the centre of a tile that holds 80 or more registers lands in
+the middle of the logic that the placer had packed there. The insertion
+stage now puts each group at the clear place in its tile whose box, with
+10 um round it, covers the least cell area at global placement, and the
+floorplan check holds each group inside its tile rather than at its
+centre.
+
+Trial 2: groups at the emptiest place of each tile
+--------------------------------------------------
+
+Commit ``cc42bf2``. The same 48 groups, each at the emptiest clear place of
+its tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup at ss)
+     - Release 1.2
+     - Trial 1
+     - Trial 2
+   * - Placement
+     - -0.011
+     - -0.011
+     - -0.011
+   * - Repair after the tree (0.1 ns margin applied)
+     - -0.221
+     - -0.243
+     - -0.222
+   * - Global route (0.05 ns margin applied)
+     - -0.118
+     - -0.239
+     - -0.118
+
+TRIAL2_MORE
+
+Spares
+------
+
+Both trials hold the same count of each type (from ``make spare_report`` on
+trial 1's final database): 96 each of ``sdfrtp_1``, ``nand2_1``,
+``nor2_1``, ``nor4_1``, ``mux2_1`` and ``dlygate4sd3_1``, 144 of
+``inv_2``, 48 of each other type, 1,296 in all, with 144 tie cells. The
+greatest distance from a register to the nearest spare of a type is 468 to
+503 um (Manhattan, centre to centre); the farthest registers are the ring
+node's output registers in the strip under the south macro row, which no
+group can reach, since the strip is 22 um high.
+
+Not run on either trial: the whole sign-off run of the base with the
+emptiest-place groups, which the release build will make.

@@ -200,13 +200,17 @@ KLayout, and the sky130A kit with its SRAM macros (`PDK_ROOT`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks with the latency failure test, crossing proof, the layer-RC fit's failure test, flow through global placement, early sign-off, floorplan targets, the repair guard's undo check with its failure case, scan shift simulation with its failure test, the scan settle check's failure test (on the placed database: `scan_en` moved to a net with no loads, and a missing parasitics file) |
+| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks with the latency failure test, crossing proof, the layer-RC fit's failure test, flow through global placement and the spare cells, early sign-off, floorplan and spare targets with their failure test, the repair guard's undo check with its failure case, scan shift simulation with its failure test, the scan settle check's failure test (on the placed database: `scan_en` moved to a net with no loads, and a missing parasitics file), the changed-cone check's failure test, and for ECO 1 the patched copy, its function sign-off (`--only lock,design,bench`), model checks, four-state check and mutants of the new logic |
 | `make runs` | every testbench run, timed |
 | `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 20 minutes on 8 threads); `UNIT_FENCES=1` places the lanes and the east units in fences first, a trial that is not in the flow |
 | `make final` | everything to GDS: clock tree, repair, global and detailed routing, antennas, the post-route ECO, fill and the GDS merge (about three hours on 8 threads); `ECO=0` takes the routed database as final |
 | `make eco` | the post-route ECO alone, in rounds of at most `ECO_ROUNDS` (3): sign-off's parasitics check on the round's input (`-D layout=6_route`, then `7_eco_round_N`), the clock edge step, slew repair, setup repair by sizing at a 0.05 ns margin (buffers only where sizing leaves a miss) and hold repair at ff on sign-off's own hold figure, then a route of the changed nets and the tree's double-width nets; the rounds end when setup at ss, hold at ff, slew and capacitance are met or the rounds are used up, the stage then takes the best database measured, and each round writes its table to `build/flow/reports/eco_round_N` (two rounds in about 45 minutes on 6 or 8 threads) |
+| `make spares` | the spare cells after global placement and scan stitching (`build/flow/3_spares.odb`, plan in `build/flow/reports/spare_plan.txt`) |
+| `make spare_report` | every spare by type and place, used or free, and the greatest distance from a register to each type (`SPARE_DB`, default the final database) |
+| `make eco1_source` | the patched copy of ECO 1 (`eco/eco1.patch` applied to a copy of `rtl/`, `model/`, `tb/`, `tests/`, `constraints/` and `design.json` under `build/eco1/src`), its cases and `build/eco1/design.json` |
+| `make eco1` | ECO 1 on the base's final database: synthesis of the patched RTL, the changed-cone check against `eco/eco1_cones.txt`, the patch mapped onto the spare types, binding to spares with scan-chain joins, the detail route of the touched nets with antenna rounds by spare diodes, and the GDS (`build/eco1/final.*`) |
 | `make fit_layer_rc` | fit the global-route estimate's layer RC to a routed layout's extraction (`FIT_GRT_DB`, `FIT_SPEF_DIR`) and write `flow/layer_rc.tcl` |
-| `make signoff` | `make final`, then the whole `signoff run` with `--record` (`runs/signoff.csv`), the own checks (floorplan, clock tree at every corner and mode, RC correlation, stage margins, latency, scan shift, scan settle, each judged check with its failure test) and the hand-off views with their Liberty check at ss, tt and ff (about 80 minutes after `make final`) |
+| `make signoff` | `make final`, then the whole `signoff run` of the base with `--record` (`runs/signoff.csv`) while ECO 1 is built on its final database, the ECO's own `signoff run` with `--record`, the base's own checks (floorplan and spares, clock tree at every corner and mode, RC correlation, stage margins, latency, scan shift, scan settle, each judged check with its failure test), the hand-off views with their Liberty check at ss, tt and ff, and the ECO's own checks (floorplan, scan shift, clock tree, spare list, the base's testbench on the ECO's netlist, the changed-cone failure test, mutants of the new logic, model, four-state check, hand-off views and Liberty check) |
 | `make area_power_report` | cells and area by unit and by the stage that added them, workload power by unit and class, and each clock gate's open share, from a finished build and its sign-off run (`build/reports/area_power.txt`); `tests/area_power_report_fails.sh` is its failure test on a finished build's damaged sign-off tables (by hand, not in CI) |
 | `make scan_settle` | the settle times of `scan_en` and `test_mode` at ss on the final layout (`build/checks/scan_settle.rpt`), for the integration notes; `tests/scan_settle_fails.sh` (in CI) shows it failing |
 | `make handoff`, `make check_liberty` | the hand-off views of the final layout in `build/handoff` (GDS, LEF, Liberty at ss, tt and ff, netlists, SPEFs, SDC per mode, timing reports); none is committed |
