@@ -18,7 +18,17 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     puts $result "parasitics $::session_parasitics"
 
     # find the edges that a clock pin uses
-    proc pin_edges {libcell pin_name} {
+    # Tell whether a cell is a spare flop that no ECO has used: its clock pin
+# is still on its group's tie net, so no clock reaches it.
+proc unused_spare {inst} {
+    if {![string match spare_g* [$inst getName]]} {
+        return 0
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    return [expr {$clock ne "NULL" && [string match spare_g* [$clock getName]]}]
+}
+
+proc pin_edges {libcell pin_name} {
         set edges {}
         foreach arcs [$libcell timing_arc_sets] {
             if {[$arcs from] eq "NULL" || [[$arcs from] bus_name] ne $pin_name} {
@@ -106,6 +116,8 @@ if {[info exists ::env(CLOCK_CORNER)]} {
         if {[llength $clocks] == 0} {
             if {$macro} {
                 puts $result [list left_out $name]
+            } elseif {[unused_spare [sta::sta_to_db_inst $instance]]} {
+                puts $result [list unused_spare $name]
             } else {
                 dict lappend problems unclocked $name
             }
@@ -301,6 +313,8 @@ proc read_result {file} {
             dict set rows parasitics [lindex $words 0]
         } elseif {$key eq "left_out" && $count == 1} {
             dict lappend rows left_out [lindex $words 0]
+        } elseif {$key eq "unused_spare" && $count == 1} {
+            dict lappend rows unused_spare [lindex $words 0]
         } elseif {$key eq "macros" && $count == 3 && [lindex $words 1] eq "clocked"} {
             dict set rows macros [list [lindex $words 0] [lindex $words 2]]
         } elseif {$key eq "problem" && $count == 3} {
@@ -369,6 +383,8 @@ foreach session $sessions {
     }
     set left_out [expr {[dict exists $rows left_out] ? [dict get $rows left_out] : {}}]
     set left_out_note "[llength $left_out] unclocked macro clock pins left out[expr {[llength $left_out] ? ", such as [lindex $left_out 0]" : ""}]"
+    set spares [expr {[dict exists $rows unused_spare] ? [llength [dict get $rows unused_spare]] : 0}]
+    append left_out_note ", and $spares clock pins of unused spare flops, tied low"
 
     # judge each clock's latest latency and its spread
     dict for {clock counts} [dict get $rows pins] {
