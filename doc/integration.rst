@@ -826,6 +826,54 @@ figures as margin on them. A stronger driver brings both sides closer. The
 flat earliest clock-to-output times lie within 1 ps of the model's latest
 ones, so its single table also serves hold at the outputs.
 
+Spare cells and ECO 1
+---------------------
+
+The base of release 1.3 carries 48 groups of 27 spare cells (1,296 cells
+and 144 tie cells) for changes in the metal layers, placed as the
+specification's section "Spare cells" gives. They hold constants, draw no
+clock power, and change no port, pin, timing arc or supply. ``make
+spare_report`` lists them by type and place, with those that an ECO has
+used.
+
+ECO 1 (estimate hold) adds the register ``CONTROL`` at ring address 0x04
+(bit 0 ``HOLD_ESTIMATES``, reset 0) in the metal layers of that base. What
+changes for the chip is below. Ports, pins, the outline and the supplies do
+not change, and with the bit clear the block behaves as the base does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO 1
+   * - Register map
+     - 0x04 reads zero, writes ignored
+     - ``CONTROL`` (see the interface); the base's testbench writes
+       0xFFFFFFFF to 0x04 in its ``set_rules`` case, which now holds the
+       estimates, so that case's expected outputs differ on the ECO's
+       netlist
+   * - Scan chain 0 (``ring_clk``)
+     - 302 flops
+     - 304 flops (``CONTROL`` and holding bit 23)
+   * - Scan chain 3 (``clk``)
+     - 1,092 flops
+     - 1,093 flops (the core's copy of the bit)
+   * - Spare cells used
+     - none
+     - 23 bound to the patch, 4 repeaters and 4 diodes
+       (``build/eco1/reports/spares_used.txt``)
+   * - Hand-off views
+     - ``build/handoff``
+     - ``build/eco1/handoff``, made by ``make signoff`` from the ECO's
+       final database and sign-off parasitics
+
+The chain lengths and spare counts are from the trial of ECO 1 on the
+first base trial (run record "ECO 1 trial"); the release build gives the
+final figures. The three new flops join the chains, so the test patterns
+must be generated for the ECO's netlist, and no scan coverage is lost to
+them. The scan shift simulation passes on the ECO's netlist.
+
 Estimates and open items
 ------------------------
 

@@ -1,0 +1,89 @@
+ECO 1 trial
+===========
+
+ECO 1 (estimate hold, specification "ECO 1: estimate hold") was run as a
+metal-only ECO on the final database of the first base trial (run record
+"Base with spare cells", trial 1, whose own setup misses by 0.121 ns), and
+signed off with ``signoff/bukhara_tre_eco1.toml``. The patched RTL,
+reference model and testbench (``eco/eco1.patch``) were run first on their
+own.
+
+Function
+--------
+
+``signoff run signoff/bukhara_tre_eco1.toml --only lock,design,bench`` on
+the patched copy (commit ``ef1f3ca``): lock 3 of 3, design 14 of 14, bench
+16 of 16, ``bench_iteration_cycles`` 4,174 with the bit set (the base's
+figure too). Coverage 3 of 3 and mutants 2 of 2 on the patched RTL, with
+the base's four listed survivors. ``tests/eco1_mutants.sh``: 12 mutants of
+the new logic, 11 caught, one listed as seen at no port (the core copy's
+reset, tb/mutants.rst). The patched model's checks pass 18 of 18, and the
+four-state check passes.
+
+The base's locked testbench fails one run on the patched RTL: its case
+``set_rules`` writes 0xFFFFFFFF to address 0x04, unmapped in the base, to
+show that such writes are ignored. With ECO 1 that write sets
+``HOLD_ESTIMATES``, so every later iteration of the case holds its
+estimate and the case's expected words and symbols (from the base's model)
+no longer match:
+
+.. code-block:: text
+
+   BENCH FAIL at 3004.2 ns: register 0x04 reads 0x00000001 after its write, expected 0x00000000
+   BENCH FAIL at 7924.1 ns: case set_rules: estimate word 0 expected tau 0 freq 256 phase 13885 ...
+
+The other 11 base runs pass on the patched RTL. Any register at 0x04 with a
+writable bit 0 meets this case, so the base's testbench cannot pass
+unchanged on any netlist of ECO 1. The patched testbench moves that write
+to 0x05. The base's testbench was not run on the ECO's routed netlist in
+this trial.
+
+Changed cones and mapping
+-------------------------
+
+``scripts/eco_cones.py`` on the base's and the patched synthesized netlists
+found 3 new registers (``CONTROL``, holding bit 23, the core copy) and 96
+changed (``reg_rdata[0]``, 84 estimate bits, 11 last-slot bits), exactly
+the plan (``eco/eco1_cones.txt``). The patch maps to 3 flops and 19 gates
+on the spare types.
+
+Trial A
+-------
+
+Commit ``ef1f3ca`` with the binding of ``69f786b``'s successor: the gated
+update drove the tree from its root, the last slot's sign went through the
+forced grid index, and the spine nets kept their wires. Binding used 23
+spares and 4 diodes, and the route was clean in one round (0 router
+markers, 0 antenna violations). Sign-off, figures from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, bench, crossings, antenna, grid,
+       equiv, placement, coverage, corners, exceptions, clocks,
+       constrained, sdc, macros, rtl, gatesim, mutants
+     - pass (equiv 6 of 6 against the resynthesized patched RTL; gatesim
+       24 of 24)
+   * - frozen
+     - pass, 8 of 8 (ports, pins, pin order, outline, placement, base
+       layers, clock tree with 3 added sinks)
+   * - parasitics, routing, LVS
+     - fail: 19 clock spine nets left open by the incremental route
+   * - electrical
+     - fail: the core copy's output at 187.3 fF (limit 115.4), its loads'
+       slew 2.40 ns at ss, and a NAND gate over 370 um at 1.16 ns
+   * - slack
+     - fail: -0.157 ns (the base's -0.121 ns, and the spine nets without
+       parasitics)
+
+Fixes taken into trial B: the spine nets' wires are dropped and routed
+afresh from their guides, as the base's post-route ECO does; a patch net
+that spans more than 250 um from a driver other than a buffer takes a
+spare ``buf_4`` beside that driver.
+
+TRIAL_B
+
+Not run in this trial: the ECO on the second base trial, and the base's
+locked testbench on the ECO's routed netlist.

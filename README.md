@@ -46,6 +46,32 @@ the fourth pass's flow: one make from an empty build at 49356b1").
 
 ![Release 1.2 build by unit: SRAMs grey, lanes and other units in colour, clock tree black, pins on the edges](runs/release_1_2_units.png)
 
+## Release 1.3, in progress: spare cells and ECO 1
+
+Release 1.3 is to be the block with spare cells in its base layers and its
+first functional change, ECO 1 (the register `CONTROL` at 0x04, whose bit 0
+`HOLD_ESTIMATES` leaves the bank's estimate unchanged), made on that base
+in the metal layers alone. It is **not made yet**: main carries its flow,
+patch and configurations, and their trials are below. Release 1.2 stays the
+signed-off release, and its commit rebuilds it.
+
+| Item | State | Run |
+|---|---|---|
+| Spare plan (specification, "Spare cells"): 48 groups of 27 cells, 1,296 spares and 144 ties (1.6% of release 1.2's placed cells), reach 468 to 503 um | written, inserted by `flow/spares.tcl`, held by the floorplan check in CI | run record "Base with spare cells" |
+| Base, trial 1 (groups at the tile centres) | SIGNOFF FAIL on setup alone: -0.121 ns (2 lane correlator endpoints), every other check of the 29 passing | run record "Base with spare cells" |
+| Base, trial 2 (groups at the emptiest place of each tile) | BASE2_STATE | run record "Base with spare cells" |
+| ECO 1 function: patched RTL, model and testbench | `--only lock,design,bench` PASS (bench 16 of 16, iteration 4,174 cycles with the bit set); coverage and mutants PASS; mutants of the new logic 11 of 12 caught, one seen at no port | run record "ECO 1 trial" |
+| ECO 1 on trial 1's base, metal only | ECO_STATE | run record "ECO 1 trial" |
+| Release 1.3: one `make signoff` from an empty `build/` and `signoff run --release` on both configurations | not run | - |
+
+The base's locked testbench cannot pass unchanged on ECO 1's netlists: its
+`set_rules` case writes 0xFFFFFFFF to address 0x04 to show that an unmapped
+write is ignored, and with ECO 1 that write sets `HOLD_ESTIMATES`. The
+patched testbench moves that write to 0x05; the other 11 base runs pass on
+the patched RTL.
+
+![ECO 1 on trial 1's base: spare groups magenta, the ECO's routed nets red](runs/eco1_trial_nets.png)
+
 ## Targets and results
 
 Every row comes from the run "Release 1.2: one make at 832d2f4 and the
@@ -109,7 +135,18 @@ from an empty `build/` at one commit that passes sign-off and every own
 check, and `signoff run --release` on that build (releases 1.1 and 1.2);
 the scan settle times from the make, with a failure test of that check in
 CI; the report of where the area and power go (`make
-area_power_report`).
+area_power_report`). For release 1.3: the spare plan and its insertion
+stage with the floorplan check's spare targets in CI; the ECO 1 patch with
+its model, testbench, cases and mutant script, whose function sign-off
+passes in CI; the changed-cone check, the spare binding, the route with
+antenna rounds and the ECO's sign-off configuration; the design review of
+both plans (C1 to C15 in `doc/design_review.rst`).
+
+Open for release 1.3: a base with spares that passes sign-off (trial 1
+missed setup by 0.121 ns; trial 2 is in the run record); ECO 1 signed off
+on that base; the release make from an empty `build/` and the release runs
+of both configurations; the base's locked testbench on ECO 1's netlist,
+which its `set_rules` case must fail (see above).
 
 ## Release 1.2 against release 1.1
 
