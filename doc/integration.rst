@@ -829,7 +829,7 @@ ones, so its single table also serves hold at the outputs.
 Spare cells and ECO 1
 ---------------------
 
-The base of release 1.3 carries 48 groups of 27 spare cells (1,296 cells
+The base of release 1.3 carries 48 groups of 28 spare cells (1,344 cells
 and 144 tie cells) for changes in the metal layers, placed as the
 specification's section "Spare cells" gives. They hold constants, draw no
 clock power, and change no port, pin, timing arc or supply. ``make

@@ -587,7 +587,7 @@ Spare cells
 -----------
 
 The base layers carry spare cells, so that a change found after the base is
-made can be made in the metal layers alone. The spares stand in groups of 27
+made can be made in the metal layers alone. The spares stand in groups of 28
 cells on a regular lattice. A late change in this block is most likely a new
 control bit, a new register address, a gated enable or a changed select, and
 the group's mix follows from what such a change needs.
@@ -637,9 +637,11 @@ the group's mix follows from what such a change needs.
      - 2
      - hold repair on a new short path, the design's own hold cell
    * - ``diode_2``
-     - 1
+     - 2
      - antenna repair of a patch net, since a metal-only change can add no
-       diode; the router's layer change is the other means
+       diode; with one a group, the ECO 1 trial found no free diode within
+       40 um of a long net's gate pin, whose group's diode another net had
+       taken
 
 Each group also has three ``conb_1`` tie cells. The spare flops' clock,
 reset, scan enable, scan data and data pins are tied low, so each flop
@@ -688,7 +690,7 @@ to ``reports/spare_plan.txt``.
    * - Groups
      - 48
    * - Spare cells, ties aside
-     - 1,296 (1.6% of the 79,209 placed cells of release 1.2)
+     - 1,344 (1.7% of the 79,209 placed cells of release 1.2)
    * - Tie cells
      - 144
    * - Greatest distance from a register to the nearest spare of each type
@@ -1204,7 +1206,9 @@ through them would be lost. Chain 0 grows by two flops and one core chain
 by one, which keeps chains 1 to 7 within 10%. Setup, hold and antenna
 repairs use only spares and the router: a spare buffer or delay cell is
 bound like a patch cell, and an antenna violation is repaired by binding a
-spare ``diode_2`` to the net, or by the router's change of layer.
+spare ``diode_2`` within 40 um of the gate pin to the net. The router's
+change of layer is not used: the detail router here has no antenna mode,
+and the global router's jumpers would act on every net.
 
 The new bit crosses from ``ring_clk`` to ``clk`` in the holding register
 like bits 0 to 22, and the constraints' bound between the two clocks
@@ -1216,8 +1220,11 @@ The ECO's configuration starts its ``[frozen]`` table from the base's final
 database of the same make and keeps ports, pins, pin order, outline,
 placement and base layers. It keeps the clock tree too, except for the
 added sinks, the new flops on their clock leaf nets. Its own goals are no
-cell added, removed, resized or moved, and no more rerouted nets than the
-patch's estimate. The bench, gate simulation, coverage and mutants run on
+cell added, removed, resized or moved, and at most 200 rerouted nets: the
+patch touches about 60 nets, the 28 clock nets under the double-width rule
+are routed afresh with them, and the detail router rips up and reroutes
+neighbours of the new wires (147 nets in all on the first ECO trial, which
+touched 52 and left the clock nets alone). The bench, gate simulation, coverage and mutants run on
 the patched RTL and testbench. The crossings check takes the holding
 register's new bit as part of the configuration word, loaded by the core
 on its synchronized acknowledge. Timing covers both modes at every corner,

@@ -74,8 +74,9 @@ foreach entry [violating_pins $reports/eco1_antennas_$::env(ECO1_ROUND).txt] {
     }
     set box [$inst getBBox]
     lassign [nearest_diode [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] diode distance
-    if {$diode eq "NULL"} {
-        error "eco1: no free spare diode for $net_name"
+    if {$diode eq "NULL" || $distance > 40.0 * $dbu} {
+        error [format "eco1: no free spare diode within 40 um of %s/%s on %s (nearest %.1f um)" \
+            $inst_name $term $net_name [expr {$diode eq "NULL" ? -1 : $distance / double($dbu)}]]
     }
     $diode setDoNotTouch 0
     [$diode findITerm DIODE] connect $net

@@ -23,7 +23,7 @@ set ::spare_mix {
     sky130_fd_sc_hd__buf_4          1
     sky130_fd_sc_hd__buf_8          1
     sky130_fd_sc_hd__dlygate4sd3_1  2
-    sky130_fd_sc_hd__diode_2        1
+    sky130_fd_sc_hd__diode_2        2
 }
 
 # tie cells of a group; spare inputs are spread evenly over the tie outputs

@@ -1,8 +1,9 @@
 Base with spare cells
 =====================
 
-The base of release 1.3 is the release 1.2 design with 48 groups of 27
-spare cells, inserted after global placement by ``flow/spares.tcl``
+The base of release 1.3 is the release 1.2 design with 48 groups of spare
+cells (27 a group in both trials; the plan now has 28, with a second
+diode, after the ECO 1 trial), inserted after global placement by ``flow/spares.tcl``
 (specification, "Spare cells"). Two trials of the flow from the spare stage
 on were made, each a ``make final`` at 8 threads in a build that kept the
 stages up to scan stitching from the release 1.2 build (the same RTL,

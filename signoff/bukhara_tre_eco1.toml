@@ -46,9 +46,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are added after synthesis; the ports stand in the RTL"
 
-# activity for power; the feed points are the base's
+# activity for power, from the base's workload run (its name carries the
+# patched copy's case folder); the feed points are the base's
 [power]
-workload = "test=workload,case=workload"
+workload = "test=workload,case=workload,cases="
 
 # crossings between clk and ring_clk, as for the base; the holding
 # register's bit 23 (the patch's net eco1_hold_word) belongs to the
@@ -107,6 +108,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# the patch's estimate of rerouted nets (specification, "Metal-only
+# implementation")
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 200

@@ -57,7 +57,7 @@ signed-off release, and its commit rebuilds it.
 
 | Item | State | Run |
 |---|---|---|
-| Spare plan (specification, "Spare cells"): 48 groups of 27 cells, 1,296 spares and 144 ties (1.6% of release 1.2's placed cells), reach 468 to 503 um | written, inserted by `flow/spares.tcl`, held by the floorplan check in CI | run record "Base with spare cells" |
+| Spare plan (specification, "Spare cells"): 48 groups of 28 cells, 1,344 spares and 144 ties (1.7% of release 1.2's placed cells), reach 468 to 503 um; both trials ran with 27 cells a group, one diode fewer | written, inserted by `flow/spares.tcl`, held by the floorplan check in CI | run record "Base with spare cells" |
 | Base, trial 1 (groups at the tile centres) | SIGNOFF FAIL on setup alone: -0.121 ns (2 lane correlator endpoints), every other check of the 29 passing | run record "Base with spare cells" |
 | Base, trial 2 (groups at the emptiest place of each tile) | BASE2_STATE | run record "Base with spare cells" |
 | ECO 1 function: patched RTL, model and testbench | `--only lock,design,bench` PASS (bench 16 of 16, iteration 4,174 cycles with the bit set); coverage and mutants PASS; mutants of the new logic 11 of 12 caught, one seen at no port | run record "ECO 1 trial" |
