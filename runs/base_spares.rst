@@ -12,8 +12,8 @@ synthesis, floorplan, grid, scan and global placement).
 Trial 1: groups at the tile centres
 -----------------------------------
 
-Commit ``62a83d3`` and the mix of ``cc42bf2``'s parent: each group stood on
-its tile's centre, or the nearest clear place in its tile. The spares cost
+Commit ``a5f2aa1``: each group stood on its tile's centre, or the nearest
+clear place in its tile. The spares cost
 setup at every stage from the global route on, and the post-route ECO could
 not win it back.
 

@@ -50,7 +50,7 @@ on the spare types.
 Trial A
 -------
 
-Commit ``ef1f3ca`` with the binding of ``69f786b``'s successor: the gated
+Commit ``4920b86``: the gated
 update drove the tree from its root, the last slot's sign went through the
 forced grid index, and the spine nets kept their wires. Binding used 23
 spares and 4 diodes, and the route was clean in one round (0 router
@@ -83,7 +83,23 @@ afresh from their guides, as the base's post-route ECO does; a patch net
 that spans more than 250 um from a driver other than a buffer takes a
 spare ``buf_4`` beside that driver.
 
-TRIAL_B
+Trial B
+-------
+
+The same base and patch, with those fixes (commit ``46b9f24``, in a folder
+of its own). Binding used 23 spares, 4 repeaters and 4 diodes, touched 58
+nets and dropped the wires of the 28 clock nets under the double-width
+rule. The first route ended with 0 router markers and one antenna
+violation, on the net from the repeater ``spare_g08_buf_4_0`` to
+``spare_g16_o21ai_1_0/B1`` (about 370 um on met3). Group 16's one diode was
+already on another long net (``eco1_01``), so the antenna rounds bound
+diodes 177 and then 200 um away, and neither cleared it; the trial was
+stopped after two rounds and was not signed off.
+
+Cause and fix: one diode a group leaves a gate pin with no diode within
+reach once a neighbouring long net has taken it. The spare plan now has two
+diodes a group, and the antenna rounds bind only a diode within 40 um of
+the pin and stop otherwise, so such a miss shows at once.
 
 Not run in this trial: the ECO on the second base trial, and the base's
 locked testbench on the ECO's routed netlist.
