@@ -40,19 +40,22 @@ if {$ring_buffer ne "NULL"} {
     puts "mutation: clock_ring_pin moved 300 um east"
 }
 
-# remove one spare nand2, move group 2 by 200 um, out of its tile, and
+# remove one spare nand2, move one cell of group 2 out of its tile, and
 # take dont_touch off a spare mux, where the spares are in
 set spare [$block findInst spare_g01_nand2_1_0]
 if {$spare ne "NULL"} {
-    odb::dbInst_destroy $spare
-    puts "mutation: spare_g01_nand2_1_0 removed"
-    foreach inst [$block getInsts] {
-        if {[string match spare_g02_* [$inst getName]]} {
-            lassign [$inst getLocation] x y
-            $inst setLocation [expr {$x + 200000}] $y
+    $spare setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
         }
     }
-    puts "mutation: spare group 2 moved 200 um east"
+    odb::dbInst_destroy $spare
+    puts "mutation: spare_g01_nand2_1_0 removed"
+    set moved [$block findInst spare_g02_sdfrtp_1_0]
+    lassign [$moved getLocation] x y
+    $moved setLocation [expr {$x + 300000}] $y
+    puts "mutation: spare_g02_sdfrtp_1_0 moved 300 um east, out of its tile"
     [$block findInst spare_g03_mux2_1_0] setDoNotTouch 0
     puts "mutation: dont_touch taken off spare_g03_mux2_1_0"
 }
