@@ -92,7 +92,42 @@ its tile.
      - -0.239
      - -0.118
 
-TRIAL2_MORE
+   * - Detailed route (estimate, not extracted)
+     - -0.076
+     - -0.181
+     - -0.076
+   * - Routed, sign-off's extraction
+     - -0.057
+     - -0.152
+     - -0.079
+   * - Post-route ECO, rounds 1 to 3
+     - -0.075, +0.057
+     - -0.162, -0.135, -0.121
+     - -0.075, -0.042, +0.060
+   * - Hold at ff after the ECO rounds
+     - +0.051
+     - +0.070
+     - +0.051
+
+Trial 2 follows release 1.2 to within 0.022 ns at every stage up to the
+routed database, where trial 1 lost 0.095 ns. After its second ECO round
+one endpoint was negative, lane 0's derotator ``i_cosine[18]`` at
+-0.042 ns, with the next at +0.060 ns, and the third round closed it: the
+block met setup at ss (+0.060 ns), hold at ff (+0.051 ns) and the
+electrical limits on sign-off's extraction, release 1.2 having closed at
++0.057 ns. The post-route ECO's rounds changed 21, 3 and 1 cells.
+
+.. code-block:: text
+
+   eco: ECO round 3, setup ss -0.042 -> +0.060 ns, tns ss -0.042 -> 0.000 ns, hold ff +0.051 -> +0.051 ns, ...
+   eco: 7_eco_round_3 meets setup at ss, hold at ff and the electrical limits
+
+Trial 2's picture (spare groups in magenta) shows each group at the
+emptiest spot of its tile, often at an edge of the placed logic or in one
+of its gaps:
+
+.. image:: base_spares_units.png
+
 
 Spares
 ------
