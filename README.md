@@ -222,6 +222,17 @@ so how much of it is the machine's spread is not known.
   build's own; the second refused a missing section, an unreadable line
   and a missing file).
 
+- For release 1.3: the spares' reach is 468 to 503 um, set by the ring
+  node's output registers in the 22 um strip under the south macro row,
+  where no group fits. The ECO's repeater goes to the nearest free
+  `buf_4`, which can be far from its driver once the near ones are taken
+  (200 um on one net of the third ECO trial), and its antenna repair
+  needs a free spare diode within 40 um of the pin. The changed-cone check
+  compares supports, so a change of function over the same support shows
+  only in sign-off's equivalence check. The base's locked testbench was
+  run on ECO 1's RTL (11 of 12 runs pass, `set_rules` as above) and not
+  on its routed netlist.
+
 `signoff/pending` lists each sign-off miss with its figure, and each own
 check that misses (rows that begin with `own:`); it is empty, since the
 release 1.2 build passed sign-off and every own check. The unmet aims are
