@@ -16,8 +16,10 @@ PASS** (29 checks passed, none failed), all 17 own checks passed on it, and
 the make ended with status 0 in 150 minutes. `signoff run --release` on
 that same build then gave **SIGNOFF PASS** (30 checks passed, none
 failed, 32 minutes). The RTL is frozen, and the outline is fixed with it
-(see "RTL freeze and outline" in the specification). The commits after
-`832d2f4` change only documents, run records and a CI test.
+(see "RTL freeze and outline" in the specification). Main has moved on
+since `832d2f4`: it carries the spare cells and the ECO 1 flow of release
+1.3, which is not made yet (see "Release 1.3, in progress" below), and
+release 1.2 rebuilds from its own commit.
 
 Release 1.2 keeps release 1.1's design and changes its flow in three
 places: the placement stage removes chains of rebuffer cells, the
