@@ -41,6 +41,10 @@ DIODE_REACH_UM = 40
 # NAND gate over 370 um broke the slew limit.
 REPEATER = "sky130_fd_sc_hd__buf_4"
 
+# A repeater farther than this from its driver would leave the long wire on
+# the driver, and on the third trial its own input broke the antenna rule.
+REPEATER_REACH_UM = 50
+
 BUFFERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal")
 
 

@@ -101,5 +101,24 @@ reach once a neighbouring long net has taken it. The spare plan now has two
 diodes a group, and the antenna rounds bind only a diode within 40 um of
 the pin and stop otherwise, so such a miss shows at once.
 
-Not run in this trial: the ECO on the second base trial, and the base's
-locked testbench on the ECO's routed netlist.
+Trial C
+-------
+
+The binding of trial B on the final database of base trial 2 (which met
+setup at +0.060 ns), in a folder of its own. Binding used 23 spares, 7
+repeaters and 5 diodes, touched 64 nets and dropped the wires of the 28
+clock nets under the double-width rule. The route ended with 0 router
+markers and 3 antenna violations: two on the inputs of
+``spare_g16_o21ai_1_0`` (``A2`` on ``eco1_01``, ``B1`` on ``eco1_03``),
+where group 16's one diode was already on ``eco1_01``, and one on the input
+of a repeater that the binding had taken 200 um from its driver, since the
+near ones were used. The antenna round found no free diode within 40 um of
+``B1`` (nearest 210 um) and stopped, as it now must.
+
+This is the miss that the plan's fix answers: the change could not be made
+in metal alone with one diode a group, on either base. The plan now has
+two diodes a group, which neither trial base has, and a repeater is bound
+only within 50 um of its driver. A base with the new mix has not run.
+
+Not run in these trials: an ECO sign-off on a base that itself passes,
+and the base's locked testbench on the ECO's routed netlist.

@@ -440,6 +440,9 @@ def main():
             if span < long_span or not free_buffers:
                 continue
             buffer = min(free_buffers, key=lambda inst: abs(centre(inst)[0] - source[0]) + abs(centre(inst)[1] - source[1]))
+            if abs(centre(buffer)[0] - source[0]) + abs(centre(buffer)[1] - source[1]) > scope.get("REPEATER_REACH_UM", 0) * units:
+                print("eco_bind: no free repeater within reach of %s" % iterm_name(driver))
+                continue
             free_buffers.remove(buffer)
             inner = odb.dbNet_create(block, net.getName() + "_source")
             buffer.setDoNotTouch(False)
