@@ -63,7 +63,7 @@ signed-off release, and its commit rebuilds it.
 | Base, trial 1 (groups at the tile centres) | SIGNOFF FAIL on setup alone: -0.121 ns (2 lane correlator endpoints), every other check of the 29 passing | run record "Base with spare cells" |
 | Base, trial 2 (groups at the emptiest place of each tile) | through the post-route ECO on sign-off's extraction: setup +0.060 ns at ss, hold +0.051 ns at ff, slew and capacitance within their limits (release 1.2: +0.057 ns); its whole sign-off run was not finished at this commit | run record "Base with spare cells" |
 | ECO 1 function: patched RTL, model and testbench | `--only lock,design,bench` PASS (bench 16 of 16, iteration 4,174 cycles with the bit set); coverage and mutants PASS; mutants of the new logic 11 of 12 caught, one seen at no port | run record "ECO 1 trial" |
-| ECO 1 on trial 1's base, metal only | trial A: equivalence with the resynthesized patched RTL, frozen (no cell added, removed, moved or resized; 3 added clock sinks), crossings, structure, antenna, the patched bench and gate simulation on the ECO's netlists pass; routing, LVS, parasitics and DRC failed on 19 clock spine nets left open by the incremental route, electrical on the core copy's long output net, slack on the base's own miss; trial B, with both fixed, stopped on an antenna violation with no spare diode in reach, which the plan's second diode a group answers | run record "ECO 1 trial" |
+| ECO 1 on trial 1's base, metal only | trial A: equivalence with the resynthesized patched RTL, frozen (no cell added, removed, moved or resized; 3 added clock sinks), crossings, structure, antenna, the patched bench and gate simulation on the ECO's netlists pass; routing, LVS, parasitics and DRC failed on 19 clock spine nets left open by the incremental route, electrical on the core copy's long output net, slack on the base's own miss; trial B, with both fixed, stopped on an antenna violation with no spare diode in reach; trial C on base trial 2 stopped the same way (3 violations, one group's single diode taken); the plan's second diode a group answers both, and no base with it has run | run record "ECO 1 trial" |
 | Release 1.3: one `make signoff` from an empty `build/` and `signoff run --release` on both configurations | not run | - |
 
 The base's locked testbench cannot pass unchanged on ECO 1's netlists: its
@@ -228,7 +228,7 @@ so how much of it is the machine's spread is not known.
   node's output registers in the 22 um strip under the south macro row,
   where no group fits. The ECO's repeater goes to the nearest free
   `buf_4`, which can be far from its driver once the near ones are taken
-  (200 um on one net of the third ECO trial), and its antenna repair
+  (200 um on one net of ECO trial C, before repeaters were held within 50 um), and its antenna repair
   needs a free spare diode within 40 um of the pin. The changed-cone check
   compares supports, so a change of function over the same support shows
   only in sign-off's equivalence check. The base's locked testbench was
