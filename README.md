@@ -270,7 +270,7 @@ KLayout, and the sky130A kit with its SRAM macros (`PDK_ROOT`).
 | `python3 scripts/slack_shift.py A B` | how far each of the 500 worst setup endpoints moved between two sign-off runs' timing folders |
 
 `build/` holds every generated file and may be a link to a cache folder.
-`make ci` takes about 12 minutes on 15 cores (12 minutes 13 seconds in a clean clone of `d48af5a` with an empty `HOME`).
+`make ci` takes about 13 to 16 minutes on 15 cores (16 minutes in a clean clone of `e445350` with an empty `HOME`, beside two layout runs, 20 of 20 steps passing).
 
 ## Documents
 
