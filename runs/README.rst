@@ -352,3 +352,30 @@ figure.
      - 0 on met1 to met4
      - 0
      - 762,955 (cells), 50.5% of the core
+   * - Base with spare cells, trial 1 (groups at the tile centres)
+     - a5f2aa1 (flow from the spare stage, on the release 1.2 build's earlier stages)
+     - GDS, whole sign-off run, FAIL on setup alone (28 other checks pass)
+     - -0.121, extracted (routed -0.152)
+     - -0.171
+     - +0.070 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 775,620 (cells)
+   * - Base with spare cells, trial 2 (groups at the emptiest place of each tile)
+     - cc42bf2 (flow from the spare stage, as trial 1)
+     - GDS, whole sign-off run, SIGNOFF PASS (30 checks); own checks not run
+     - +0.060, extracted (routed -0.079)
+     - 0
+     - +0.051 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 775,620 (cells)
+   * - ECO 1 trial (A, B, C)
+     - 4920b86 (A), 46b9f24 (B, C)
+     - A: GDS and whole sign-off run, FAIL (19 spine nets open); B and C: stopped on antenna violations
+     - A: -0.157, extracted
+     - -
+     - -
+     - -
+     - A: 45 DRC markers on the open spine nets
+     - no cell added, removed, moved or resized

@@ -141,5 +141,52 @@ greatest distance from a register to the nearest spare of a type is 468 to
 node's output registers in the strip under the south macro row, which no
 group can reach, since the strip is 22 um high.
 
-Not run on either trial: the whole sign-off run of the base with the
-emptiest-place groups, which the release build will make.
+Trial 2's whole sign-off run (``signoff run signoff/bukhara_tre.toml``
+on its build, at commit ``cc42bf2``) gave **SIGNOFF PASS** with 30 checks
+passed, the record check among them (its figures within 2% of release
+1.2's):
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 394 s
+   PASS  drc          3 of 3 items passed, 1882 s
+   figures: ... cell_area_um2=7.7562e+05 ... power_mw=122.62 ... setup_slack_ns=0.059956 hold_slack_ns=0.051154
+   SIGNOFF PASS bukhara_tre: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Trial 1
+     - Trial 2
+   * - Spare cells, ties aside
+     - 0
+     - 1,296
+     - 1,296
+   * - Cell area (um2)
+     - 762,955
+     - 775,620
+     - 775,620
+   * - Setup at ss, final
+     - +0.057
+     - -0.121
+     - +0.060
+   * - Hold at ff, final
+     - +0.051
+     - +0.070
+     - +0.051
+   * - Workload power (mW)
+     - 122.58
+     - -
+     - 122.62
+   * - Sign-off
+     - PASS, 29 checks
+     - FAIL on setup
+     - PASS, 30 checks
+
+Not run on trial 2: the own checks (clock tree, stage margins, RC
+correlation, scan, floorplan on the final database), so its skew and
+stage margins are not known, and the make's time, since it ran beside
+other runs. Trial 2 has 27 cells a group; the plan now has 28 (a second
+diode), which no base has run with.
