@@ -63,7 +63,7 @@ signed-off release, and its commit rebuilds it.
 | Base, trial 1 (groups at the tile centres) | SIGNOFF FAIL on setup alone: -0.121 ns (2 lane correlator endpoints), every other check of the 29 passing | run record "Base with spare cells" |
 | Base, trial 2 (groups at the emptiest place of each tile, 27 cells a group) | **SIGNOFF PASS**, 30 checks (setup +0.060 ns at ss, hold +0.051 ns at ff, power 122.62 mW, cell area 775,620 um2; release 1.2: +0.057 ns, 762,955 um2); own checks not run | run record "Base with spare cells" |
 | ECO 1 function: patched RTL, model and testbench | `--only lock,design,bench` PASS (bench 16 of 16, iteration 4,174 cycles with the bit set); coverage and mutants PASS; mutants of the new logic 11 of 12 caught, one seen at no port | run record "ECO 1 trial" |
-| ECO 1 on trial 1's base, metal only | trial A: equivalence with the resynthesized patched RTL, frozen (no cell added, removed, moved or resized; 3 added clock sinks), crossings, structure, antenna, the patched bench and gate simulation on the ECO's netlists pass; routing, LVS, parasitics and DRC failed on 19 clock spine nets left open by the incremental route, electrical on the core copy's long output net, slack on the base's own miss; trial B, with both fixed, stopped on an antenna violation with no spare diode in reach; trial C on base trial 2 stopped the same way (3 violations, one group's single diode taken); the plan's second diode a group answers both, and no base with it has run | run record "ECO 1 trial" |
+| ECO 1, metal only (trials A and B on base trial 1, C on base trial 2) | trial A: equivalence with the resynthesized patched RTL, frozen (no cell added, removed, moved or resized; 3 added clock sinks), crossings, structure, antenna, the patched bench and gate simulation on the ECO's netlists pass; routing, LVS, parasitics and DRC failed on 19 clock spine nets left open by the incremental route, electrical on the core copy's long output net, slack on the base's own miss; trial B, with both fixed, stopped on an antenna violation with no spare diode in reach; trial C on base trial 2 stopped the same way (3 violations, one group's single diode taken); the plan's second diode a group answers both, and no base with it has run | run record "ECO 1 trial" |
 | Release 1.3: one `make signoff` from an empty `build/` and `signoff run --release` on both configurations | not run | - |
 
 The base's locked testbench cannot pass unchanged on ECO 1's netlists: its
