@@ -236,10 +236,14 @@ so how much of it is the machine's spread is not known.
   on its routed netlist.
 
 `signoff/pending` lists each sign-off miss with its figure, and each own
-check that misses (rows that begin with `own:`); it is empty, since the
-release 1.2 build passed sign-off and every own check. The unmet aims are
-not limits of the specification or of sign-off, so they stand in the table
-above and not in a pending row.
+check that misses (rows that begin with `own:`). It has no row for
+`bukhara_tre`: release 1.2's build and base trial 2 both pass its
+sign-off. Its rows for `bukhara_tre_eco1` are the misses of ECO 1's last
+signed-off trial (trial A, run record "ECO 1 trial"), each with what has
+been done about it, and two own rows give the antenna miss of trials B
+and C and the own checks that base trial 2 did not run. The unmet aims of
+release 1.2 are not limits of the specification or of sign-off, so they
+stand in the table above and not in a pending row.
 
 ## Using the repository
 
