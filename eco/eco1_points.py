@@ -81,6 +81,14 @@ REDRIVE_BUFFERS = ("sky130_fd_sc_hd__buf_8", "sky130_fd_sc_hd__buf_4", "sky130_f
 REDRIVE_REACH_UM = 200
 NO_REDRIVE = ("update", "winner_index2", "winner_index3")
 
+# Where the base net's driver is itself a buffer, the re-driving spare reads
+# that buffer's input net and drives only the far spare loads. On the make
+# from an empty build at 70e18cf, the hold word's load enable came from a
+# placer buf_1, whose wire to the re-driving spare 160 um away broke the
+# slew limit at ss (0.788 ns, limit 0.75 ns); its input net comes from a
+# nor2b_4 35 um from it.
+REDRIVE_FROM_BUFFER_INPUT = True
+
 BUFFERS = ("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__dlygate", "sky130_fd_sc_hd__dlymetal")
 
 

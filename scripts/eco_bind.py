@@ -546,7 +546,6 @@ def main():
             buffer = min(usable, key=lambda inst: (redrive_types.index(inst.getMaster().getName()),
                                                    abs(centre(inst)[0] - source[0]) + abs(centre(inst)[1] - source[1])))
             candidates.remove(buffer)
-            inner = odb.dbNet_create(block, "eco1_" + re.sub(r"[^A-Za-z0-9_]", "_", name) + "_source")
             buffer.setDoNotTouch(False)
             for iterm in buffer.getITerms():
                 if iterm.getNet() is not None and iterm.getMTerm().getSigType() not in ("POWER", "GROUND"):
@@ -554,17 +553,42 @@ def main():
                     held_nets.add(iterm.getNet().getName())
                     iterm.getNet().setDoNotTouch(False)
                     iterm.disconnect()
-            driver.disconnect()
-            driver.connect(inner)
-            buffer.findITerm("A").connect(inner)
-            buffer.findITerm("X").connect(net)
+            # A base buffer as the driver: the spare reads that buffer's
+            # input net, one stage earlier and with the same value, and
+            # drives the far spare loads alone, so that the base buffer
+            # keeps its own loads and no long wire. Else the spare takes the
+            # driver's place and drives the whole net.
+            upstream = None
+            if scope.get("REDRIVE_FROM_BUFFER_INPUT") and driver.getInst().getMaster().getName().startswith(
+                    "sky130_fd_sc_hd__buf_"):
+                upstream = driver.getInst().findITerm("A").getNet()
+                if upstream is None or driver_of(upstream) is None:
+                    upstream = None
+            if upstream is not None:
+                branch = odb.dbNet_create(block, "eco1_" + re.sub(r"[^A-Za-z0-9_]", "_", name) + "_branch")
+                for iterm in far:
+                    iterm.disconnect()
+                    iterm.connect(branch)
+                buffer.findITerm("A").connect(upstream)
+                buffer.findITerm("X").connect(branch)
+                moved_iterms.append(buffer.findITerm("A"))
+                redriven.append(branch)
+                touched.update([upstream.getName(), branch.getName(), net.getName()])
+                tapped = " from %s's input %s" % (driver.getInst().getName(), upstream.getName())
+            else:
+                inner = odb.dbNet_create(block, "eco1_" + re.sub(r"[^A-Za-z0-9_]", "_", name) + "_source")
+                driver.disconnect()
+                driver.connect(inner)
+                buffer.findITerm("A").connect(inner)
+                buffer.findITerm("X").connect(net)
+                redriven.append(net)
+                touched.update([inner.getName(), net.getName()])
+                tapped = ""
             buffer.setDoNotTouch(True)
-            redriven.append(net)
-            touched.update([inner.getName(), net.getName()])
             distance = (abs(centre(buffer)[0] - source[0]) + abs(centre(buffer)[1] - source[1])) / units
             span = farthest / units
-            redrive_lines.append("%s re-drives %s (%s, spares up to %.0f um away) for %s, %.1f um from it"
-                                 % (buffer.getName(), net.getName(), name, span, iterm_name(driver), distance))
+            redrive_lines.append("%s re-drives %s (%s, spares up to %.0f um away) for %s, %.1f um from it%s"
+                                 % (buffer.getName(), net.getName(), name, span, iterm_name(driver), distance, tapped))
             print("eco_bind: re-drive %s" % redrive_lines[-1])
     with open(os.path.join(report_dir, "redrives.txt"), "w") as report:
         for line in redrive_lines:
