@@ -1199,7 +1199,11 @@ repeater within 50 um of its driver (``buf_4``, else ``buf_8`` or
 ``buf_2``). A base net that the patch reads, with a spare load more than
 100 um from its driver and base loads of its own, is re-driven by the
 strongest free spare buffer within 200 um of the driver and nearer it than
-that load, so that the base's driver keeps a short wire. A gate pin more
+that load, so that the base's driver keeps a short wire. Where that driver
+is itself a base buffer, the spare reads the buffer's input net (the same
+value, one stage earlier) and drives the far spare loads alone, and the
+base buffer keeps its own loads; else the spare takes the driver's place
+and drives the whole net. A gate pin more
 than 200 um from its driver on a new wire gets the free spare ``diode_2``
 within 40 um of it. The script rewires the points and writes a
 report of every spare used, with its distance from its anchor. It then

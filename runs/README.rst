@@ -406,3 +406,12 @@ figure.
      - 0 on met1 to met4
      - 0
      - 775,631 (cells)
+   * - "Release 1.3 rebuild: one make from an empty build at 70e18cf, and ECO 1 at b0a6fc4"
+     - 70e18cf (one make, empty build); b0a6fc4 (ECO 1 on a copy of that base)
+     - GDS; base SIGNOFF PASS (29), release run PASS (30); ECO 1 at 70e18cf SIGNOFF FAIL (slew 0.788 ns); ECO 1 at b0a6fc4 SIGNOFF PASS (30), release run PASS (31)
+     - base +0.005; ECO 1 +0.004 at 70e18cf, +0.015 at b0a6fc4, extracted
+     - 0
+     - base +0.049, ECO 1 +0.049 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 775,680 (cells)

@@ -215,4 +215,8 @@ gave SIGNOFF PASS with 31 checks::
     SIGNOFF PASS bukhara_tre_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 ``runs/signoff.csv``, ``runs/stage_margins.csv`` and
-``runs/rc_correlation.*`` are copied from this build's clone.
+``runs/rc_correlation.*`` were copied from this build's clone (as
+committed from ``dc70329`` on); they now hold the figures of run record
+"Release 1.3 rebuild: one make from an empty build at 70e18cf, and ECO 1
+at b0a6fc4", which also gives the result of a make from an empty
+``build/`` of this record's files: its ECO 1 failed sign-off on slew.

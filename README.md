@@ -20,7 +20,16 @@ checks (and `signoff run --release`, 30 checks), and ECO 1
 one make from an empty `build/` at one commit: the base's layout stages
 ran in a make at `11f8b80`, and `make signoff` at `250747f`, which changes
 only ECO 1's files, kept them by content and ran everything after (see
-"Release 1.3" below). The RTL is frozen at `c3f9891`, and the outline
+"Release 1.3" below). A rebuild of that design by one `make signoff`
+from an empty `build/` at `70e18cf` (whose design, flow, ECO and sign-off
+files equal `250747f`'s) gave the base SIGNOFF PASS again, but ECO 1
+SIGNOFF FAIL on slew (0.788 ns against 0.75 ns on the hold word's load
+enable), since the detailed router does not repeat itself between makes:
+`250747f` does not always rebuild to a pass. `b0a6fc4` fixes ECO 1's
+binding, and ECO 1 at `b0a6fc4` on that make's base gives SIGNOFF PASS
+(run record "Release 1.3 rebuild: one make from an empty build at 70e18cf,
+and ECO 1 at b0a6fc4"); one make from an empty `build/` at `b0a6fc4` or
+later has not run. The RTL is frozen at `c3f9891`, and the outline
 with it (see "RTL freeze and outline" in the specification). Release 1.2
 (`832d2f4`) stays buildable from its own commit.
 
@@ -38,7 +47,7 @@ against release 1.1" below).
 
 | Release | Commit | Verdict | Build |
 |---|---|---|---|
-| 1.3 | `250747f` | base: `make signoff` SIGNOFF PASS, own checks 17 of 17, `--release` SIGNOFF PASS (30 checks); ECO 1: `make signoff` SIGNOFF PASS (30 checks), own checks 11 of 11, `--release` SIGNOFF PASS (31 checks) | the base's layout stages from a make at `11f8b80` in an empty `build/`, the rest from `make signoff` at `250747f` in that build |
+| 1.3 | `250747f` | base: `make signoff` SIGNOFF PASS, own checks 17 of 17, `--release` SIGNOFF PASS (30 checks); ECO 1: `make signoff` SIGNOFF PASS (30 checks), own checks 11 of 11, `--release` SIGNOFF PASS (31 checks) | the base's layout stages from a make at `11f8b80` in an empty `build/`, the rest from `make signoff` at `250747f` in that build; one make from an empty `build/` of the same files (at `70e18cf`): base PASS, ECO 1 FAIL on slew, fixed in `b0a6fc4` (see "Rebuild of release 1.3") |
 | 1.2 | `832d2f4` | `make signoff`: SIGNOFF PASS, own checks 17 of 17; `signoff run --release`: SIGNOFF PASS, 30 checks | one make from an empty `build/` |
 | 1.1 | `c5f9129` | `make signoff`: SIGNOFF PASS, own checks 16 of 16; `signoff run --release`: SIGNOFF PASS, 30 checks | one make from an empty `build/` |
 | 1.0 | `e806b6d` | `signoff run --release`: SIGNOFF PASS, 30 checks | the fourth full pass, whose flow ran as two makes in one build |
@@ -49,9 +58,10 @@ signoff/bukhara_tre.toml --release` (for release 1.3 also `signoff run
 signoff/bukhara_tre_eco1.toml --release`; give each `--release` run its own
 `--out` if the make's sign-off folders are still wanted). Release 1.3's
 build is rebuilt by `make signoff` at `250747f` from an empty `build/`;
-that exact sequence has not run, and since two makes at 8 threads do not
-always repeat exactly, its figures may differ a little from the release
-build's. Release 1.0's flow was also run as
+that sequence ran at `70e18cf`, with the same files, and its ECO 1
+sign-off failed on slew (see "Rebuild of release 1.3" below): rebuild
+with the binding of `b0a6fc4` or later, whose ECO 1 passed on that
+make's base. Release 1.0's flow was also run as
 one make at `49356b1` (same flow files): SIGNOFF PASS at +0.030 ns, with
 the clock-tree stage margin 15 ps past its bound (run record "Rerun of
 the fourth pass's flow: one make from an empty build at 49356b1").
@@ -102,6 +112,39 @@ in the run records "Base with spare cells" and "ECO 1 trial".
 
 ![ECO 1 on the release 1.3 base: its routed nets red, spare groups magenta](runs/release_1_3_eco1_nets.png)
 
+### Rebuild of release 1.3
+
+Run record "Release 1.3 rebuild: one make from an empty build at 70e18cf,
+and ECO 1 at b0a6fc4". One `make signoff` from an empty `build/` in a
+fresh clone at `70e18cf` (8 threads; 246 minutes, status 2) repeated the
+release build exactly up to global routing; its detailed route differed
+(31 antenna violations after the first route, against 24), and so did
+every figure after it.
+
+| Configuration | Make at `70e18cf` | `signoff run --release` | Figures |
+|---|---|---|---|
+| `bukhara_tre` | **SIGNOFF PASS**, 29 checks; own checks 17 of 17 | **SIGNOFF PASS**, 30 checks | setup +0.005 ns at ss (the same endpoint), hold +0.049 ns at ff, skew 0.583 ns, insertion 3.189 ns, stage margins -0.015, -0.227, -0.122 ns, RC correlation 0.206 / 0.056 ns, 775,680 um2, 122.61 mW |
+| `bukhara_tre_eco1` | **SIGNOFF FAIL**, electrical: `spare_g04_buf_8_0/A` and `place19730/X` at 0.788 ns (limit 0.75 ns) at ss; 29 other checks passed; own checks 11 of 11 | not run | setup +0.004 ns, hold +0.049 ns |
+
+The failing cone is the hold word's load enable: a placer `buf_1` drove
+the 160 um wire to the spare `buf_8` that re-drives its net (no spare
+buffer lies within 138 um of it); on the release build the same wire
+stayed under the limit. `b0a6fc4` changes the binding: where a re-driven
+base net's driver is itself a buffer, the spare reads that buffer's input
+net (here from a `nor2b_4` 35 um away) and drives only the far spare loads.
+On a copy of the make's base (platform and flow copied, every base stage
+kept by content), `make eco1` and ECO 1's sign-off at `b0a6fc4` gave:
+
+| Configuration | At `b0a6fc4` on the `70e18cf` base | `signoff run --release` | Figures |
+|---|---|---|---|
+| `bukhara_tre_eco1` | **SIGNOFF PASS**, 30 checks; own checks 11 of 11 | **SIGNOFF PASS**, 31 checks | setup +0.015 ns, hold +0.049 ns; frozen passes with the metal-only keep set, 0 cells added, removed, resized or moved, 138 nets rerouted (goal 200); skew 0.575 ns, insertion 3.186 ns; 122.63 mW |
+
+This is not one make from an empty `build/` at one commit: that make at
+`b0a6fc4` or later (about 250 minutes, then the two release runs) is
+open.
+
+![ECO 1 at b0a6fc4 on the rebuilt base: its routed nets red, spare groups magenta](runs/release_1_3_rebuild_eco1_nets.png)
+
 ## Targets and results
 
 This table is release 1.2's; release 1.3's figures are in the table of
@@ -145,10 +188,14 @@ records.
 How the run was made: a fresh clone at `832d2f4`, `build/` linked to an
 empty folder, and `make signoff` (`FLOW_THREADS=8` by default), on a quiet
 machine. `signoff
-run --release` then ran on the same build. The figures are in
+run --release` then ran on the same build. Its figures are in
 `runs/signoff.csv`, `runs/stage_margins.csv` and
-`runs/rc_correlation.csv`, copied from that run's clone, and the
-integration notes (`doc/integration.rst`) quote the same build.
+`runs/rc_correlation.csv` as committed at `832d2f4`, and the integration
+notes (`doc/integration.rst`) quote the same build. On main those three
+files now hold the release 1.3 rebuild's figures: the base's row, stage
+margins and RC correlation from the make at `70e18cf`, and ECO 1's row
+from its sign-off at `b0a6fc4` (run record "Release 1.3 rebuild: one make
+from an empty build at 70e18cf, and ECO 1 at b0a6fc4").
 
 ## What is closed and what is open
 
@@ -181,11 +228,14 @@ and on ECO 1 (SIGNOFF PASS, 30 and 31 checks); the base's locked testbench on EC
 
 Open for release 1.3: one `make signoff` from an empty `build/` at the
 release commit, which the release build was not (its base stages came
-from a make at `11f8b80`, see above); the targets table and the
+from a make at `11f8b80`, see above); such a make at `70e18cf` ran, and
+its ECO 1 failed sign-off on slew, fixed in `b0a6fc4` but not yet proved
+by a make from an empty `build/` at that commit; the targets table and the
 integration notes' figures still give release 1.2's build where the run
 record gives release 1.3's; setup at ss keeps only +0.013 ns on the base
 and +0.011 ns on ECO 1 (release 1.2: +0.057 ns), and the skew 0.598 ns
-of its 0.6 ns bound on the base.
+of its 0.6 ns bound on the base; the rebuild at `70e18cf` kept +0.005 ns
+of setup on its base.
 
 ## Release 1.2 against release 1.1
 
@@ -272,7 +322,10 @@ so how much of it is the machine's spread is not known.
   not cover. The base's setup is spread over about 0.1 ns by small changes
   in placement (+0.060, -0.046 and +0.013 ns on three bases with the same
   groups but one, run record "Base with spare cells"), so a rebuild may
-  land either side of zero. The changed-cone check compares supports, so a
+  land either side of zero; two makes of the same base inputs gave +0.013
+  and +0.005 ns, parting at the detailed route. ECO 1's slew miss on
+  the rebuilt base shows that a binding that passes on one route of the
+  base may fail on another. The changed-cone check compares supports, so a
   change of function over the same support shows only in sign-off's
   equivalence check. Jumper insertion by the router
   (`repair_antennas -jumper_only`) broke the double-width clock nets'
