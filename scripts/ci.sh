@@ -46,6 +46,7 @@ rm -f build/ci/beside.result
     step xcheck make xcheck
     step latency make latency
     step latency_fails bash tests/latency_fails.sh
+    step reset_check_fails bash tests/reset_check_fails.sh
     step formal make formal
     step fit_layer_rc_fails bash tests/fit_layer_rc_fails.sh
 

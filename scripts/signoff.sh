@@ -54,6 +54,7 @@ rm -f build/own_checks/beside.result
     check rc_correlation_fails bash tests/rc_correlation_fails.sh $flow/5_global_route.odb
     check stage_margins_fails bash tests/stage_margins_fails.sh $flow
     check latency_fails bash tests/latency_fails.sh
+    check reset_check_fails bash tests/reset_check_fails.sh
     check scan_shift_fails bash tests/scan_sim_fails.sh
     check fit_layer_rc_fails bash tests/fit_layer_rc_fails.sh
     echo "$passed $failed ${failures[*]:-}" > build/own_checks/beside.result

@@ -202,7 +202,6 @@ module bukhara_tre_tb;
     longint cycle = 0;
     longint last_progress = 0;
     reg rst_n_prev = 0;
-    int reset_edges = 0;
 
     // written only by the main sequence
     int epoch = 0;
@@ -230,7 +229,6 @@ module bukhara_tre_tb;
     always @(posedge clk) begin
         cycle <= cycle + 1;
         rst_n_prev <= rst_n;
-        reset_edges <= rst_n ? 0 : reset_edges + 1;
         if ((smp_valid && smp_ready) || (llr_valid && llr_ready) || (sym_valid && sym_ready) || (est_valid && est_ready)
             || ring_out_valid)
             last_progress <= cycle;
@@ -490,8 +488,7 @@ module bukhara_tre_tb;
             previous_end <= 0;
         end else begin
             // no transfer while the core is in reset
-            // A gate-level start may leave a flop set until the first clock edge has seen the reset level.
-            if (!rst_n && reset_edges >= 3 && (smp_ready || llr_ready || sym_valid || est_valid))
+            if (!rst_n && !rst_n_prev && (smp_ready || llr_ready || sym_valid || est_valid))
                 fail($sformatf("core in reset but smp_ready %0d llr_ready %0d sym_valid %0d est_valid %0d",
                                smp_ready, llr_ready, sym_valid, est_valid));
 
@@ -578,7 +575,6 @@ module bukhara_tre_tb;
     reg [8:0] rx_log [0:RING_SLOTS-1];
     reg [8:0] in_log [0:RING_SLOTS-1];
     reg ring_rst_prev = 0;
-    int ring_reset_edges = 0;
     int ring_quiet = 0;
     bit ring_seen_low = 0;
 
@@ -588,7 +584,6 @@ module bukhara_tre_tb;
         here = ring_cycle + 1;
         ring_cycle <= here;
         ring_rst_prev <= ring_rst_n;
-        ring_reset_edges <= ring_rst_n ? 0 : ring_reset_edges + 1;
 
         // record what was on the ports in the cycle that ends here
         rx_log[ring_cycle % RING_SLOTS] <= {ring_out_valid, ring_out_data};
@@ -610,7 +605,7 @@ module bukhara_tre_tb;
         if (!ring_rst_n || !ring_rst_prev) begin
             ring_quiet <= 0;
             ring_seen_low <= 0;
-            if (!ring_rst_n && ring_reset_edges >= 3 && ring_out_valid)
+            if (!ring_rst_n && !ring_rst_prev && ring_out_valid)
                 fail("ring in reset but ring_out_valid high");
         end else begin
             if (!ring_in_valid)
