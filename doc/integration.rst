@@ -538,10 +538,11 @@ packet is lost and must be sent again. The register file of the reset slice
 returns to its reset values, and its core fetches them before its next
 iteration, so you must write ``TIMING_STEP`` and ``FREQ_STEP`` again. A
 ``SCRATCH`` value that reads back as zero shows that this has happened. The
-status copy reads zero until the core's next snapshot arrives a few cycles
-later. The slice's core is not reset and goes on with its iteration, and a
-configuration fetch that meets the ring reset waits for its end. To lose no
-packet, reset one slice's ring only while the ring is idle.
+status copy reads zero until the core's next snapshot arrives by the fifth
+``ring_clk`` edge after the release. The slice's core is not reset and goes
+on with its iteration, and a configuration fetch that meets the ring reset
+waits for its end. To lose no packet, reset one slice's ring only while the
+ring is idle.
 
 ``rst_n`` of one slice alone leaves the ring running in both slices and
 keeps the register file. The core clears its banks, estimates and counters,

@@ -11,7 +11,9 @@ Every link is a valid and ready handshake. A beat transfers on a rising edge
 of its clock at which both valid and ready are high. Every port has a register
 next to its pin, and no ready output depends combinationally on a valid
 input. While valid is high and the beat has not transferred, the sender must
-hold the beat unchanged, and the block does the same on its outputs.
+hold the beat unchanged, and the block does the same on its outputs. A beat
+that must wait is held in its link's two-entry skid buffer, so up to two beats
+are taken before ready falls.
 
 .. list-table::
    :header-rows: 1
@@ -196,10 +198,11 @@ Each iteration presents exactly one estimate word, then its N soft symbols in
 symbol order, with ``sym_last`` on symbol N-1. An estimate word stays on
 ``est_data`` until it is accepted. The sequencer does not write the next
 iteration's word while the previous one is unaccepted, so the next iteration
-stops before its re-demodulation pass until then. ``sym_ready`` low stops the
-re-demodulation pass after the FIFO's 16 entries are taken, and stops the
-next iteration from starting once its last symbol is issued. ``sym_ready`` and
-``est_ready`` may be low together for any time, and neither word is lost.
+stops before its re-demodulation pass until then. ``sym_ready`` low stops issue
+once 16 soft symbols are unaccepted. An iteration ends when its
+re-demodulation pass has issued its last slot, so the next iteration can start
+and present its word while up to 16 earlier soft symbols are unaccepted.
+``sym_ready`` and ``est_ready`` may be low together for any time, and neither word is lost.
 
 Where requests meet
 -------------------
@@ -216,6 +219,9 @@ Where requests meet
    * - A set waiting for a release, and the next burst's first beat for that bank
      - the order is free: the set is discarded as naming an empty bank, or
        it waits for the new burst and runs on it
+   * - A set's first beat and the first or last beat of a burst for its bank,
+       taken in the same cycle or one cycle apart
+     - the order is free
    * - A first beat that arrives while a burst or set is open
      - the open burst or set is closed at once at the previous beat, even if
        the new one must then wait
@@ -312,7 +318,7 @@ cleared by ``ring_rst_n``.
      - ``FREQ_STEP``
      - RW
      - 512
-     - bits 15:0, base frequency step in 2^-20 turn per symbol
+     - bits 15:0, unsigned, base frequency step in 2^-20 turn per symbol
    * - 0x03
      - ``SCRATCH``
      - RW
@@ -363,7 +369,7 @@ cleared by ``ring_rst_n``.
      - ``ITERATIONS``
      - R
      - 0
-     - iterations completed
+     - iterations ended
 
 Test ports
 ----------

@@ -18,8 +18,8 @@ A burst of up to 1,024 QPSK symbols arrives on the sample link at two samples
 per symbol. One beat carries one symbol period, that is two complex samples.
 ``smp_first`` marks the first beat of a burst and ``smp_last`` its last beat.
 Bursts alternate between the two sample banks, starting with bank 0 after a
-core reset. ``smp_ready`` stays low while the bank that the next burst will go
-to is not empty, so the decoder always knows which bank holds a burst. Every
+core reset. The next burst waits while the bank that it will go to is not
+empty, so the decoder always knows which bank holds a burst. Every
 sample bank has its own timing, frequency and phase estimate, which is cleared
 when a new burst starts in that bank.
 
@@ -379,7 +379,7 @@ this order:
    * - Being written
      - the set waits until the burst is complete; counted once in ``SETS_WAITED``
    * - Empty
-     - the set is accepted up to ``llr_last`` and discarded; counted in ``SETS_EMPTY``
+     - the set is accepted up to ``llr_last`` and discarded; counted in ``SETS_EMPTY`` only
    * - Full, with no free posterior bank
      - the set waits
    * - Full, with a free posterior bank
@@ -387,8 +387,9 @@ this order:
 
 A set longer than its burst has the extra symbols ignored (``SETS_LONG``),
 and a shorter one has the missing LLRs taken as zero (``SETS_SHORT``). Beats
-after the 1,024th are discarded. A beat with ``llr_first`` that arrives while
-a set is open closes that set at the previous beat. Beats with no set open and
+after the 1,024th are discarded, without counting as posterior drops, and the
+set counts as longer than its burst. A beat with ``llr_first`` that arrives
+while a set is open closes that set at the previous beat. Beats with no set open and
 without ``llr_first`` are discarded and counted. A posterior bank is free again
 when its iteration ends.
 
