@@ -415,3 +415,12 @@ figure.
      - 0 on met1 to met4
      - 0
      - 775,680 (cells)
+   * - "Release 1.4: one make from an empty build at 23648f6, reset checks from the second edge"
+     - 23648f6 (one make, empty build)
+     - GDS; base SIGNOFF PASS (29), release run PASS (30); ECO 1 SIGNOFF PASS (30), release run PASS (31); own checks 29 of 29
+     - base +0.013, ECO 1 +0.011, extracted
+     - 0
+     - base +0.054, ECO 1 +0.054 at ff, extracted
+     - 0 on met1 to met4
+     - 0
+     - 775,631 (cells)

@@ -9,29 +9,22 @@ burst into soft symbols for the next decoder iteration. It is one flat block,
 `bukhara_tre`, in sky130hd at 85 MHz, with a register ring on its own 20 MHz
 clock.
 
-The block is at **release 1.3**, commit `250747f`: the base layout now
-carries 1,344 spare cells, and ECO 1 (the register `CONTROL` at 0x04,
-whose bit 0 `HOLD_ESTIMATES` leaves a bank's estimate unchanged) is made
-on it in the metal layers alone. On the release build (run record
-"Release 1.3: the base with spares, ECO 1, and the release runs") both
-configurations gave **SIGNOFF PASS**: the base `bukhara_tre` with 29
-checks (and `signoff run --release`, 30 checks), and ECO 1
-`bukhara_tre_eco1` with 30 checks (and `signoff run --release`, 31 checks). That build was not
-one make from an empty `build/` at one commit: the base's layout stages
-ran in a make at `11f8b80`, and `make signoff` at `250747f`, which changes
-only ECO 1's files, kept them by content and ran everything after (see
-"Release 1.3" below). A rebuild of that design by one `make signoff`
-from an empty `build/` at `70e18cf` (whose design, flow, ECO and sign-off
-files equal `250747f`'s) gave the base SIGNOFF PASS again, but ECO 1
-SIGNOFF FAIL on slew (0.788 ns against 0.75 ns on the hold word's load
-enable), since the detailed router does not repeat itself between makes:
-`250747f` does not always rebuild to a pass. `b0a6fc4` fixes ECO 1's
-binding, and ECO 1 at `b0a6fc4` on that make's base gives SIGNOFF PASS
-(run record "Release 1.3 rebuild: one make from an empty build at 70e18cf,
-and ECO 1 at b0a6fc4"); one make from an empty `build/` at `b0a6fc4` or
-later has not run. The RTL is frozen at `c3f9891`, and the outline
-with it (see "RTL freeze and outline" in the specification). Release 1.2
-(`832d2f4`) stays buildable from its own commit.
+The block is at **release 1.4**, commit `23648f6`: release 1.3's design
+(a base layout with 1,344 spare cells, and ECO 1, the register `CONTROL` at
+0x04 whose bit 0 `HOLD_ESTIMATES` leaves a bank's estimate unchanged, made
+on that base in the metal layers alone), with ECO 1's binding as fixed in
+`b0a6fc4`, a testbench that judges the ports of a domain in reset from the
+second clock edge at reset level, and documents that state an iteration's
+end, waiting beats in the skid buffers and six rules as the design holds
+them. One `make signoff` from an empty `build/` at `23648f6` gave
+**SIGNOFF PASS** for the base `bukhara_tre` (29 checks) and for ECO 1
+`bukhara_tre_eco1` (30 checks) with every own check, and `signoff run
+--release` on that build gave **SIGNOFF PASS** for both (30 and 31
+checks); see "Release 1.4" below and run record "Release 1.4: one make
+from an empty build at 23648f6, reset checks from the second edge". The
+RTL is frozen at `c3f9891`, and the outline with it (see "RTL freeze and
+outline" in the specification). Releases 1.2 (`832d2f4`) and 1.3
+(`250747f`) stay buildable from their own commits.
 
 Release 1.2 keeps release 1.1's design and changes its flow in three
 places: the placement stage removes chains of rebuffer cells, the
@@ -47,6 +40,7 @@ against release 1.1" below).
 
 | Release | Commit | Verdict | Build |
 |---|---|---|---|
+| 1.4 | `23648f6` | base: `make signoff` SIGNOFF PASS (29 checks), own checks 18 of 18, `--release` SIGNOFF PASS (30 checks); ECO 1: `make signoff` SIGNOFF PASS (30 checks), own checks 11 of 11, `--release` SIGNOFF PASS (31 checks) | one make from an empty `build/` |
 | 1.3 | `250747f` | base: `make signoff` SIGNOFF PASS, own checks 17 of 17, `--release` SIGNOFF PASS (30 checks); ECO 1: `make signoff` SIGNOFF PASS (30 checks), own checks 11 of 11, `--release` SIGNOFF PASS (31 checks) | the base's layout stages from a make at `11f8b80` in an empty `build/`, the rest from `make signoff` at `250747f` in that build; one make from an empty `build/` of the same files (at `70e18cf`): base PASS, ECO 1 FAIL on slew, fixed in `b0a6fc4` (see "Rebuild of release 1.3") |
 | 1.2 | `832d2f4` | `make signoff`: SIGNOFF PASS, own checks 17 of 17; `signoff run --release`: SIGNOFF PASS, 30 checks | one make from an empty `build/` |
 | 1.1 | `c5f9129` | `make signoff`: SIGNOFF PASS, own checks 16 of 16; `signoff run --release`: SIGNOFF PASS, 30 checks | one make from an empty `build/` |
@@ -54,18 +48,50 @@ against release 1.1" below).
 
 To rebuild a release, check out its commit in a fresh clone, link or make
 an empty `build/`, and run `make signoff` and then `signoff run
-signoff/bukhara_tre.toml --release` (for release 1.3 also `signoff run
-signoff/bukhara_tre_eco1.toml --release`; give each `--release` run its own
-`--out` if the make's sign-off folders are still wanted). Release 1.3's
-build is rebuilt by `make signoff` at `250747f` from an empty `build/`;
-that sequence ran at `70e18cf`, with the same files, and its ECO 1
-sign-off failed on slew (see "Rebuild of release 1.3" below): rebuild
-with the binding of `b0a6fc4` or later, whose ECO 1 passed on that
-make's base. Release 1.0's flow was also run as
+signoff/bukhara_tre.toml --release` (for releases 1.3 and 1.4 also `signoff
+run signoff/bukhara_tre_eco1.toml --release`, once the make's ECO 1
+sign-off run has written its row; give each `--release` run its own
+`--out`, such as `build/signoff_release/bukhara_tre`). Release 1.4 was
+built exactly so. Release 1.3's build was not one make (see "Release 1.3"
+below): a make from an empty `build/` at its files (`70e18cf`) failed ECO
+1's sign-off on slew, which `b0a6fc4` fixes; release 1.4's make of the
+same base stages passed. Release 1.0's flow was also run as
 one make at `49356b1` (same flow files): SIGNOFF PASS at +0.030 ns, with
 the clock-tree stage margin 15 ps past its bound (run record "Rerun of
 the fourth pass's flow: one make from an empty build at 49356b1").
 
+
+## Release 1.4: one make from an empty build, reset checks from the second edge
+
+Run record "Release 1.4: one make from an empty build at 23648f6, reset
+checks from the second edge". One `make signoff` from an empty `build/` in
+a fresh clone at `23648f6` (8 threads, 07:27 to 12:21 UTC, status
+0) built the base, signed it off with its own checks and hand-off
+views, built ECO 1 on its final database, and signed off ECO 1 with its
+own checks. The base repeated release 1.3's build at every stage that
+gives a figure (global route, the detailed route's antenna rounds 24, 2
+and 0, the post-route ECO's two rounds of 22 and 2 cells, and every
+sign-off and own-check figure below).
+
+| Configuration | `make signoff` at `23648f6` | `signoff run --release` | Figures |
+|---|---|---|---|
+| `bukhara_tre` | **SIGNOFF PASS**, 29 checks; own checks 18 of 18 | **SIGNOFF PASS**, 30 checks (46 minutes) | setup +0.013 ns at ss (lane 0 derotator `i_cosine[18]`), hold +0.054 ns at ff, skew 0.598 ns, insertion 3.204 ns, stage margins -0.023, -0.235, -0.130 ns, RC correlation 0.196 / 0.057 ns, 775,631 um2, 122.6 mW |
+| `bukhara_tre_eco1` | **SIGNOFF PASS**, 30 checks; own checks 11 of 11 | **SIGNOFF PASS**, 31 checks (46 minutes) | setup +0.011 ns, hold +0.054 ns; frozen: no cell added, removed, resized or moved, ports, pins, outline, placement, base layers and clock tree kept; 116 nets rerouted (goal 200); 36 spares used (22 bound, 6 repeaters, 2 re-drive buffers, 6 diodes); skew 0.591 ns, insertion 3.202 ns (own check); 122.62 mW |
+
+The testbench's check of a domain in reset now starts at the second clock
+edge at reset level (it started at the fourth), in the base's bench and in
+ECO 1's patched bench; the bench on RTL, gate simulation on the
+synthesized and final netlists of both configurations, and the base's
+bench on ECO 1's netlist all pass with it. `tests/reset_check_fails.sh`
+(in CI and among the make's own checks) shows it failing: on a reset
+synchronizer whose flops take the reset as data, so that each domain
+enters reset two edges late, the `resets`, `core_reset_midburst` and
+`ring` runs fail with the reset check's message; with the earlier check
+from the fourth edge the same three runs pass.
+
+![Release 1.4 base by unit: spare groups magenta, SRAMs grey, clock tree black](runs/release_1_4_units.png)
+
+![ECO 1 on the release 1.4 base: its routed nets red, spare groups magenta](runs/release_1_4_eco1_nets.png)
 
 ## Release 1.3: spare cells and ECO 1
 
@@ -139,16 +165,15 @@ kept by content), `make eco1` and ECO 1's sign-off at `b0a6fc4` gave:
 |---|---|---|---|
 | `bukhara_tre_eco1` | **SIGNOFF PASS**, 30 checks; own checks 11 of 11 | **SIGNOFF PASS**, 31 checks | setup +0.015 ns, hold +0.049 ns; frozen passes with the metal-only keep set, 0 cells added, removed, resized or moved, 138 nets rerouted (goal 200); skew 0.575 ns, insertion 3.186 ns; 122.63 mW |
 
-This is not one make from an empty `build/` at one commit: that make at
-`b0a6fc4` or later (about 250 minutes, then the two release runs) is
-open.
+This is not one make from an empty `build/` at one commit; release
+1.4's make at `23648f6` is (see "Release 1.4").
 
 ![ECO 1 at b0a6fc4 on the rebuilt base: its routed nets red, spare groups magenta](runs/release_1_3_rebuild_eco1_nets.png)
 
 ## Targets and results
 
-This table is release 1.2's; release 1.3's figures are in the table of
-"Release 1.3" above and in its run record. Every row comes from the run
+This table is release 1.2's; the figures of releases 1.3 and 1.4 are in
+their tables above and in their run records. Every row comes from the run
 "Release 1.2: one make at 832d2f4 and the release run": one `make signoff` from an empty `build/` in a fresh clone
 at commit `832d2f4`, 8 threads, through the GDS, the whole sign-off run,
 the own checks and the hand-off views (150 minutes, exit status 0). The
@@ -192,10 +217,9 @@ run --release` then ran on the same build. Its figures are in
 `runs/signoff.csv`, `runs/stage_margins.csv` and
 `runs/rc_correlation.csv` as committed at `832d2f4`, and the integration
 notes (`doc/integration.rst`) quote the same build. On main those three
-files now hold the release 1.3 rebuild's figures: the base's row, stage
-margins and RC correlation from the make at `70e18cf`, and ECO 1's row
-from its sign-off at `b0a6fc4` (run record "Release 1.3 rebuild: one make
-from an empty build at 70e18cf, and ECO 1 at b0a6fc4").
+files now hold release 1.4's figures, from its make at `23648f6` (both
+rows of `runs/signoff.csv` are the ones that its `--release` runs
+compared).
 
 ## What is closed and what is open
 
@@ -226,16 +250,23 @@ with every own check; ECO 1 made in metal alone on it and signed off
 and on ECO 1 (SIGNOFF PASS, 30 and 31 checks); the base's locked testbench on ECO 1's netlist (its
 `set_rules` case now writes its unmapped-address word to 0x05).
 
-Open for release 1.3: one `make signoff` from an empty `build/` at the
-release commit, which the release build was not (its base stages came
-from a make at `11f8b80`, see above); such a make at `70e18cf` ran, and
-its ECO 1 failed sign-off on slew, fixed in `b0a6fc4` but not yet proved
-by a make from an empty `build/` at that commit; the targets table and the
-integration notes' figures still give release 1.2's build where the run
-record gives release 1.3's; setup at ss keeps only +0.013 ns on the base
-and +0.011 ns on ECO 1 (release 1.2: +0.057 ns), and the skew 0.598 ns
-of its 0.6 ns bound on the base; the rebuild at `70e18cf` kept +0.005 ns
-of setup on its base.
+Closed for release 1.4: one `make signoff` from an empty `build/` at the
+release commit giving SIGNOFF PASS for the base and for ECO 1 with every
+own check, and `signoff run --release` on that build for both; the
+testbench's reset checks from the second edge at reset level, in the
+base's and ECO 1's benches, with their failure test in CI; the documents'
+statements of an iteration's end, the skid buffers' waiting beats, the
+order-free case of a set beside a burst's first or last beat, long sets,
+`FREQ_STEP`'s sign, empty-bank sets and the status copy after a ring
+reset.
+
+Open after release 1.4: the targets table and the integration notes'
+figures still give release 1.2's build where the run records of releases
+1.3 and 1.4 give theirs; setup at ss keeps only +0.013 ns on the base and
++0.011 ns on ECO 1 (release 1.2: +0.057 ns), and the skew 0.598 ns of its
+0.6 ns bound on the base; a make of the same base inputs can part at the
+detailed route (the make at `70e18cf` kept +0.005 ns of setup, and its ECO
+1 needed the binding fix of `b0a6fc4`).
 
 ## Release 1.2 against release 1.1
 
@@ -332,7 +363,7 @@ so how much of it is the machine's spread is not known.
   routes (DRT-0206) and is not used.
 
 `signoff/pending` lists each sign-off miss with its figure, and each own
-check that misses (rows that begin with `own:`). It is empty: every check of both configurations passes on the release build, and the misses of the trials stand in their run records. The unmet
+check that misses (rows that begin with `own:`). It is empty: every check of both configurations passes on release 1.4's build, and the misses of the trials stand in their run records. The unmet
 aims of release 1.2 are not limits of the specification or of sign-off,
 so they stand in the table above and not in a pending row.
 
@@ -345,7 +376,7 @@ KLayout, and the sky130A kit with its SRAM macros (`PDK_ROOT`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks with the latency failure test, crossing proof, the layer-RC fit's failure test, flow through global placement and the spare cells, early sign-off, floorplan and spare targets with their failure test, the repair guard's undo check with its failure case, scan shift simulation with its failure test, the scan settle check's failure test (on the placed database: `scan_en` moved to a net with no loads, and a missing parasitics file), the changed-cone check's failure test, and for ECO 1 the patched copy, its function sign-off (`--only lock,design,bench`), model checks, four-state check and mutants of the new logic |
+| `make ci` | the test command: model checks, function sign-off with coverage and mutants, four-state and latency checks with the latency failure test, the reset checks' failure test (a reset synchronizer that enters reset two edges late), crossing proof, the layer-RC fit's failure test, flow through global placement and the spare cells, early sign-off, floorplan and spare targets with their failure test, the repair guard's undo check with its failure case, scan shift simulation with its failure test, the scan settle check's failure test (on the placed database: `scan_en` moved to a net with no loads, and a missing parasitics file), the changed-cone check's failure test, and for ECO 1 the patched copy, its function sign-off (`--only lock,design,bench`), model checks, four-state check and mutants of the new logic |
 | `make runs` | every testbench run, timed |
 | `make place` | synthesis, floorplan, grid, scan, placement and timing repair (about 20 minutes on 8 threads); `UNIT_FENCES=1` places the lanes and the east units in fences first, a trial that is not in the flow |
 | `make final` | everything to GDS: clock tree, repair, global and detailed routing, antennas, the post-route ECO, fill and the GDS merge (about three hours on 8 threads); `ECO=0` takes the routed database as final |
@@ -355,7 +386,7 @@ KLayout, and the sky130A kit with its SRAM macros (`PDK_ROOT`).
 | `make eco1_source` | the patched copy of ECO 1 (`eco/eco1.patch` applied to a copy of `rtl/`, `model/`, `tb/`, `tests/`, `constraints/` and `design.json` under `build/eco1/src`), its cases and `build/eco1/design.json` |
 | `make eco1` | ECO 1 on the base's final database: synthesis of the patched RTL, the changed-cone check against `eco/eco1_cones.txt`, the patch mapped onto the spare types, binding to spares with scan-chain joins, the detail route of the touched nets with antenna rounds by spare diodes, and the GDS (`build/eco1/final.*`) |
 | `make fit_layer_rc` | fit the global-route estimate's layer RC to a routed layout's extraction (`FIT_GRT_DB`, `FIT_SPEF_DIR`) and write `flow/layer_rc.tcl` |
-| `make signoff` | `make final`, then the whole `signoff run` of the base with `--record` (`runs/signoff.csv`) while ECO 1 is built on its final database, the ECO's own `signoff run` with `--record`, the base's own checks (floorplan and spares, clock tree at every corner and mode, RC correlation, stage margins, latency, scan shift, scan settle, each judged check with its failure test), the hand-off views with their Liberty check at ss, tt and ff, and the ECO's own checks (floorplan, scan shift, clock tree, spare list, the base's testbench on the ECO's netlist, the changed-cone failure test, mutants of the new logic, model, four-state check, hand-off views and Liberty check) |
+| `make signoff` | `make final`, then the whole `signoff run` of the base with `--record` (`runs/signoff.csv`) while ECO 1 is built on its final database, the ECO's own `signoff run` with `--record`, the base's own checks (floorplan and spares, clock tree at every corner and mode, RC correlation, stage margins, latency, scan shift, scan settle, each judged check with its failure test, and the testbench's reset checks' failure test), the hand-off views with their Liberty check at ss, tt and ff, and the ECO's own checks (floorplan, scan shift, clock tree, spare list, the base's testbench on the ECO's netlist, the changed-cone failure test, mutants of the new logic, model, four-state check, hand-off views and Liberty check) |
 | `make area_power_report` | cells and area by unit and by the stage that added them, workload power by unit and class, and each clock gate's open share, from a finished build and its sign-off run (`build/reports/area_power.txt`); `tests/area_power_report_fails.sh` is its failure test on a finished build's damaged sign-off tables (by hand, not in CI) |
 | `make scan_settle` | the settle times of `scan_en` and `test_mode` at ss on the final layout (`build/checks/scan_settle.rpt`), for the integration notes; `tests/scan_settle_fails.sh` (in CI) shows it failing |
 | `make handoff`, `make check_liberty` | the hand-off views of the final layout in `build/handoff` (GDS, LEF, Liberty at ss, tt and ff, netlists, SPEFs, SDC per mode, timing reports); none is committed |
@@ -365,7 +396,7 @@ KLayout, and the sky130A kit with its SRAM macros (`PDK_ROOT`).
 | `python3 scripts/slack_shift.py A B` | how far each of the 500 worst setup endpoints moved between two sign-off runs' timing folders |
 
 `build/` holds every generated file and may be a link to a cache folder.
-`make ci` takes about 13 to 16 minutes on 15 cores on a quiet machine; a clean clone of `102d0be` with an empty `HOME`, run at the lowest priority beside two layout runs, passed 20 of 20 steps in 27 minutes.
+`make ci` takes about 11 to 16 minutes on 15 cores; a clean clone of `23648f6` with an empty `HOME`, run beside the first stages of a layout run, passed 21 of 21 steps in 11 minutes.
 
 ## Documents
 
